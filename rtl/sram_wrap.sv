@@ -46,12 +46,14 @@ module sram_wrap #(
     end
   end
 
+  // Address, data and mask load on every cycle, and only the macro enable follows the
+  // grant: an enable on these 137 registers put the arbiter's grant and its fan-out on
+  // the slowest placed path (runs/run2_timing_fixes.rst). The macro ignores them while
+  // mem_en_q is low.
   always_ff @(posedge clk) begin
-    if (req) begin
-      mem_addr_q <= addr;
-      mem_wdata_q <= wdata;
-      mem_wmask_q <= wmask;
-    end
+    mem_addr_q <= addr;
+    mem_wdata_q <= wdata;
+    mem_wmask_q <= wmask;
   end
 
   // BIST collar stage

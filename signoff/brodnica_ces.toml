@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/brodnica_ces/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/brodnica_ces/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/brodnica_ces/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/brodnica_ces/base/6_final.gds"
 
@@ -56,3 +56,52 @@ load_ff = 10000
 workload = "test=workload"
 from_ns = "peak_start_ns"
 to_ns = "peak_end_ns"
+
+# clock-domain crossings and asynchronous inputs
+
+# test mode bypasses every reset synchronizer, so the pad reset reaches registers directly
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "In test mode the reset synchronizers are bypassed so that the tester controls the reset; rst_n is static while scan_clk runs."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["line_rx_clk", "line_rx_data", "line_rx_sync"]
+to = ["u_core.u_lines.g_line[*].u_port.u_sync_*.stage1_q"]
+reason = "The line inputs are asynchronous to the core clock and are sampled by two-flop synchronizers in each line port."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_fifo.core_ack_q", "u_core.u_in_fifo.core_ptr_q", "u_core.u_in_fifo.core_req_q", "u_core.u_in_fifo.g_to_core.drop_toggle_q", "u_core.u_in_fifo.g_to_core.link_cut_q", "u_core.u_in_fifo.g_to_core.open_q", "u_core.u_in_fifo.utopia_ack_q", "u_core.u_in_fifo.utopia_ptr_q", "u_core.u_in_fifo.utopia_req_q", "u_core.u_out_fifo.core_ack_q", "u_core.u_out_fifo.core_ptr_q", "u_core.u_out_fifo.core_req_q", "u_core.u_out_fifo.utopia_ack_q", "u_core.u_out_fifo.utopia_ptr_q", "u_core.u_out_fifo.utopia_req_q"]
+reason = "Cell FIFO pointers are Johnson codes and the reset handshake, drop count and link status are toggles or levels, so each crossing changes one bit at a time."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.answer_toggle_q", "u_core.u_regs.u_slave.request_toggle"]
+reason = "SPI requests and their answers cross as toggles, one bit each."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_fifo.g_row[*].g_bytes.g_byte[*].byte_q", "u_core.u_out_fifo.cell_rows"]
+reason = "Cell bytes are read only from rows that the synchronized write pointer shows full, and are not written again until the synchronized read pointer frees them."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.u_slave.request_addr", "u_core.u_regs.u_slave.request_wdata", "u_core.u_regs.u_slave.request_write", "u_core.u_regs.answer_rdata_q"]
+reason = "An SPI request and its answer are held still from their toggle until the other side has taken the synchronized toggle."
+
+# the SPI slave has no free-running clock, so it takes the pad reset asynchronously
+[[crossing]]
+scheme = "other"
+modes = ["func", "bist"]
+from = ["rst_n"]
+to = ["u_core.u_regs.u_slave.*"]
+reason = "spi_sclk runs only within a frame, so the SPI slave is reset asynchronously by rst_n and by spi_cs_n high; the interface requires rst_n high before spi_cs_n falls, so the release never meets a clock edge."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n", "u_core.u_in_fifo.utopia_held_q", "u_core.u_regs.ctrl_utopia_reset"]
+reason = "Each domain's reset is asserted asynchronously and released through its own two-flop reset synchronizer."
