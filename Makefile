@@ -6,10 +6,10 @@ FLOW_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base
 NUM_CORES ?= 8
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test model-test fifo-test bench mutants place early trial-route model signoff clean
+.PHONY: test model-test fifo-test bench coverage mutants place early trial-route model signoff clean
 
 # what CI runs, in order of cost
-test: model-test fifo-test bench mutants place early
+test: model-test fifo-test bench coverage mutants place early
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -19,6 +19,9 @@ fifo-test:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
+
+coverage:
+	signoff run $(CONFIG) --only coverage -j $(SIGNOFF_JOBS) --out build/signoff-coverage
 
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants

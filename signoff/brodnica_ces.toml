@@ -1,5 +1,5 @@
 # Brodnica-CES sign-off configuration: whole chip, one flat level
-include = "signoff/brodnica_ces.limits.toml"
+include = ["signoff/brodnica_ces.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 

@@ -328,8 +328,8 @@ Both sums saturate at signed 32 bits. With LOOP_ENABLE = 0 no update runs, and t
 
 SRTS (unstructured line). The line's local residue samples the same counter on every 3,008th rise
 of ``line_tx_clk``, and err = (received - local) mod 16 as a signed 4-bit value, positive when
-the local clock is fast. Received residues are queued, four deep, with the oldest dropped when the
-queue is full. Each local sample takes the oldest queued residue and makes one update, and with
+the local clock is fast. Received residues are queued, four deep, and a residue that finds the
+queue full is dropped. Each local sample takes the oldest queued residue and makes one update, and with
 none queued there is no update. The loop therefore locks the phase of the local samples to the
 far end's, modulo the 16 ticks (6.6 us) of the counter.
 

@@ -166,9 +166,8 @@ def simulate_srts(line, ppm, kp_shift, ki_shift, seconds, transit_seconds=0.002,
         if cycle > seconds * CORE_HZ:
             return trace
         while ready <= cycle:
-            if len(queue) == queue_depth:
-                queue.popleft()
-            queue.append(residue)
+            if len(queue) < queue_depth:
+                queue.append(residue)
             next_remote += 1
             ready, residue = remote_sample(next_remote)
         if not queue:
