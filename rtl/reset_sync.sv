@@ -8,11 +8,21 @@ module reset_sync (
   output logic rst_n
 );
 
+  logic stage_rst_n;
   logic stage1_q;
   logic stage2_q;
 
-  always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
+  // The synchronizer's own flops take the chip reset in test mode as well, because the
+  // reset requests come from CTRL flops, which carry chain data while scan shifts.
+  sg13g2_mux2_2 u_stage_reset (
+    .A0(rst_async_n),
+    .A1(chip_rst_n),
+    .S(test_mode),
+    .X(stage_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge stage_rst_n) begin
+    if (!stage_rst_n) begin
       stage1_q <= 1'b0;
       stage2_q <= 1'b0;
     end else begin
