@@ -31,6 +31,11 @@ source constraints/lines.sdc
 source constraints/reset.sdc
 source constraints/crossings.sdc
 
+# Chain 7 ends on an SPI flop, whose only path to line_tx_data[7] is the scan-out mux.
+# With test_mode free that path would count as an SPI-to-core crossing; it is timed on
+# scan_clk instead, as in shift mode.
+set_false_path -from [get_clocks spi_clk] -to [get_ports {line_tx_data[7]}]
+
 set test_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$test_outside -max 20.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$test_outside -min 0.0 [get_ports {test_mode scan_en}]

@@ -7,6 +7,10 @@ set core_outside [at_mean_arrival core_clk]
 # The line inputs are asynchronous and each enters a two-flop synchronizer. The bound
 # keeps the three pins of a line within one core cycle of each other at their synchronizers.
 set_max_delay -ignore_clock_latency 8.5734 -from $line_inputs -to [get_clocks core_clk]
+# line_rx_data[7] is also the scan input of chain 7, whose first flop is a UTOPIA flop.
+# That path carries data only while scan shifts; it is bounded here too, so that no
+# endpoint goes untimed.
+set_max_delay -ignore_clock_latency 8.5734 -from [get_ports {line_rx_data[7]}] -to [get_clocks utopia_clk]
 # Line inputs: no hold check, because a synchronizer accepts an arrival at any time
 set_false_path -hold -from $line_inputs
 

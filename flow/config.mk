@@ -71,6 +71,9 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 
 export PLACE_DENSITY = 0.60
 
+# scan chains are stitched once the first global placement has given the flops places
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
 # Timing-driven global placement stops in its rebuffering pass here
 # (RSZ-2008, wire step options empty), so placement runs on wire length and
 # density, and timing is repaired after it.
@@ -78,8 +81,24 @@ export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
+# Clock tree
+#
+# The kit's fanout limit of 8 binds the tree too, so leaves take 8 sinks at most and the
+# root is buffered every 100 um. The SRAM clock pins get their own earlier tree
+# (flow/cts_pre.tcl, flow/sram_clock.tcl). Timing repair after the tree runs in
+# flow/cts_post.tcl, once the SDC has been read again with the tree built.
+
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_post.tcl
+
 # Routing
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export SKIP_REPORT_METRICS = 1
+
+# fill cells only, since the kit's decap cells break rule M1.b next to routed Metal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

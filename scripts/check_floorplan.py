@@ -67,6 +67,202 @@ def plain(name):
     return name.replace("\\[", "[").replace("\\]", "]")
 
 
+SCAN_FLOPS = {"sg13g2_sdfrbp_1", "sg13g2_sdfrbp_2", "sg13g2_sdfrbpq_1", "sg13g2_sdfrbpq_2"}
+CLOCK_GATES = {"sg13g2_slgcp_1"}
+LOCKUP_LATCH = "sg13g2_dllrq_1"
+CLOCK_PORTS = {"core_clk": "core", "utopia_clk": "utopia", "spi_sclk": "spi"}
+CORE_CHAINS = 7
+BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
+
+
+def driver(net):
+    return next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+
+
+def unbuffered(net):
+    """The net ahead of any buffers that drive this one."""
+    while net is not None and driver(net) is not None and BUFFER.match(driver(net).getInst().getMaster().getName()):
+        net = driver(net).getInst().findITerm("A").getNet()
+    return net
+
+
+def sinks(net):
+    """Input pins that a net reaches through buffers, antenna diodes left out."""
+    found = []
+    nets = [net]
+    while nets:
+        for iterm in nets.pop().getITerms():
+            master = iterm.getInst().getMaster().getName()
+            if not iterm.isInputSignal() or "antenna" in master:
+                continue
+            if BUFFER.match(master):
+                output = iterm.getInst().findITerm("X").getNet()
+                if output is not None:
+                    nets.append(output)
+            else:
+                found.append(iterm)
+    return found
+
+
+def pad_net(block, port, pin):
+    bterm = block.findBTerm(port)
+    if bterm is None or bterm.getNet() is None:
+        return None
+    for iterm in bterm.getNet().getITerms():
+        if iterm.getInst().getMaster().getType().startswith("PAD"):
+            return iterm.getInst().findITerm(pin).getNet()
+    return None
+
+
+def clock_source(net, cache):
+    """Port and inversion behind a clock net, or None and the reason."""
+    start = net.getName()
+    if start in cache:
+        return cache[start]
+    inverted = False
+    result = (None, f"no port within 64 cells of {plain(start)}")
+    for _ in range(64):
+        if net.getBTerms():
+            result = (net.getBTerms()[0].getName(), inverted)
+            break
+        source = driver(net)
+        if source is None:
+            result = (None, f"{plain(net.getName())} has no driver")
+            break
+        inst = source.getInst()
+        master = inst.getMaster().getName()
+        if inst.getMaster().getType() == "PAD_INPUT":
+            pin = "pad"
+        elif BUFFER.match(master):
+            pin = "A"
+        elif master.startswith("sg13g2_inv_"):
+            pin = "A"
+            inverted = not inverted
+        elif re.match(r"sg13g2_s?lgcp", master):
+            pin = "CLK"
+        elif master.startswith("sg13g2_mux2") and "clock_mux" in inst.getName():
+            pin = "A0"
+        else:
+            result = (None, f"{plain(inst.getName())} ({master}) drives the clock")
+            break
+        net = inst.findITerm(pin).getNet()
+        if net is None:
+            result = (None, f"{plain(inst.getName())} {pin} is unconnected")
+            break
+    cache[start] = result
+    return result
+
+
+def check_scan_chains(block):
+    """Eight chains from line_rx_data[k] to line_tx_data[k]: chains 0 to 6 core-clock flops of
+    nearly equal length, chain 7 UTOPIA flops, one lockup latch, then SPI flops."""
+    dbu = block.getDbUnitsPerMicron()
+    flops = []
+    latches = 0
+    unknown = []
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if master in SCAN_FLOPS:
+            flops.append(inst)
+        elif master == LOCKUP_LATCH:
+            latches += 1
+        elif re.match(r"sg13g2_(s?df|dl[hl]|s?lgcp)", master) and master not in CLOCK_GATES:
+            unknown.append(f"{plain(inst.getName())} ({master})")
+    check(not unknown and flops and latches == 1, "scan_cells",
+          f"{len(flops)} scan flops, {latches} lockup latches, {len(unknown)} other sequential cells"
+          + (f", e.g. {unknown[0]}" if unknown else ""))
+
+    # clock domain of every flop
+    cache = {}
+    domain = {}
+    faults = []
+    for flop in flops:
+        clock = flop.findITerm("CLK").getNet()
+        port, detail = clock_source(clock, cache) if clock is not None else (None, "no clock net")
+        if port not in CLOCK_PORTS:
+            faults.append(f"{plain(flop.getName())}: {detail if port is None else 'clocked from ' + port}")
+        elif detail:
+            faults.append(f"{plain(flop.getName())}: inverted clock from {port}")
+        else:
+            domain[flop.getName()] = CLOCK_PORTS[port]
+    check(not faults, "scan_clock_domains", f"{len(domain)} of {len(flops)} flops in a domain"
+          + (f", e.g. {faults[0]}" if faults else ""))
+
+    test_mode = pad_net(block, "test_mode", "p2c")
+    chains = []
+    first_stages = 0
+    for chain in range(8):
+        elements = []
+        fault = None
+        net = pad_net(block, f"line_rx_data[{chain}]", "p2c")
+        out_net = pad_net(block, f"line_tx_data[{chain}]", "c2p")
+        mux = driver(unbuffered(out_net)) if out_net is not None else None
+        if net is None or mux is None or not mux.getInst().getMaster().getName().startswith("sg13g2_mux2") \
+                or unbuffered(mux.getInst().findITerm("S").getNet()) != test_mode:
+            fault = "no scan input pad or no test_mode mux at the scan output"
+        else:
+            scan_out = (mux.getInst().getName(), "A1")
+            seen = set()
+            while fault is None:
+                reached = sinks(net)
+                successors = [iterm for iterm in reached
+                              if (iterm.getInst().getMaster().getName() in SCAN_FLOPS and iterm.getMTerm().getName() == "SCD")
+                              or (iterm.getInst().getMaster().getName() == LOCKUP_LATCH and iterm.getMTerm().getName() == "D")]
+                if not successors:
+                    if scan_out not in {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in reached}:
+                        fault = f"ends on {plain(net.getName())}, not at the line_tx_data[{chain}] mux"
+                    break
+                if len(successors) > 1 or successors[0].getInst().getName() in seen:
+                    fault = f"forks or loops at {plain(net.getName())}"
+                    break
+                inst = successors[0].getInst()
+                seen.add(inst.getName())
+                elements.append(inst)
+                net = inst.findITerm("Q").getNet()
+                if net is None:
+                    fault = f"{plain(inst.getName())} Q is unconnected"
+        kinds = [domain.get(inst.getName(), "latch" if inst.getMaster().getName() == LOCKUP_LATCH else "unknown")
+                 for inst in elements]
+        if fault is None and chain < CORE_CHAINS and set(kinds) != {"core"}:
+            fault = f"holds {', '.join(sorted(set(kinds) - {'core'}))} elements"
+        if fault is None and chain == CORE_CHAINS:
+            runs = [kind for index, kind in enumerate(kinds) if index == 0 or kinds[index - 1] != kind]
+            if runs != ["utopia", "latch", "spi"]:
+                fault = f"domain order {' '.join(runs)}, not utopia latch spi"
+            else:
+                latch = elements[kinds.index("latch")]
+                gate = latch.findITerm("GATE_N").getNet()
+                reset = latch.findITerm("RESET_B").getNet()
+                tie = driver(unbuffered(reset)) if reset is not None else None
+                if gate is None or clock_source(gate, cache) != ("utopia_clk", False):
+                    fault = "lockup latch is not gated by the UTOPIA clock"
+                elif tie is None or tie.getInst().getMaster().getName() != "sg13g2_tiehi":
+                    fault = "lockup latch reset is not tied high"
+        # a synchronizer's first stage is followed by its own second stage, its only load
+        for index, inst in enumerate(elements):
+            if ".stage1_q" not in inst.getName():
+                continue
+            first_stages += 1
+            loads = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in sinks(inst.findITerm("Q").getNet())}
+            following = elements[index + 1] if index + 1 < len(elements) else None
+            if fault is None and (following is None or {name for name, _ in loads} != {following.getName()}
+                                  or (following.getName(), "D") not in loads):
+                fault = f"synchronizer first stage {plain(inst.getName())} is not followed by its second stage alone"
+        wire = sum(abs(first.getLocation()[0] - second.getLocation()[0]) + abs(first.getLocation()[1] - second.getLocation()[1])
+                   for first, second in zip(elements, elements[1:])) / dbu / 1000
+        check(fault is None, f"scan_chain_{chain}", f"{len(elements)} elements, {wire:.1f} mm between them"
+              + (f", {fault}" if fault else ""))
+        chains.append(elements)
+
+    chained = [inst.getName() for elements in chains for inst in elements if inst.getMaster().getName() in SCAN_FLOPS]
+    check(len(chained) == len(set(chained)) == len(flops), "scan_coverage",
+          f"{len(set(chained))} of {len(flops)} scan flops chained, {len(chained) - len(set(chained))} twice")
+    check(first_stages > 0, "scan_synchronizers", f"{first_stages} synchronizer first stages in the chains")
+    lengths = [len(elements) for elements in chains[:CORE_CHAINS]]
+    check(max(lengths) - min(lengths) <= 2, "scan_balance", f"core chains {min(lengths)} to {max(lengths)} flops")
+    print(f"FIGURE scan_longest_chain {max(len(elements) for elements in chains)}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database")
@@ -205,6 +401,8 @@ def main():
     scan_flops = sum(1 for inst in block.getInsts() if re.match(r"sg13g2_sdf", inst.getMaster().getName()))
     check(not plain_flops and scan_flops > 0, "scan_flops",
           f"{scan_flops} scan flops, {len(plain_flops)} plain" + (f", e.g. {plain(plain_flops[0])}" if plain_flops else ""))
+
+    check_scan_chains(block)
 
     # routing layers: signals up to Metal5 by the flow's setting, the grid on Metal1 rails and Metal5, TopMetal1, TopMetal2
     check(flow_setting("MAX_ROUTING_LAYER") == "Metal5", "max_routing_layer", f"{flow_setting('MAX_ROUTING_LAYER')}")

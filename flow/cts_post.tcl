@@ -1,0 +1,20 @@
+# After the tree: the SRAM clock tree, then timing repair against the committed SDC
+#
+# The SDC is read again with the tree built, so port budgets count from the registers' mean
+# clock arrival (signoff's at_mean_arrival). SDC_FILE is unset at this stage.
+
+source $::env(PROJECT_DIR)/flow/sram_clock.tcl
+
+set ::clock_tree_built 1
+source $::env(PROJECT_DIR)/constraints/flow.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+source $::env(PROJECT_DIR)/flow/clock_report.tcl
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

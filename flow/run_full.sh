@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Brodnica-CES from RTL to the finished GDS
+#
+# Placement and its checks (flow/run_to_place.sh), then the clock tree, routing, fill and
+# the final database, then the seal ring and density fill (scripts/finish_gds.py).
+# A failed placement check is reported and the run goes on, so that the sign-off sees
+# every miss; a failed flow step stops it.
+#
+# Environment: WORK_HOME (default build/flow), FLOW_VARIANT (default base), NUM_CORES
+# (default 8).
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+project=$PWD
+work=${WORK_HOME:-$project/build/flow}
+variant=${FLOW_VARIANT:-base}
+results=$work/results/ihp-sg13g2/brodnica_ces/$variant
+orfs=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work"
+      FLOW_VARIANT="$variant" NUM_CORES="${NUM_CORES:-8}")
+
+place_status=0
+flow/run_to_place.sh || place_status=$?
+if [ ! -f "$results/3_place.odb" ] && [ ! -f "$results/3_5_place_dp.odb" ]; then
+  echo "placement did not finish"
+  exit 1
+fi
+
+set -e
+"${orfs[@]}" finish
+
+mkdir -p build/final
+PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
+  klayout -n sg13g2 -zz -r scripts/finish_gds.py \
+  -rd input="$results/6_final.gds" -rd output=build/final/brodnica_ces.gds
+
+if [ "$place_status" -ne 0 ]; then
+  echo "placement checks failed (see above); the flow went on to GDS"
+fi
+exit "$place_status"

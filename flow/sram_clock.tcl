@@ -1,0 +1,125 @@
+# SRAM clocks, about 1 ns ahead of the registers
+#
+# flow/cts_pre.tcl took the SRAM clock pins off the core clock before the tree was built.
+# Each SRAM now gets a leaf buffer at its clock pins, fed from the net of the register tree
+# near it whose arrival at the slow corner comes closest to the registers' mean less
+# SRAM_CLOCK_LEAD. Only buffers are followed from the root, never a clock gate, since the
+# SRAMs' clock runs free. A separate tree from the root spread the SRAMs over 1 ns, by
+# their distance from the clock pad.
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set root_net [$block findNet $::sram_clock_root]
+set lead 1.0
+set leaf_delay 0.15
+set reach [expr {round(250.0 * $dbu)}]
+set fanout_limit 8
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_mean [mean_clock_arrival core_clk slow]
+set target [expr {$register_mean - $lead - $leaf_delay}]
+
+proc slow_arrival {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]]
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# buffer outputs of the ungated tree: {net x y arrival}
+set taps {}
+set frontier [list $root_net]
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$master isCore] || [[$iterm getMTerm] getName] ne "A"} {
+        continue
+      }
+      if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      set output_net [$output getNet]
+      if {$output_net eq "NULL"} {
+        continue
+      }
+      set box [$inst getBBox]
+      set pin [get_pins [$inst getName]/X]
+      lappend taps [list $output_net [expr {([$box xMin] + [$box xMax]) / 2}] \
+        [expr {([$box yMin] + [$box yMax]) / 2}] [slow_arrival $pin]]
+      lappend next $output_net
+    }
+  }
+  set frontier $next
+}
+utl::info FLW 47 "[llength $taps] buffer outputs in the free-running core clock tree, target [format %.3f $target] ns"
+
+# one leaf buffer for each SRAM
+set leaf_index 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin
+  if {$pin ne "A_CLK"} {
+    continue
+  }
+  set sram [$block findInst $inst_name]
+  set box [[$sram findITerm A_CLK] getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # nearest in arrival, within reach when there is one, else at any distance
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net x y arrival
+    if {[load_count $net] >= $fanout_limit} {
+      continue
+    }
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set cost [expr {abs($arrival - $target) + ($distance > $reach ? 10.0 + $distance / double($dbu) / 1000.0 : 0.0)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 48 "No tap for $inst_name"
+  }
+
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clk_leaf_$leaf_index]
+  set leaf_net [odb::dbNet_create $block sram_clk_leaf_${leaf_index}_clk]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect [lindex $best 0]
+  [$leaf findITerm X] connect $leaf_net
+  [$sram findITerm A_CLK] connect $leaf_net
+  [$sram findITerm A_BIST_CLK] connect $leaf_net
+
+  # just outside the SRAM's pin edge, in its channel
+  set outline [$sram getBBox]
+  set leaf_height [[$leaf getMaster] getHeight]
+  set clearance [expr {round(3.0 * $dbu)}]
+  if {$pin_y > ([$outline yMin] + [$outline yMax]) / 2} {
+    set leaf_y [expr {[$outline yMax] + $clearance}]
+  } else {
+    set leaf_y [expr {[$outline yMin] - $clearance - $leaf_height}]
+  }
+  $leaf setLocation $pin_x $leaf_y
+  $leaf setPlacementStatus PLACED
+  utl::info FLW 49 [format "%s: tap %s at %.3f ns, %.0f um away" $inst_name [[lindex $best 0] getName] \
+    [lindex $best 3] [expr {(abs([lindex $best 1] - $pin_x) + abs([lindex $best 2] - $pin_y)) / double($dbu)}]]
+  incr leaf_index
+}
+
+detailed_placement
+global_connect
