@@ -45,9 +45,14 @@ trial-route:
 model:
 	$(MAKE) -C model/murphi model
 
-# the whole sign-off on the current build
+# The whole chip from RTL to the finished GDS, the sign-off command on it, and the
+# project's own checks. Every part runs even when an earlier one fails.
 signoff:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff
+	status=0; \
+	NUM_CORES=$(NUM_CORES) flow/run_full.sh || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	scripts/own_checks.sh build/signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

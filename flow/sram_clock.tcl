@@ -2,19 +2,21 @@
 #
 # flow/cts_pre.tcl took the SRAM clock pins off the core clock before the tree was built.
 # Each SRAM now gets a leaf buffer at its clock pins, fed from the net of the register tree
-# near it whose arrival at the slow corner comes closest to the registers' mean less
-# SRAM_CLOCK_LEAD. Only buffers are followed from the root, never a clock gate, since the
-# SRAMs' clock runs free. A separate tree from the root spread the SRAMs over 1 ns, by
-# their distance from the clock pad.
+# whose arrival at the slow corner, plus an allowance for the wire to the SRAM, comes
+# closest to the registers' mean less the lead. Only buffers are followed from the root,
+# never a clock gate, since the SRAMs' clock runs free. Near the stacks the tree is already
+# within 0.5 ns of its leaves, so most taps lie a few hundred um away, and repair_clock_nets
+# buffers the long ones. A separate tree from the root spread the SRAMs over 1 ns.
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set root_net [$block findNet $::sram_clock_root]
 set lead 1.0
 set leaf_delay 0.15
-set reach [expr {round(250.0 * $dbu)}]
+set wire_delay_per_mm 0.3
 set fanout_limit 8
 
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival core_clk slow]
@@ -78,7 +80,7 @@ foreach entry $::sram_clock_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # nearest in arrival, within reach when there is one, else at any distance
+  # nearest in arrival, with the wire's share
   set best ""
   set best_cost 1e9
   foreach tap $taps {
@@ -86,8 +88,8 @@ foreach entry $::sram_clock_pins {
     if {[load_count $net] >= $fanout_limit} {
       continue
     }
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set cost [expr {abs($arrival - $target) + ($distance > $reach ? 10.0 + $distance / double($dbu) / 1000.0 : 0.0)}]
+    set distance_mm [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) / 1000.0}]
+    set cost [expr {abs($arrival + $wire_delay_per_mm * $distance_mm - $target) + 0.05 * $distance_mm}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best $tap
@@ -121,5 +123,8 @@ foreach entry $::sram_clock_pins {
   incr leaf_index
 }
 
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
 detailed_placement
 global_connect
