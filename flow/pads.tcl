@@ -114,14 +114,17 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 
 connect_by_abutment
 
-# a bond pad on every signal and supply pad
+# A bond pad on every signal and supply pad. place_bondpad finds its pads by name
+# pattern, which misses the escaped names of the generated bus pads, so the pads are
+# handed over as database objects.
 set bonded {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getType] in {PAD_INPUT PAD_OUTPUT PAD_INOUT PAD_POWER}} {
-    lappend bonded [$inst getName]
+    lappend bonded $inst
   }
 }
-place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-$::env(IO_BONDPAD_SIZE)}]] $bonded
+pad::place_bondpads [pad::find_master $::env(IO_BONDPAD_NAME)] $bonded R0 \
+  [ord::microns_to_dbu 5.0] [ord::microns_to_dbu [expr {-$::env(IO_BONDPAD_SIZE)}]]
 remove_io_rows
 
 # The nets between ports and pads belong to the board. The ports have no physical
