@@ -73,7 +73,12 @@ module rate_scan (
   end
 
   // stage A: one chunk of eight circuits
+  //
+  // Each lane keeps its own copy of the chunk count. The count selects one of sixteen
+  // circuits in seven multiplexers per lane, and a single register driving all 56 missed
+  // the clock after the tree by 0.38 ns, most of it in fan-out buffers.
   logic [3:0]            chunk_q;
+  logic [LANES-1:0][3:0] lane_chunk_q;
   logic                  a_valid_q;
   logic [3:0]            a_chunk_q;
   logic [LANES-1:0][6:0] a_key_q;
@@ -81,9 +86,9 @@ module rate_scan (
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      chunk_key[lane] = {ready_q[{chunk_q, 3'(lane)}],
-                         rate_q[{chunk_q, 3'(lane)}],
-                         {chunk_q, 3'(lane)} >= pointer_q};
+      chunk_key[lane] = {ready_q[{lane_chunk_q[lane], 3'(lane)}],
+                         rate_q[{lane_chunk_q[lane], 3'(lane)}],
+                         {lane_chunk_q[lane], 3'(lane)} >= pointer_q};
     end
   end
 
@@ -135,16 +140,21 @@ module rate_scan (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       chunk_q <= '0;
+      lane_chunk_q <= '0;
       a_valid_q <= 1'b0;
       b_valid_q <= 1'b0;
       c_valid_q <= 1'b0;
     end else if (take) begin
       chunk_q <= '0;
+      lane_chunk_q <= '0;
       a_valid_q <= 1'b0;
       b_valid_q <= 1'b0;
       c_valid_q <= 1'b0;
     end else begin
       chunk_q <= chunk_q + 4'd1;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_chunk_q[lane] <= lane_chunk_q[lane] + 4'd1;
+      end
       a_valid_q <= 1'b1;
       b_valid_q <= a_valid_q;
       c_valid_q <= b_valid_q;
