@@ -4,6 +4,20 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
+# The flow skips its first global placement when every port has a pin, which the bond
+# pads give them. The chains are ordered by place, so the cells get a rough one here.
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 set scan_masters {sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2}
 set gate_masters {sg13g2_slgcp_1}
 set clock_domains {core_clk core utopia_clk utopia spi_sclk spi}
