@@ -16,6 +16,11 @@ set edge_band [expr {round(250.0 * $dbu)}]
 set channel [expr {round(90.0 * $dbu)}]
 set back_gap [expr {round(20.0 * $dbu)}]
 
+# Each stack stands 40 um in from its core edge. No signal crosses an SRAM north to south,
+# so nets between the channels of one stack otherwise detoured outside the core, across
+# the ring's via stacks (global route of this morning: 291 tracks of overflow).
+set corridor [expr {round(40.0 * $dbu)}]
+
 # Each SRAM is found by its cell and by the name of its wrapper (jb[3], rxctx), in
 # names that the netlist may write with escaped brackets
 proc find_sram {wrapper} {
@@ -38,14 +43,14 @@ proc snap {value grid} {
 
 # Places a stack bottom up from y and returns the top of the stack
 proc place_stack {srams x_edge y} {
-  global back_gap channel row_height site_width core
+  global back_gap channel row_height site_width core corridor
   set index 0
   foreach inst $srams {
     set master [$inst getMaster]
     if {$x_edge eq "west"} {
-      set x [$core xMin]
+      set x [expr {[$core xMin] + [snap $corridor $site_width]}]
     } else {
-      set x [expr {[$core xMax] - [$master getWidth]}]
+      set x [expr {[$core xMax] - $corridor - [$master getWidth]}]
       set x [expr {[$core xMin] + ([snap [expr {$x - [$core xMin]}] $site_width] - $site_width)}]
     }
     set y [expr {[$core yMin] + [snap [expr {$y - [$core yMin]}] $row_height]}]
@@ -102,5 +107,16 @@ foreach stack [list $west_stack $east_stack] {
     set lower [[lindex $stack $index] getBBox]
     set upper [[lindex $stack [expr {$index + 1}]] getBBox]
     odb::dbBlockage_create $block [$lower xMin] [$lower yMax] [$lower xMax] [$upper yMin]
+  }
+}
+
+# The corridors beside the stacks are kept for routing
+foreach stack [list $west_stack $east_stack] {
+  set bottom [[lindex $stack 0] getBBox]
+  set top [[lindex $stack end] getBBox]
+  if {[$bottom xMin] - [$core xMin] < [$core xMax] - [$bottom xMax]} {
+    odb::dbBlockage_create $block [$core xMin] [$bottom yMin] [$bottom xMin] [$top yMax]
+  } else {
+    odb::dbBlockage_create $block [$bottom xMax] [$bottom yMin] [$core xMax] [$top yMax]
   }
 }

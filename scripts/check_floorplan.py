@@ -19,6 +19,7 @@ TARGET_PCT = 52.0
 TOLERANCE_PCT = {"placed": (6.0, 2.0), "routed": (1.5, 1.5)}
 
 KEEPOUT_UM = 350.0
+CORRIDOR_UM = 40.0
 SIDES = {
     "south": {f"{name}[{line}]" for line in range(4) for name in
               ("line_rx_clk", "line_rx_data", "line_rx_sync", "line_tx_clk", "line_tx_data")},
@@ -381,7 +382,8 @@ def main():
         insts = [srams[wrapper] for wrapper in stack if wrapper in srams]
         if len(insts) != len(stack):
             continue
-        at_edge = all(abs((rect(inst.getBBox()).xMin() if name == "west" else rect(inst.getBBox()).xMax()) - edge) < 1 * dbu for inst in insts)
+        inset = [um(rect(inst.getBBox()).xMin() - edge) if name == "west" else um(edge - rect(inst.getBBox()).xMax()) for inst in insts]
+        at_edge = all(abs(distance - CORRIDOR_UM) < 1.0 for distance in inset)
         ordered = all(rect(lower.getBBox()).yMax() <= rect(upper.getBBox()).yMin() for lower, upper in zip(insts, insts[1:]))
         facing = all(inst.getOrient() == ("MX" if index % 2 == 0 else "R0") for index, inst in enumerate(insts))
         gaps = [um(rect(upper.getBBox()).yMin() - rect(lower.getBBox()).yMax()) for lower, upper in zip(insts, insts[1:])]
@@ -389,7 +391,7 @@ def main():
         bands = (um(rect(insts[0].getBBox()).yMin() - core.yMin()), um(core.yMax() - rect(insts[-1].getBBox()).yMax()))
         top_limit = keepout.yMin() if name == "east" else core.yMax()
         check(at_edge and ordered and facing and channels_ok and bands[0] >= 240 and rect(insts[-1].getBBox()).yMax() <= top_limit,
-              f"stack_{name}", f"edge {at_edge}, order {ordered}, facing pairs {facing}, gaps {', '.join(f'{gap:.1f}' for gap in gaps)} um, "
+              f"stack_{name}", f"{CORRIDOR_UM:.0f} um from the edge {at_edge}, order {ordered}, facing pairs {facing}, gaps {', '.join(f'{gap:.1f}' for gap in gaps)} um, "
               f"south band {bands[0]:.0f} um")
     if "tsmap" in srams:
         box = rect(srams["tsmap"].getBBox())

@@ -105,3 +105,14 @@ scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n", "u_core.u_in_fifo.utopia_held_q", "u_core.u_regs.ctrl_utopia_reset"]
 reason = "Each domain's reset is asserted asynchronously and released through its own two-flop reset synchronizer."
+
+# scan, stitched after the first placement (flow/scan_stitch.tcl)
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "The scan chains are stitched in the layout; in functional mode scan_en and test_mode are held low by the board."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "The lockup latch between the UTOPIA and SPI parts of scan chain 7 holds the last UTOPIA flop's bit through the half cycle of skew between the two trees."
