@@ -100,5 +100,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export SKIP_REPORT_METRICS = 1
 
+# A few GCells at the SRAM edges have no capacity on some layers. Global routing goes on
+# with what overflow is left, the detailed router clears it, and the routing check judges.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # fill cells only, since the kit's decap cells break rule M1.b next to routed Metal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
