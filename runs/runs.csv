@@ -3,3 +3,7 @@ run1_first_synthesis,3cbc536,detailed placement (repair_design only),54535,-7.07
 run1_first_synthesis,3cbc536,detailed placement + setup repair (by hand),54535,-0.12,-0.12,,global route stopped with overflow,,1241184,57.2
 run2_timing_fixes,0765cd7+,detailed placement + setup repair,56158,-0.030,-0.121,-0.673,congestion 1.19 (placer estimate),,1298820,51.3
 run2_timing_fixes,0765cd7+,trial global route (by hand),56158,,,,79 tracks on 69 GCells,,1298820,51.3
+run3_clock_tree_trial,5cc4fcf,clock tree and repair (unstitched placement of run 2 style),54553,-0.38,,-0.00,,,,
+run3_clock_tree_trial,203b22c,detailed placement + setup repair (stitched),55074,-0.026,-0.042,-0.735,congestion (placer estimate),,,50.82
+run3_clock_tree_trial,203b22c,clock tree and repair,55074,-0.07,,0.05,,,,
+run3_clock_tree_trial,203b22c,global route (stopped),55074,,,,291 tracks on 212 GCells,,,
