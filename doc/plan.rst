@@ -304,18 +304,27 @@ monitor in the testbench check exactly that.
 Power grid
 ----------
 
-Metal1 rails run under every row. Metal5 stripes cross each SRAM's Metal4 VDD!, VDDARRAY! and
-VSS! pins, at a pitch that leaves at least half of the Metal5 tracks over the SRAM to signals.
-TopMetal1 stripes run north-south and TopMetal2 stripes east-west, and a TopMetal1/TopMetal2 core
-ring is fed from the four core pad pairs. Around the keep-out the ring and the stripes that end at
-it are widened, since that quadrant is fed from the north and east pads alone.
+Metal1 rails run under every row and reach the mesh through via stacks four cuts wide, which
+keeps the grid's share of Metal2 to Metal4 over the logic to the stacks themselves. A
+TopMetal1/TopMetal2 mesh of 10 um stripes at a 75.6 um pitch covers the core, and a 30 um ring of
+each net fills the room between the pad row and the core. Each side's core supply pads sit at
+mid-edge, facing the pads on the opposite side, so a spine of each net runs straight across the
+core between them, TopMetal1 from south to north and TopMetal2 from west to east. A spine is two
+stripes of about 25 um, and each of them is continued past the ring to the supply bar of its pad.
+No supply wire is wider than 30 um, the widest metal that the kit allows without slits. Along the
+keep-out's west and south edges a 20 um pair joins the stripes that end at the keep-out to the
+ring, since that quadrant is fed from the north and east pads alone. Metal5 stripes of 3 um every
+20 um cross each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins, which leaves 63% of the Metal5
+tracks over an SRAM to signals.
 
 The grid is sized for 1.25 times the peak workload's power. Static drop is linear in current, so
 the 2% per rail at that power is 1.6% at the workload's own power, which is where the sign-off
 measures it. The current-density bar works the same way: 70% of the LEF DC limit at 1.25 times
 the peak is 56% of the limit at the workload's power, where the current files are written (review
-finding R8). The DC limits in the technology LEF are 2 mA/um on Metal2 to Metal5, 15 mA/um on
-TopMetal1 and 0.4 mA a cut on Via1 to Via4.
+finding R8). The DC limits in the technology LEF are 1 mA/um on Metal1, 2 mA/um on Metal2 to
+Metal5, 15 mA/um on TopMetal1, 16 mA/um on TopMetal2, and 0.4 mA a cut on Via1 to Via4, 1.4 mA on
+TopVia1 and 10 mA on TopVia2. The sign-off feeds each net at the bond pads of its four core supply
+pads.
 
 Test
 ----
