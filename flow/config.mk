@@ -104,5 +104,10 @@ export SKIP_REPORT_METRICS = 1
 # with what overflow is left, the detailed router clears it, and the routing check judges.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# Timing is repaired after the tree and closed by ECO on the routed database. The flow's
+# repair at global route spent over 28 minutes in one incremental reroute of run 4 and was
+# stopped, and placement-based setup reads worse there than after extraction.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # fill cells only, since the kit's decap cells break rule M1.b next to routed Metal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
