@@ -103,6 +103,7 @@ export SKIP_REPORT_METRICS = 1
 # A few GCells at the SRAM edges have no capacity on some layers. Global routing goes on
 # with what overflow is left, the detailed router clears it, and the routing check judges.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 
 # Timing is repaired after the tree and closed by ECO on the routed database. The flow's
 # repair at global route spent over 28 minutes in one incremental reroute of run 4 and was
