@@ -68,7 +68,9 @@ commit d9c3c57.
        that is at 81% at 1.25 times the peak.
      - medium
      - The project's current-density check uses 56% of the LEF limit at the workload's power.
-     - current-density check in the sign-off run (not built yet)
+     - ``scripts/check_current_density.py`` on the sign-off's current files (seen to fail on
+       currents times three); at a 250 mW stand-in the present grid uses at most 20.6% of a
+       limit (runs/run5_power_grid.rst); not yet run on a routed database
    * - R9
      - A 2,250 um core less the keep-out gives 52.7%, not 52%.
      - low
@@ -79,7 +81,9 @@ commit d9c3c57.
        about 1,700 pins by some 0.6 ns.
      - medium
      - SRAM clock pins fed about 1 ns ahead of the register tree.
-     - clock-tree run hold report at both corners (not run yet)
+     - ``reports/.../sram_clock.rpt`` of the clock-tree stage: SRAM clock pins 1.02 to 1.19 ns
+       ahead of the registers' mean at the slow corner and 0.43 to 0.59 ns at the fast one, with
+       hold met after repair (+0.05 ns) in run 4 (runs/run4_first_full_pass.rst)
    * - R11
      - A central BIST engine with 64-bit buses adds about 140 nets at each channel mouth.
      - medium
@@ -121,7 +125,8 @@ commit d9c3c57.
      - medium
      - The flow's shift SDC leaves scan_en free, so capture paths between the three trees are
        timed on scan_clk and repaired for hold.
-     - shift-mode timing in the flow; capture cycle in the scan simulation (not built yet)
+     - shift-mode timing in the flow; ``tests/scan`` simulates shift through every chain of a
+       netlist, but the capture cycle is not simulated yet
    * - S4
      - CORE_RESET clears playout but not the write positions in u_rxctx, so after release the
        fill is wrong by up to the whole buffer.
@@ -129,3 +134,12 @@ commit d9c3c57.
      - A restart flag per circuit in flops, set by CORE_RESET; while set the stored state is
        ignored and the circuit restarts at the configured delay.
      - bench ``test=lines`` (playout delay after CORE_RESET equals LINE_DELAY)
+   * - S5
+     - The datapath and UTOPIA reset synchronizers take their asynchronous reset from CTRL
+       flops, which carry chain data while scan shifts, so four flops were reset or unknown
+       mid-shift.
+     - high
+     - In test mode the synchronizers' own flops take the chip reset (``rtl/reset_sync.sv``).
+     - ``tests/scan`` on a stitched netlist: chains 4 and 7 failed (53 and 234 bad bits) before
+       the fix; with the fixed RTL all eight shift clean on run 4's clock-tree netlist
+       (12,350 flops, 1,751 shift clocks)
