@@ -7,3 +7,6 @@ run3_clock_tree_trial,5cc4fcf,clock tree and repair (unstitched placement of run
 run3_clock_tree_trial,203b22c,detailed placement + setup repair (stitched),55074,-0.026,-0.042,-0.735,congestion (placer estimate),,,50.82
 run3_clock_tree_trial,203b22c,clock tree and repair,55074,-0.07,,0.05,,,,
 run3_clock_tree_trial,203b22c,global route (stopped),55074,,,,291 tracks on 212 GCells,,,
+run4_first_full_pass,6f4ad16,detailed placement + setup repair,55074,-0.013,-0.013,-0.736,congestion (placer estimate),,,50.82
+run4_first_full_pass,6f4ad16,clock tree and repair,55074,-0.06,,0.05,,,,
+run4_first_full_pass,6f4ad16,global route,55074,,,,9 tracks,,,
