@@ -49,4 +49,21 @@ The first global route of this run ran the flow's repair at global route; its in
 reroute after repair_design ran 28 minutes on one thread and was stopped. The second, from the
 same clock-tree database with that repair skipped, ended its main route with 9 tracks of
 overflow, and the flow's incremental pass after it stopped on them (GRT-0116). The third
-allows that overflow in every pass.
+allows that overflow in every pass. Its main route took 12.6 minutes and again left 9 tracks;
+antenna repair then found 429 violations, 245 after its first round, and inserted 493 diodes,
+and the incremental reroute after that had run over 20 minutes on one thread when the session
+ended. No detailed route, GDS or sign-off run of this pass exists yet.
+
+Both stalls are incremental reroutes with overflow left in the design. The next run should
+reach global routing with no overflow, so that the incremental passes have nothing to resolve:
+the 9 tracks sit at the SRAM channel mouths (Metal3 and Metal5), where the channels of 90 um
+carry the request and read buses of two SRAMs each. Wider channels, or antenna repair left to
+the detailed-routing stage, are the two changes to judge at global route.
+
+Other findings
+--------------
+
+* RSZ-0020 reports four floating nets at placement. A script over the placed database found no
+  net that has loads and no driver, so none of the four feeds a pin.
+* The committed power grid (commit 15c1202) came after this run's floorplan; run 4 has the
+  first grid.
