@@ -410,7 +410,14 @@ def main():
     check(flow_setting("MAX_ROUTING_LAYER") == "Metal5", "max_routing_layer", f"{flow_setting('MAX_ROUTING_LAYER')}")
     grid_layers = set()
     metal5_off_sram = 0
-    sram_boxes = [rect(inst.getBBox()) for inst in srams.values()]
+    # The SRAM grid's stripes may overhang their SRAM by up to 10 um at the ends, since
+    # pdngen shifts them to its own grid (4.3 um past the west stack's outer edge and 8.5 um
+    # past the east stack's inner edge), and the rail via stacks leave small Metal5 landings,
+    # under 2 um on each side, outside the SRAMs.
+    halo = 2 * dbu
+    overhang = 10 * dbu
+    sram_boxes = [odb.Rect(box.xMin() - overhang, box.yMin() - halo, box.xMax() + overhang, box.yMax() + halo)
+                  for box in (rect(inst.getBBox()) for inst in srams.values())]
     for net in block.getNets():
         if net.getSigType() not in ("POWER", "GROUND"):
             continue
@@ -420,7 +427,8 @@ def main():
                     continue
                 layer = shape.getTechLayer().getName()
                 grid_layers.add(layer)
-                if layer == "Metal5" and not any(inside(rect(shape), sram) for sram in sram_boxes):
+                landing = shape.getDX() < halo and shape.getDY() < halo
+                if layer == "Metal5" and not landing and not any(inside(rect(shape), sram) for sram in sram_boxes):
                     metal5_off_sram += 1
     check(grid_layers == GRID_LAYERS, "grid_layers", ", ".join(sorted(grid_layers)))
     check(metal5_off_sram == 0, "grid_metal5", f"{metal5_off_sram} Metal5 supply shapes outside the SRAMs")
