@@ -73,7 +73,8 @@
     "plusargs": [
       "+test=workload",
       "+test=lines",
-      "+test=control"
+      "+test=control",
+      "+test=sequence"
     ],
     "timescale": "1ns/1ps"
   },

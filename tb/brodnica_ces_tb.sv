@@ -17,12 +17,18 @@ module brodnica_ces_tb;
   // time. The core clock stays faster than SPI. Every datapath phase runs at the specified
   // periods.
   real clock_scale = 1.0;
+  real core_rise_at = 0.0;
+  real utopia_rise_at = 0.0;
 
   initial begin
     real period;
     if (!$value$plusargs("period_ns=%f", period)) period = 8.5734;
     core_period_ns = 2.0 * $floor(period * 500.0 + 0.5) / 1000.0;
-    forever #(core_period_ns / 2.0 * clock_scale) core_clk = ~core_clk;
+    forever begin
+      #(core_period_ns / 2.0 * clock_scale);
+      core_clk = ~core_clk;
+      if (core_clk) core_rise_at = $realtime;
+    end
   end
 
   initial begin
@@ -31,6 +37,7 @@ module brodnica_ces_tb;
       if (clock_scale > 1.0 && !utopia_clk) wait (clock_scale == 1.0);
       #(20.0);
       utopia_clk = ~utopia_clk;
+      if (utopia_clk) utopia_rise_at = $realtime;
     end
   end
 
@@ -708,6 +715,7 @@ module brodnica_ces_tb;
   localparam bit [15:0] LINES_GAIN = 16'h000F;  // KP_SHIFT 15, KI_SHIFT 0, one error unit is 440 ppm
 
   real main_start = 0.0;
+  real loop_on [8];
 
   // Line 0 is enabled this long after the release. The network clock counter has then
   // advanced by about nine ticks when the line's SRTS count starts, so the first E1
@@ -839,12 +847,15 @@ module brodnica_ces_tb;
   endtask
 
   // 29-slot circuit: a HUNT cell out of line with the structure, realigned by two P-format
-  // cells; then a bad parity, a single wrong pointer, and a burst with six lost cells
+  // cells; then a bad parity, a single wrong pointer, and a burst with six lost cells. The
+  // HUNT cell writes slot rank 1 at the lowest slot, so both mismatching pointers give a
+  // phase of 28 while the cells start at slot index 18 and 16, and the realignment moves
+  // the write position back into the previous frame.
   task automatic lines_big_stream();
     cell_t cell_data;
     longint m;
     rx_next_m[C_BIG] = 7;
-    rx_shift[C_BIG] = 5;
+    rx_shift[C_BIG] = 21;
     pc_rank_free[C_BIG] = 1;
     /* verilator unroll_disable */
     for (int index = 7; index <= 40; index++) begin
@@ -1050,10 +1061,16 @@ module brodnica_ces_tb;
     blank = '0;
     blank[C_BLANK] = 1;
 
+    // BIST of the jitter buffers of lines 1 to 4 leaves them all zeros, so a byte that
+    // neither payload nor filler wrote shows as 00
     chip_reset();
     irq_watch = 1;
     clocks_slow(10.0);
+    /* verilator unroll_disable */
+    for (int mem = 0; mem < 4; mem++) bist_queue.push_back(mem);
     configure(8'hFF, blank);
+    bist_service(1);
+    check(bist_passed == 4, $sformatf("only %0d of 4 jitter buffer BIST runs passed", bist_passed));
     reg_write(REG_CR_GAIN, LINES_GAIN);
     clocks_nominal();
     lines_prelude();
@@ -1151,6 +1168,14 @@ module brodnica_ces_tb;
         while (sink.cells == cells_before && $realtime < main_start + 1.4e6) wait_us(2.0);
         check(sink.cells > cells_before, "no cell-out cell after UTOPIA_RESET");
 
+        // LOOP_ENABLE on the structured lines: the first fill update is due 128 frames later
+        /* verilator unroll_disable */
+        for (int line = 2; line < 8; line++) begin
+          line_loop[line] = 1;
+          reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
+          loop_on[line] = spi.last_rise;
+        end
+
         // a cell that the resets dropped shows with the big circuit's next cell
         cells_before = sink.circuit_cells[C_BIG];
         while (sink.circuit_cells[C_BIG] == cells_before && $realtime < main_start + 1.44e6) wait_us(5.0);
@@ -1174,6 +1199,17 @@ module brodnica_ces_tb;
           check(sink.circuit_cells[circuit] == 1, $sformatf("4-slot circuit %0d sent %0d cells", circuit,
                                                             sink.circuit_cells[circuit]));
         check(tx_framing_checked[4] >= 10, $sformatf("line 4 framing checked in %0d frames", tx_framing_checked[4]));
+        /* verilator unroll_disable */
+        for (int line = 4; line < 8; line++) begin
+          word = tx_word(line, main_start + 20000.0, loop_on[line] - 5000.0, rises);
+          check(rises > 100 && magnitude(word - real'(FREQ_E1)) < 0.0002 * real'(FREQ_E1),
+                $sformatf("line %0d NCO word %0.0f over %0d rises with LOOP_ENABLE 0, expected %0.0f", line, word, rises,
+                          real'(FREQ_E1)));
+          word = tx_word(line, loop_on[line] + 10000.0, $realtime - 5000.0, rises);
+          check(rises > 100 && magnitude(word - real'(FREQ_E1)) < 0.0002 * real'(FREQ_E1),
+                $sformatf("line %0d NCO word %0.0f over %0d rises within 128 frames of LOOP_ENABLE, expected %0.0f", line,
+                          word, rises, real'(FREQ_E1)));
+        end
         lines_stop(8'hF0);
 
         lines_context_read();
@@ -1181,13 +1217,13 @@ module brodnica_ces_tb;
         while ((pc_delay_checked[C_ONE] < 3 || pc_rank_free[C_BIG]) && $realtime < main_start + 2.4e6) wait_us(10.0);
         word = tx_word(2, $realtime - 300000.0, $realtime - 5000.0, rises);
         check(magnitude(word - real'(FREQ_E1)) < 0.0002 * real'(FREQ_E1),
-              $sformatf("line 2 NCO word %0.0f with LOOP_ENABLE 0, expected %0.0f", word, real'(FREQ_E1)));
+              $sformatf("line 2 NCO word %0.0f within 128 frames of LOOP_ENABLE, expected %0.0f", word, real'(FREQ_E1)));
         check(tx_framing_checked[2] >= 10, $sformatf("line 2 framing checked in %0d frames", tx_framing_checked[2]));
         lines_stop(8'h04);
         while (sb_pointers[C_DS1S] < 2 && $realtime < main_start + 2.6e6) wait_us(10.0);
         word = tx_word(3, $realtime - 300000.0, $realtime - 5000.0, rises);
         check(magnitude(word - real'(FREQ_DS1)) < 0.0002 * real'(FREQ_DS1),
-              $sformatf("line 3 NCO word %0.0f with LOOP_ENABLE 0, expected %0.0f", word, real'(FREQ_DS1)));
+              $sformatf("line 3 NCO word %0.0f within 128 frames of LOOP_ENABLE, expected %0.0f", word, real'(FREQ_DS1)));
         check(tx_framing_checked[3] >= 10, $sformatf("line 3 framing checked in %0d frames", tx_framing_checked[3]));
         lines_stop(8'h08);
       end
@@ -1313,18 +1349,35 @@ module brodnica_ces_tb;
     check(irq_n === level, $sformatf("irq_n did not go to %0d within %0.0f ns", level, limit_ns));
   endtask
 
-  // Sends one misinserted cell right after a UTOPIA clock edge, so that its timing is the
-  // same each time; returns that edge.
+  // A UTOPIA rising edge at or after `at` that falls 1.0 to 3.5 ns after a core clock edge.
+  // A cell that starts on such an edge reaches the core in the same cycle after it every time.
+  function automatic real aligned_utopia_edge(real at);
+    real edge_time;
+    real phase;
+    edge_time = utopia_rise_at;
+    /* verilator unroll_disable */
+    for (int edge_index = 0; edge_index < 100000; edge_index++) begin
+      phase = edge_time - core_rise_at;
+      phase = phase - $floor(phase / core_period_ns) * core_period_ns;
+      if (edge_time >= at && phase >= 1.0 && phase < 3.5) return edge_time;
+      edge_time += 40.0;
+    end
+    return edge_time;
+  endfunction
+
+  // Sends one misinserted cell right after an aligned UTOPIA clock edge, so that its timing
+  // is the same each time; returns that edge.
   task automatic send_timed_cell(input real at, output real edge_time);
-    while ($realtime < at) @(posedge utopia_clk);
-    edge_time = $realtime;
+    edge_time = aligned_utopia_edge(at);
+    #(edge_time - $realtime);
     #(1.0);
     queue_cell(other_cell(default_vpi(0), default_vci(0, 5), 3'b000, sar_header(0, 3'd0)), 5, 0, KIND_OTHER);
   endtask
 
   // A burst of events against reads of their counter: whatever cycle a read clears in, the
   // reads and a last read must add up to the events. The reads are swept in single core
-  // cycles across the event, found first from irq_n.
+  // cycles across the event, found first from irq_n. SCLK edges fall half a core cycle away
+  // from core_clk edges, so that each step moves the read by exactly one cycle.
   task automatic counter_sweep();
     real edge_time;
     real latency;
@@ -1349,7 +1402,7 @@ module brodnica_ces_tb;
       // the read clears a few core cycles after its 8th SCLK edge, 750 ns into the frame
       send_timed_cell($realtime + 100.0, edge_time);
       events++;
-      start = edge_time + latency - core_period_ns + real'(offset) * core_period_ns - 750.0 - 5.0 * core_period_ns;
+      start = edge_time + latency - 0.5 * core_period_ns + real'(offset) * core_period_ns - 750.0 - 5.0 * core_period_ns;
       if (start > $realtime) #(start - $realtime);
       reg_read(REG_CNT + CNT_MISINSERTED, value);
       total += int'(value);
@@ -1393,8 +1446,8 @@ module brodnica_ces_tb;
       check(irq_n == 1'b0, "irq_n high with MISINSERTED set and enabled");
 
       // the write takes effect a few core cycles after its last SCLK edge, 2,350 ns in
-      edge_time = $realtime + 2600.0;
-      start = edge_time + latency - core_period_ns + real'(offset) * core_period_ns - 2350.0 - 5.0 * core_period_ns;
+      edge_time = aligned_utopia_edge($realtime + 2600.0);
+      start = edge_time + latency - 4.5 * core_period_ns + real'(offset) * core_period_ns - 2350.0 - 5.0 * core_period_ns;
       rose = -1.0;
       fell = -1.0;
       fork
@@ -1405,7 +1458,7 @@ module brodnica_ces_tb;
         send_timed_cell(edge_time, edge_time);
         begin
           real watch_end;
-          watch_end = $realtime + 5000.0;
+          watch_end = edge_time + 4000.0;
           while ($realtime < watch_end) begin
             @(irq_n or posedge utopia_clk);
             if (irq_n && rose < 0.0) rose = $realtime;
@@ -1424,6 +1477,228 @@ module brodnica_ces_tb;
     check(kept > 0, "no W1C write of IRQ_STATUS met its event in the same cycle with the bit kept set");
     reg_write(REG_IRQ_STATUS, 16'h03FF);
     irq_enable(16'h0000);
+  endtask
+
+  // Reads a register so that the read samples it at `when`: the value is taken 4 to 8 core
+  // cycles after the 8th SCLK edge, which is 750 ns into the frame. The core clock must not
+  // be slowed beyond the factor 6 at which reg_read leaves it.
+  task automatic read_at(input real when, input bit [6:0] address, output bit [15:0] value);
+    real start;
+    start = when - 750.0 - 6.0 * core_period_ns * clock_scale;
+    check(start >= $realtime && start >= spi.free_at, "testbench timing: a timed register read starts too late");
+    if (start > $realtime) #(start - $realtime);
+    reg_read(address, value);
+  endtask
+
+  // BUSY lasts for the whole March C-, 10 N accesses and about 10 clocks more, and DONE
+  // follows it; a shortened March would still pass on a good SRAM.
+  task automatic bist_duration();
+    bit [15:0] value;
+    real started;
+    real length;
+    length = 2570.0 * core_period_ns * clock_scale;
+    reg_write(REG_BIST_CTRL, 16'(MEM_TSMAP << 4) | 16'h0001);
+    started = spi.last_rise;
+    read_at(started + 0.5 * length, REG_BIST_CTRL, value);
+    check(value[1:0] == 2'b01, $sformatf("BIST_CTRL %04x halfway through the March of SRAM 11", value));
+    read_at(started + length - 60.0 * core_period_ns * clock_scale, REG_BIST_CTRL, value);
+    check(value[1:0] == 2'b01, $sformatf("BIST_CTRL %04x 60 clocks before the March of SRAM 11 may end", value));
+    #(100.0 * core_period_ns * clock_scale);
+
+    // a second test, read once just after its end
+    reg_write(REG_BIST_CTRL, 16'(MEM_TSMAP << 4) | 16'h0001);
+    started = spi.last_rise;
+    read_at(started + length + 60.0 * core_period_ns * clock_scale, REG_BIST_CTRL, value);
+    check(value[2:0] == 3'b010, $sformatf("BIST_CTRL %04x 60 clocks after the March of SRAM 11 should have ended", value));
+    reg_write(REG_IRQ_STATUS, 16'h0200);
+  endtask
+
+  // Waits for the next falling edge of core_clk, found from the time of its last rise. The
+  // bench waits on no core_clk event, which would cost simulation time on every edge.
+  task automatic core_fall();
+    real period;
+    real fall;
+    period = core_period_ns * clock_scale;
+    fall = core_rise_at + 0.5 * period;
+    while (fall <= $realtime) fall += period;
+    #(fall - $realtime);
+  endtask
+
+  // Scan test mode. In a capture after rst_n every clock is core_clk and every reset comes
+  // from rst_n alone, so a write frame clocked by core_clk reaches the register file and
+  // the transmit path runs its reset sweep at once. The RTL has no chains stitched, so each
+  // line_tx_data pin shows its tie-low chain end in capture and in shift. A stitched netlist
+  // shows chain contents here instead. The shift is kept short because every clock gate is
+  // open in it, which makes each cycle about 200 times as slow to simulate.
+  localparam bit [31:0] STALE_CELL = 32'h0AFF_FFFD;   // POINTER 10, cell fields set, SC 5
+
+  task automatic line_data_zero(input int cycles, input string when);
+    int misses;
+    misses = 0;
+    repeat (cycles) begin
+      core_fall();
+      if (line_tx_data !== 8'h00) misses++;
+    end
+    check(misses == 0, $sformatf("line_tx_data not 0 in %0d of %0d cycles in %s", misses, cycles, when));
+  endtask
+
+  task automatic test_mode_scan();
+    bit [63:0] written [4];
+    bit [63:0] seen;
+    bit [23:0] frame;
+
+    // waiting cell fields in the transmit contexts of circuits 0 to 3
+    /* verilator unroll_disable */
+    for (int circuit = 0; circuit < 4; circuit++) begin
+      written[circuit] = {1'b0, 8'(8'hA0 + circuit), 16'(16'h1300 + circuit), 5'd3, 1'b1, 1'b0, STALE_CELL};
+      ind_write(MEM_AB0 + circuit % 2, 8 * (circuit / 2) + 7, written[circuit]);
+    end
+
+    wait_us(2.0);
+    irq_watch = 0;
+    lines_monitor(0);
+    rst_n = 1'b0;
+    #(100.0);
+    clock_scale = 50.0 / core_period_ns;
+    test_mode = 1'b1;
+    #(500.0);
+
+    // capture: rst_n rises in a low phase of core_clk, and the frame's bits follow on its rising edges
+    frame = {1'b0, REG_IRQ_ENABLE, 16'h0155};
+    core_fall();
+    #(10.0);
+    rst_n = 1'b1;
+    spi.cs_n = 1'b0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 24; index++) begin
+      spi.mosi = frame[23 - index];
+      core_fall();
+    end
+    spi.mosi = 1'b0;
+    spi.cs_n = 1'b1;
+    line_data_zero(200, "scan capture");
+    scan_en = 1'b1;
+    line_data_zero(30, "scan shift");
+    scan_en = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    clock_scale = 6.0;
+    #(500.0);
+
+    // functional again, with the datapath held by CTRL
+    reg_expect(REG_IRQ_ENABLE, 16'h0155, "IRQ_ENABLE after a write frame clocked by core_clk in test mode");
+    reg_expect(REG_CTRL, 16'h0003, "CTRL after rst_n in test mode");
+    ind_known = 0;
+    /* verilator unroll_disable */
+    for (int circuit = 0; circuit < 4; circuit++) begin
+      ind_read(MEM_AB0 + circuit % 2, 8 * (circuit / 2) + 7, seen);
+      check(seen == {written[circuit][63:24], 21'h0, written[circuit][2:0]},
+            $sformatf("circuit %0d transmit context %016x after the reset sweep in test mode, expected %016x", circuit, seen,
+                      {written[circuit][63:24], 21'h0, written[circuit][2:0]}));
+    end
+    chip_reset();
+    clocks_nominal();
+    irq_watch = 1;
+  endtask
+
+  // Rate order and ctx_tx_disable_ready_cell. Cell-out is not read until every cell below has
+  // completed, so the two cells of F fill the cell-out FIFO and the scan finds D (31 slots),
+  // H (21 slots) and L (16 slots) ready at once. Software turns D off with a zero running
+  // state after its cell completes, so the cell job finds TX_ENABLE 0 and sends nothing.
+  // Then H goes before L, because its rate is higher, although L's chunk is scanned first.
+  // Each line starts at a chosen time so that D, H and L complete between 393 and 435 us
+  // after L's start, and every one is read before its ninth spare byte overruns it.
+  localparam int RATE_D = 30;    // line 4, slots 1 to 31
+  localparam int RATE_H = 114;   // line 5, slots 1 to 21
+  localparam int RATE_L = 20;    // line 6, slots 1 to 16
+  localparam int RATE_F = 99;    // line 7, unstructured
+
+  task automatic tx_rate_order();
+    bit [63:0] turned_off;
+    bit [63:0] seen;
+    bit [15:0] value;
+    int order [4];
+    int taken;
+    real start;
+
+    clear_config();
+    clear_generators();
+    clear_scoreboard();
+    /* verilator unroll_disable */
+    for (int line = 4; line < 7; line++) line_setup(line, 1, 1, 64, 0.0);
+    line_setup(7, 1, 0, 64, 0.0);
+    circuit_setup(RATE_D, 4, 32'hFFFF_FFFE, 1, 0);
+    circuit_setup(RATE_H, 5, 32'h003F_FFFE, 1, 0);
+    circuit_setup(RATE_L, 6, 32'h0001_FFFE, 1, 0);
+    circuit_setup(RATE_F, 7, '0, 1, 0);
+    clocks_slow(8.0);
+    configure(8'hF0, '0);
+    turned_off = tx_context(RATE_D);
+    turned_off[63] = 1'b0;
+    ind_data(MEM_AB0, turned_off);
+    ind_address(MEM_AB0, 8 * (RATE_D / 2) + 7);
+    clocks_nominal();
+
+    sink.enabled = 0;
+    sink.circuit_cells[RATE_D] = 0;
+    sb_first_sc0 = 1;
+    ctrl_write(16'h0000);
+    wait_us(2.0);
+    start = $realtime;
+    line_run[6] = 1;
+    wait_us(20.0);
+    line_run[7] = 1;
+    wait_us(20.0);
+    line_run[5] = 1;
+    wait_us(40.0);
+    line_run[4] = 1;
+
+    // D completes 392.5 us after L's start and would overrun at 427.5 us
+    #(start + 402600.0 - $realtime);
+    reg_write(REG_IND_CMD, 16'h0002);
+    #(start + 445000.0 - $realtime);
+    sink.enabled = 1;
+    taken = 0;
+    while (taken < 4 && $realtime < start + 500000.0) begin
+      @(sink.cell_done);
+      order[taken] = sink.last_circuit;
+      taken++;
+    end
+    check(taken == 4 && order[0] == RATE_F && order[1] == RATE_F && order[2] == RATE_H && order[3] == RATE_L,
+          $sformatf("cell-out after the stall: circuits %0d %0d %0d %0d, expected %0d %0d %0d %0d", order[0], order[1],
+                    order[2], order[3], RATE_F, RATE_F, RATE_H, RATE_L));
+    wait_us(5.0);
+    check(sink.circuit_cells[RATE_D] == 0, $sformatf("circuit %0d sent %0d cells after software turned it off",
+                                                     RATE_D, sink.circuit_cells[RATE_D]));
+    reg_read(REG_CNT + CNT_TX_OVERRUN, value);
+    check(value == 0, $sformatf("CNT_TX_OVERRUN %0d after the stall, expected 0", value));
+
+    // ctx_core_reset_waiting_cell: UTOPIA_RESET keeps F's third cell waiting, and CORE_RESET
+    // comes before the cell could be overrun. SPI reaches the context during the reset, and
+    // after the release the sweep has dropped the cell without a count and kept SC. F's line
+    // is off by then, so no byte changes the context before it is read.
+    ctrl_write(16'h0002);
+    #(start + 578000.0 - $realtime);
+    ctrl_write(16'h0003);
+    ind_read(MEM_AB0 + 1, 8 * (RATE_F / 2) + 7, seen);
+    check(seen[15] && seen[2:0] == 3'd3,
+          $sformatf("circuit %0d transmit context %016x under CORE_RESET: READY %0d SC %0d, expected a waiting cell and SC 3",
+                    RATE_F, seen, seen[15], seen[2:0]));
+    reg_write(REG_LINE_CFG + 7'd7, 16'h0000);
+    ctrl_write(16'h0000);
+    ind_read(MEM_AB0 + 1, 8 * (RATE_F / 2) + 7, seen);
+    check(seen[63:32] == tx_context(RATE_F) >> 32 && seen[23:3] == '0 && seen[2:0] == 3'd3,
+          $sformatf("circuit %0d transmit context %016x after CORE_RESET, expected the cell fields cleared and SC 3",
+                    RATE_F, seen));
+    reg_read(REG_CNT + CNT_TX_OVERRUN, value);
+    check(value == 0, $sformatf("CNT_TX_OVERRUN %0d after CORE_RESET dropped a waiting cell, expected 0", value));
+    reg_read(REG_CNT + CNT_TX_CELLS, value);
+    check(value == 4, $sformatf("CNT_TX_CELLS %0d, expected the 4 cells read from cell-out", value));
+
+    ctrl_write(16'h0003);
+    sink.enabled = 0;
+    /* verilator unroll_disable */
+    for (int line = 4; line < 8; line++) line_run[line] = 0;
   endtask
 
   task automatic test_control();
@@ -1548,20 +1823,29 @@ module brodnica_ces_tb;
       item.m = 0;
       item.kind = 2'(KIND_OTHER);
       item.nbytes = 6'd30;
+      item.no_soc = 1'b0;
+      item.resync = 1'b0;
+      item.restart = 1'b0;
+      in_queue.push_back(item);
+      queue_cell(cell_data, 5, 0, KIND_OTHER);
+
+      // a whole cell without SOC on byte 0, right after a complete cell
+      item.nbytes = 6'd53;
+      item.no_soc = 1'b1;
       in_queue.push_back(item);
       queue_cell(cell_data, 5, 0, KIND_OTHER);
     end
     wait_queue_empty();
     wait_us(1.0);
-    reg_expect(REG_IRQ_STATUS, 16'h010A, "IRQ_STATUS after misinserted, OAM and cut cells");
-    expected_count[CNT_MISINSERTED] = 3;
+    reg_expect(REG_IRQ_STATUS, 16'h010A, "IRQ_STATUS after misinserted, OAM, cut and SOC-less cells");
+    expected_count[CNT_MISINSERTED] = 4;
     expected_count[CNT_OAM] = 1;
-    expected_count[CNT_IN_DROP] = 1;
+    expected_count[CNT_IN_DROP] = 2;
     expect_counters("events", (1 << CNT_RX_CELLS) | (1 << CNT_TX_CELLS) | (1 << CNT_MISINSERTED) |
                     (1 << CNT_OAM) | (1 << CNT_IN_DROP) | (1 << CNT_LOST));
     reg_expect(REG_CNT + CNT_MISINSERTED, 16'h0000, "CNT_MISINSERTED read again");
     reg_read(REG_STAT_RX, value);
-    check(value > 0 && value <= 64, $sformatf("STAT_RX_CELL_CYCLES_MAX %0d after five cells", value));
+    check(value > 0 && value <= 64, $sformatf("STAT_RX_CELL_CYCLES_MAX %0d after six cells", value));
     reg_write(REG_STAT_RX, 16'h1234);
     reg_expect(REG_STAT_RX, 16'h0000, "STAT_RX_CELL_CYCLES_MAX after a write");
 
@@ -1621,6 +1905,464 @@ module brodnica_ces_tb;
     reg_expect(REG_STATUS, 16'h0003, "STATUS after rst_n");
     ind_read(5, 300, seen);
     check(seen == {32'hFACE_0005, 32'h0BAD_F00D}, $sformatf("SRAM contents lost over rst_n: %016x", seen));
+
+    clocks_slow(6.0);
+    bist_duration();
+    test_mode_scan();
+    tx_rate_order();
+  endtask
+
+  // sequence: eight unstructured E1 lines with one circuit each. Every line receives one or
+  // two of the cases that the sequence-count model calls for. A line plays only about three
+  // cells in the run, so placements further on are read back from the jitter buffer through
+  // indirect access. The cases are named as in the protocol models section of the
+  // specification. Received residues reach the SRTS queues, but no local residue is due
+  // before 3,008 transmit clock rises, so every NCO word must stay nominal.
+
+  localparam int SEQ_LINE_DELAY = 16;
+
+  int     seq_accepted = 0;
+  real    seq_release = 0.0;
+  bit     seq_reads_done = 0;
+  bit     seq_ahead_read = 0;
+  longint seq_base [128];
+  bit     spi_owned = 0;
+
+  // The forked cases share the SPI master.
+  task automatic spi_claim();
+    while (spi_owned) wait (!spi_owned);
+    spi_owned = 1;
+  endtask
+
+  task automatic spi_release();
+    spi_owned = 0;
+  endtask
+
+  function automatic int seq_circuit(int line);
+    return 8 * line + 3;
+  endfunction
+
+  task automatic seq_cell(input int circuit, input int lost);
+    void'(next_user_cell(circuit, lost, 1));
+    expected_count[CNT_LOST] += lost;
+    seq_accepted++;
+  endtask
+
+  // A cell on the circuit's VPI and VCI, with the given SC, that the chip must discard.
+  task automatic seq_foreign(input int circuit, input int sc, input bit resync);
+    queue_flagged(other_cell(circ_vpi[circuit], circ_vci[circuit], 3'b000, sar_header(0, 3'(sc))), circuit, 0,
+                  KIND_OTHER, resync, 0);
+    expected_count[CNT_MISINSERTED]++;
+  endtask
+
+  // Sender's cells that are discarded or never arrive, whose positions stay empty.
+  task automatic seq_skip(input int circuit, input int count);
+    /* verilator unroll_disable */
+    for (int gap = 0; gap < count; gap++) begin
+      rx_ref_fill(circuit, rx_next_m[circuit], 16'h0000);
+      rx_next_m[circuit]++;
+    end
+  endtask
+
+  // The first cell after a restart, which plays LINE_DELAY after it arrives.
+  task automatic seq_hunt(input int circuit);
+    longint m;
+    m = rx_next_m[circuit];
+    queue_flagged(build_user_cell(circuit, m), circuit, m, KIND_USER, 0, 1);
+    rx_next_m[circuit]++;
+    seq_accepted++;
+  endtask
+
+  // Cells up to the end of an unbroken run from SC 1 to SC 7, which passes the circuit's
+  // received residue to the line's SRTS queue.
+  task automatic seq_whole_cycle(input int circuit);
+    seq_cell(circuit, 0);
+    while (rx_next_m[circuit] % 8 != 1) seq_cell(circuit, 0);
+    repeat (7) seq_cell(circuit, 0);
+  endtask
+
+  task automatic seq_wait_restarts(input int circuit, input int count);
+    while (pc_delay_checked[circuit] < count && $realtime < seq_release + 1.3e6) wait_us(5.0);
+    check(pc_delay_checked[circuit] >= count, $sformatf("circuit %0d played %0d restart cells, expected %0d", circuit,
+                                                       pc_delay_checked[circuit], count));
+  endtask
+
+  task automatic ind_read_part(input int mem, input int word, input int part, output bit [15:0] value);
+    ind_address(mem, word);
+    reg_write(REG_IND_CMD, 16'h0001);
+    if (!core_reset) ind_wait();
+    reg_read(REG_IND_DATA0 + 7'(part), value);
+    ind_known = 0;
+  endtask
+
+  // Where stream position 0 of a circuit lies in its line's jitter buffer, from WRITE in the
+  // running state once every queued cell has been handled.
+  task automatic seq_locate(input int circuit);
+    bit [15:0] value;
+    wait_queue_empty();
+    spi_claim();
+    ind_read_part(MEM_RXCTX, 2 * circuit + 1, 0, value);
+    spi_release();
+    seq_base[circuit] = ((longint'(value[11:0]) - rx_ref_len[circuit]) % 4096 + 4096) % 4096;
+  endtask
+
+  // Two bytes of the jitter buffer against the stream model at a position: payload, or
+  // 0xFF where a lost cell's filler goes.
+  task automatic seq_buffer_check(input int circuit, input longint position, input string what);
+    longint first;
+    longint absolute;
+    bit [15:0] value;
+    bit [15:0] entry;
+    absolute = (seq_base[circuit] + position) % 4096;
+    first = position - absolute % 2;
+    absolute -= absolute % 2;
+    spi_claim();
+    ind_read_part(circ_line[circuit], int'(absolute / 8), int'(absolute % 8) / 2, value);
+    spi_release();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 2; index++) begin
+      entry = rx_ref[circuit][(first + index) % REF];
+      if ((entry & REF_DATA) != 0)
+        check(value[8 * index +: 8] == entry[7:0],
+              $sformatf("circuit %0d %s: jitter buffer byte %0d holds %02x, expected %02x of stream position %0d", circuit,
+                        what, absolute + index, value[8 * index +: 8], entry[7:0], first + index));
+      else if ((entry & REF_FILLER) != 0)
+        check(value[8 * index +: 8] == 8'hFF,
+              $sformatf("circuit %0d %s: jitter buffer byte %0d holds %02x, expected filler FF at stream position %0d",
+                        circuit, what, absolute + index, value[8 * index +: 8], first + index));
+    end
+  endtask
+
+  // One to four cells lost at a time: filler for each, and every later byte in its place.
+  // Every cycle of eight loses a cell, so no received residue reaches the SRTS queue.
+  task automatic seq_loss_1_to_4(input int circuit);
+    seq_cell(circuit, 0);
+    seq_cell(circuit, 0);
+    seq_cell(circuit, 0);
+    seq_cell(circuit, 1);
+    seq_cell(circuit, 2);
+    seq_cell(circuit, 0);
+    seq_cell(circuit, 0);
+    seq_cell(circuit, 3);
+    seq_cell(circuit, 4);
+    seq_cell(circuit, 0);
+    seq_cell(circuit, 0);
+  endtask
+
+  task automatic seq_loss_1_to_4_buffer(input int circuit);
+    int lost_last [4];
+    lost_last = '{3, 6, 12, 17};
+    seq_locate(circuit);
+    /* verilator unroll_disable */
+    for (int gap = 0; gap < 4; gap++) begin
+      seq_buffer_check(circuit, rx_pos(circuit, lost_last[gap]) + 45, $sformatf("end of a gap of %0d cells", gap + 1));
+      seq_buffer_check(circuit, rx_pos(circuit, lost_last[gap] + 1), $sformatf("cell after a gap of %0d cells", gap + 1));
+    end
+  endtask
+
+  // Five and then six cells lost: the next two cells are discarded each time, nothing is
+  // counted as lost, and the circuit restarts.
+  task automatic seq_loss_5_and_6(input int circuit);
+    seq_skip(circuit, 5);
+    seq_foreign(circuit, int'(rx_next_m[circuit] % 8), 1);
+    seq_skip(circuit, 1);
+    seq_foreign(circuit, int'(rx_next_m[circuit] % 8), 0);
+    seq_skip(circuit, 1);
+    seq_hunt(circuit);
+    seq_cell(circuit, 0);
+    seq_wait_restarts(circuit, 2);
+
+    seq_skip(circuit, 6);
+    seq_foreign(circuit, int'(rx_next_m[circuit] % 8), 1);
+    seq_skip(circuit, 1);
+    seq_foreign(circuit, int'(rx_next_m[circuit] % 8), 0);
+    seq_skip(circuit, 1);
+    seq_hunt(circuit);
+    repeat (8) seq_cell(circuit, 0);
+    seq_wait_restarts(circuit, 3);
+  endtask
+
+  // Seven cells lost: the next one has d = 7 and is discarded, and the one after it has
+  // d = 0 and is written eight cells early, which is where the stream model puts it.
+  task automatic seq_loss_7(input int circuit);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 7) % 8), 0);
+    seq_whole_cycle(circuit);
+  endtask
+
+  // Five lost, one passes with d = 5 and is discarded, two more lost: the next cell has
+  // d = 0 and is written eight cells early.
+  task automatic seq_loss_5_gap_2(input int circuit);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 5) % 8), 0);
+    seq_whole_cycle(circuit);
+  endtask
+
+  // Eight lost: the next cell has d = 0, is written eight cells early, and nothing is counted.
+  task automatic seq_loss_8(input int circuit);
+    seq_whole_cycle(circuit);
+  endtask
+
+  // A foreign cell with the expected SC takes the expected cell's place, which then comes
+  // with d = 7 and is discarded; later cells are in place.
+  task automatic seq_misinserted_in_place(input int circuit);
+    seq_cell(circuit, 0);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 7) % 8), 0);
+    seq_whole_cycle(circuit);
+  endtask
+
+  // Foreign cells with d = 3 and 4 bring filler and are written, and the next genuine cell
+  // is taken as 4 or 3 more lost cells, so the stream goes on eight cells late. With d = 1
+  // and 2 the next two genuine cells are discarded and the circuit restarts.
+  task automatic seq_misinserted_ahead(input int circuit);
+    seq_cell(circuit, 3);
+    seq_cell(circuit, 4);
+    seq_cell(circuit, 0);
+    seq_cell(circuit, 4);
+    seq_cell(circuit, 3);
+    seq_whole_cycle(circuit);
+    while (!seq_reads_done) wait_us(2.0);
+    seq_locate(circuit);
+    seq_buffer_check(circuit, rx_pos(circuit, 2), "filler before a foreign cell with d = 3");
+    seq_buffer_check(circuit, rx_pos(circuit, 5), "foreign cell with d = 3");
+    seq_buffer_check(circuit, rx_pos(circuit, 9) + 45, "filler before the genuine cell taken as 4 lost");
+    seq_buffer_check(circuit, rx_pos(circuit, 10), "genuine cell taken as 4 lost");
+    seq_buffer_check(circuit, rx_pos(circuit, 16), "foreign cell with d = 4");
+    seq_buffer_check(circuit, rx_pos(circuit, 19), "genuine cell taken as 3 lost");
+    seq_ahead_read = 1;
+
+    seq_cell(circuit, 1);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 6) % 8), 1);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 7) % 8), 0);
+    seq_hunt(circuit);
+    seq_cell(circuit, 0);
+    seq_wait_restarts(circuit, 2);
+
+    seq_cell(circuit, 2);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 5) % 8), 1);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 6) % 8), 0);
+    seq_hunt(circuit);
+    repeat (8) seq_cell(circuit, 0);
+    seq_wait_restarts(circuit, 3);
+  endtask
+
+  // Foreign cells with d = 5, 6 and 7, each followed by a genuine cell: one MISINSERTED each
+  // and the stream intact.
+  task automatic seq_misinserted_behind(input int circuit);
+    /* verilator unroll_disable */
+    for (int ahead = 5; ahead <= 7; ahead++) begin
+      seq_foreign(circuit, int'((rx_next_m[circuit] + ahead) % 8), 0);
+      seq_cell(circuit, 0);
+    end
+  endtask
+
+  // Misinserted, good, misinserted: the circuit stays in SYNC.
+  task automatic seq_misinserted_apart(input int circuit);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 6) % 8), 0);
+    seq_cell(circuit, 0);
+    seq_foreign(circuit, int'((rx_next_m[circuit] + 5) % 8), 0);
+    seq_whole_cycle(circuit);
+    seq_whole_cycle(circuit);
+  endtask
+
+  // The first bytes of every cell that followed a discarded one are in place, and the
+  // circuit is still in SYNC and expects the next count.
+  task automatic seq_buffer_joins(input int circuit);
+    bit [15:0] value;
+    while (!seq_ahead_read) wait_us(2.0);
+    seq_locate(circuit);
+    /* verilator unroll_disable */
+    for (int m = 2; m <= 6; m++) seq_buffer_check(circuit, rx_pos(circuit, m), "cell after a misinserted one");
+    spi_claim();
+    ind_read_part(MEM_RXCTX, 2 * circuit + 1, 1, value);
+    spi_release();
+    check(value[4] && value[3:1] == 3'(rx_next_m[circuit]),
+          $sformatf("circuit %0d running state after misinserted cells: SYNC %0d, expected SC %0d, expected %0d", circuit,
+                    value[4], value[3:1], 3'(rx_next_m[circuit])));
+  endtask
+
+  // Queues the circuit's next cell so that the source starts it on an aligned UTOPIA edge,
+  // and sends an indirect command that reaches the receive path about `aim` core cycles after
+  // the cell's first cycle in reassembly. The cell is published 54 UTOPIA clocks after the
+  // edge on which it starts, and reassembly sees it four core cycles later. The command
+  // reaches the SRAM's arbiter about seven cycles after the frame's last SCLK edge.
+  task automatic seq_timed_command(input int circuit, input int aim, input bit [15:0] command);
+    real edge_time;
+    real handled;
+    real frame_start;
+    wait_queue_empty();
+    edge_time = aligned_utopia_edge($realtime + 4000.0);
+    handled = edge_time + 54.0 * 40.0 + 4.0 * core_period_ns;
+    frame_start = handled + real'(aim - 7) * core_period_ns - 2350.0;
+    fork
+      begin
+        #(frame_start - $realtime);
+        reg_write(REG_IND_CMD, command);
+      end
+      begin
+        #(edge_time - 39.0 - $realtime);
+        seq_cell(circuit, 0);
+      end
+    join
+  endtask
+
+  // SPI access to words 2c and 2c + 1 while reassembly handles a cell of circuit c. A read
+  // returns the word as the cell writes it back. A write of word 2c with another VPI lands
+  // after the write-back, whether it is issued in the middle of the cell or just after, so
+  // that cell is taken in SYNC and only the next one is discarded. With the VPI back the
+  // circuit goes on with one lost cell.
+  task automatic ctx_spi_during_cell(input int circuit);
+    bit [15:0] part;
+    bit [63:0] other_vpi;
+    bit [2:0] expected_sc;
+    int aims [2];
+    aims = '{8, 17};
+    while (!seq_ahead_read) wait_us(2.0);
+    spi_claim();
+
+    ind_address(MEM_RXCTX, 2 * circuit + 1);
+    expected_sc = 3'(rx_next_m[circuit] + 1);
+    seq_timed_command(circuit, 8, 16'h0001);
+    ind_wait();
+    reg_read(REG_IND_DATA0 + 7'd1, part);
+    check(part[4] && part[3:1] == expected_sc,
+          $sformatf("circuit %0d running state read during its cell: SYNC %0d, expected SC %0d, expected %0d after the cell",
+                    circuit, part[4], part[3:1], expected_sc));
+    ind_known = 0;
+
+    other_vpi = rx_context(circuit) ^ (64'h1 << 51);
+    /* verilator unroll_disable */
+    foreach (aims[trial]) begin
+      ind_data(MEM_RXCTX, other_vpi);
+      ind_address(MEM_RXCTX, 2 * circuit);
+      expected_sc = 3'(rx_next_m[circuit] + 1);
+      seq_timed_command(circuit, aims[trial], 16'h0002);
+      ind_wait();
+      seq_foreign(circuit, int'(rx_next_m[circuit] % 8), 0);
+      wait_queue_empty();
+      ind_read_part(MEM_RXCTX, 2 * circuit + 1, 1, part);
+      check(part[4] && part[3:1] == expected_sc,
+            $sformatf("circuit %0d after a context write %0d cycles into a cell: SYNC %0d, expected SC %0d, expected %0d",
+                      circuit, aims[trial], part[4], part[3:1], expected_sc));
+      ind_write(MEM_RXCTX, 2 * circuit, rx_context(circuit));
+      seq_cell(circuit, 1);
+      seq_cell(circuit, 0);
+    end
+    spi_release();
+  endtask
+
+  // No line has reached its first local SRTS sample, so no residue may move a word.
+  task automatic seq_words_nominal();
+    real word;
+    int rises;
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      word = tx_word(line, seq_release + 20000.0, $realtime - 2000.0, rises);
+      check(rises > 500 && magnitude(word - real'(FREQ_E1)) < 0.0002 * real'(FREQ_E1),
+            $sformatf("line %0d NCO word %0.0f over %0d rises before its first local SRTS sample, expected %0.0f", line,
+                      word, rises, real'(FREQ_E1)));
+    end
+  endtask
+
+  task automatic test_sequence();
+    int circuit;
+
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      line_setup(line, 1, 0, SEQ_LINE_DELAY, 0.0);
+      line_loop[line] = 1;
+      line_ref[line] = seq_circuit(line);
+      circuit_setup(seq_circuit(line), line, '0, 1, 1);
+    end
+    chip_reset();
+    irq_watch = 1;
+    clocks_slow(10.0);
+    configure(8'hFF, '0);
+    reg_write(REG_CR_GAIN, LINES_GAIN);
+    clocks_nominal();
+
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) rx_rts_send[seq_circuit(line)] = 4'(9 + line);
+
+    // ctx_cells_back_to_back: the first cells in pairs of one circuit, the pairs of every
+    // circuit back to back, with indirect reads of the receive contexts waiting on them
+    /* verilator unroll_disable */
+    foreach (circ_used[c]) if (circ_used[c]) expect_restart(c);
+    seq_loss_1_to_4(seq_circuit(0));
+    /* verilator unroll_disable */
+    for (int index = 0; index < 14; index++) seq_cell(seq_circuit(1 + index / 2), 0);
+    /* verilator unroll_disable */
+    for (int index = 0; index < 6; index++) seq_cell(seq_circuit(1), 0);
+    start_traffic(8'hFF);
+    ctrl_write(16'h0000);
+    seq_release = release_early;
+
+    fork
+      begin
+        int waiting;
+        bit [63:0] expected;
+        bit [15:0] value;
+        waiting = 0;
+        spi_claim();
+        /* verilator unroll_disable */
+        for (int line = 1; line < 5; line++) begin
+          expected = rx_context(seq_circuit(line));
+          ind_read_part(MEM_RXCTX, 2 * seq_circuit(line), 3, value);
+          check(value == expected[63:48],
+                $sformatf("receive context of circuit %0d read during the first cells: bits 63:48 %04x, expected %04x",
+                          seq_circuit(line), value, expected[63:48]));
+          reg_read(REG_IND_DATA0 + 7'd2, value);
+          check(value == expected[47:32],
+                $sformatf("receive context of circuit %0d read during the first cells: bits 47:32 %04x, expected %04x",
+                          seq_circuit(line), value, expected[47:32]));
+          if (in_queue.size() > 0) waiting++;
+        end
+        spi_release();
+        check(waiting >= 2, $sformatf("testbench timing: only %0d context reads met a queue of cells", waiting));
+        seq_reads_done = 1;
+        while (!seq_ahead_read) wait_us(2.0);
+        seq_loss_1_to_4_buffer(seq_circuit(0));
+      end
+      begin
+        seq_wait_restarts(seq_circuit(1), 1);
+        seq_loss_5_and_6(seq_circuit(1));
+      end
+      seq_loss_7(seq_circuit(2));
+      seq_loss_5_gap_2(seq_circuit(3));
+      begin
+        seq_loss_8(seq_circuit(4));
+        ctx_spi_during_cell(seq_circuit(4));
+      end
+      seq_misinserted_in_place(seq_circuit(5));
+      begin
+        seq_wait_restarts(seq_circuit(6), 1);
+        seq_misinserted_ahead(seq_circuit(6));
+      end
+      begin
+        seq_misinserted_behind(seq_circuit(7));
+        seq_misinserted_apart(seq_circuit(7));
+        seq_buffer_joins(seq_circuit(7));
+      end
+    join
+    wait_queue_empty();
+    seq_words_nominal();
+
+    expected_count[CNT_RX_CELLS] = seq_accepted;
+    expect_counters("sequence", (1 << CNT_RX_CELLS) | (1 << CNT_LOST) | (1 << CNT_MISINSERTED) | (1 << CNT_OAM) |
+                    (1 << CNT_HDR_ERROR) | (1 << CNT_POINTER) | (1 << CNT_UNDERRUN) | (1 << CNT_OVERFLOW) |
+                    (1 << CNT_TX_OVERRUN) | (1 << CNT_IN_DROP));
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      circuit = seq_circuit(line);
+      check(sink.circuit_cells[circuit] >= 3 && sb_rts_zeros[circuit] >= 1,
+            $sformatf("circuit %0d sent %0d cells, %0d of them with the residue bits of the first cycle checked", circuit,
+                      sink.circuit_cells[circuit], sb_rts_zeros[circuit]));
+      require_playout(circuit, 100);
+    end
+    check(pc_syncs[seq_circuit(7)] == 1 && pc_delay_checked[seq_circuit(7)] == 1,
+          $sformatf("circuit %0d found its stream %0d times among misinserted cells, expected once", seq_circuit(7),
+                    pc_syncs[seq_circuit(7)]));
+    check(pc_delay_checked[seq_circuit(1)] == 3 && pc_delay_checked[seq_circuit(6)] == 3,
+          $sformatf("circuits %0d and %0d restarted %0d and %0d times, expected twice each", seq_circuit(1), seq_circuit(6),
+                    pc_delay_checked[seq_circuit(1)] - 1, pc_delay_checked[seq_circuit(6)] - 1));
   endtask
 
   // run selection
@@ -1633,6 +2375,7 @@ module brodnica_ces_tb;
       "workload": test_workload();
       "lines":    test_lines();
       "control":  test_control();
+      "sequence": test_sequence();
       default:    check(0, $sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -1642,7 +2385,7 @@ module brodnica_ces_tb;
     /* verilator unroll_disable */
     foreach (expected_count[i]) expected_count[i] = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "control";
-    watchdog_us = (test_name == "control") ? 3500.0 : 6000.0;
+    if (test_name == "sequence") watchdog_us = 3000.0;
     sb_trace = $test$plusargs("trace");
     if ($value$plusargs("watchdog_us=%f", watchdog_us)) note($sformatf("watchdog at %0.0f us", watchdog_us));
     note($sformatf("run %s, core clock %0.4f ns", test_name, core_period_ns));

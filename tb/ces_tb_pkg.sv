@@ -442,6 +442,9 @@ package ces_tb_pkg;
     bit [31:0]  m;
     bit [1:0]   kind;
     bit [5:0]   nbytes;
+    bit         no_soc;
+    bit         resync;      // the circuit may lose its place in the stream from this cell on
+    bit         restart;     // the circuit's first cell after a restart
   } in_item_t;
 
   in_item_t in_queue [$];
@@ -452,14 +455,21 @@ package ces_tb_pkg;
   int       in_cells_sent = 0;
   int       in_sent_kind [2] = '{0, 0};
 
-  function automatic void queue_cell(cell_t cell_data, int circuit, longint m, int kind);
+  function automatic void queue_flagged(cell_t cell_data, int circuit, longint m, int kind, bit resync, bit restart);
     in_item_t item;
     item.cell_data = cell_data;
     item.circuit = 7'(circuit);
     item.m = 32'(m);
     item.kind = 2'(kind);
     item.nbytes = 6'd53;
+    item.no_soc = 1'b0;
+    item.resync = resync;
+    item.restart = restart;
     in_queue.push_back(item);
+  endfunction
+
+  function automatic void queue_cell(cell_t cell_data, int circuit, longint m, int kind);
+    queue_flagged(cell_data, circuit, m, kind, 0, 0);
   endfunction
 
   // Fills idle cell-in slots in the workload: mostly cells whose VPI no context holds, and
@@ -473,6 +483,9 @@ package ces_tb_pkg;
     item.m = 0;
     item.kind = 2'(KIND_OTHER);
     item.nbytes = 6'd53;
+    item.no_soc = 1'b0;
+    item.resync = 1'b0;
+    item.restart = 1'b0;
     if (topup_next % 16 == 0 && circ_used[circuit]) begin
       item.cell_data = cell_header(circ_vpi[circuit], circ_vci[circuit], 3'b101);
       topup_oam++;
@@ -900,6 +913,8 @@ package ces_tb_pkg;
 
   function automatic void note_arrival(in_item_t item);
     rx_cell_sent(item);
+    if (item.resync || item.restart) pc_resync_ok[item.circuit] = 1;
+    if (item.restart) pc_delay_wait[item.circuit] = 1;
     if (item.kind != KIND_OTHER && pc_delay_wait[item.circuit]) begin
       pc_delay_wait[item.circuit] = 0;
       pc_delay_m[item.circuit] = item.m;

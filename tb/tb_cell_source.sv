@@ -81,7 +81,7 @@ module tb_cell_source (
     if (index >= 0 && !paused) begin
       enb_n = 1'b0;
       data = current.cell_data[index];
-      soc = (index == 0);
+      soc = (index == 0) && !current.no_soc;
     end else begin
       enb_n = 1'b1;
       soc = 1'b0;
