@@ -51,8 +51,8 @@ same clock-tree database with that repair skipped, ended its main route with 9 t
 overflow, and the flow's incremental pass after it stopped on them (GRT-0116). The third
 allows that overflow in every pass. Its main route took 12.6 minutes and again left 9 tracks;
 antenna repair then found 429 violations, 245 after its first round, and inserted 493 diodes,
-and the incremental reroute after that had run over 20 minutes on one thread when the session
-ended. No detailed route, GDS or sign-off run of this pass exists yet.
+and the incremental reroute after that had run over 20 minutes on one thread when it was
+stopped. No detailed route, GDS or sign-off run of this pass exists yet.
 
 Both stalls are incremental reroutes with overflow left in the design. The next run should
 reach global routing with no overflow, so that the incremental passes have nothing to resolve:

@@ -20,12 +20,16 @@ whole sign-off run have not finished yet. RTL is frozen (see below).
 
 Open:
 
-* Run 4, the first full pass, reached global routing with 9 tracks of overflow; its detailed
-  routing, GDS and the whole `make signoff` have not completed (runs/run4_first_full_pass.rst).
+* Run 4, the first full pass, reached global routing with 9 tracks of overflow; its routing
+  stalled in the flow's incremental reroutes and was stopped, so there is no detailed route,
+  GDS or whole `make signoff` yet (runs/run4_first_full_pass.rst).
 * The power grid was reworked after run 4 placed its cells (runs/run5_power_grid.rst): the
   committed grid has been checked on a stand-in power only.
-* The mutation check misses its bars (signoff/pending); the bench's survivors are listed in
-  runs/mutants_run1.rst.
+* The mutation check missed its bars at its last run (signoff/pending). Tests for its 20
+  survivors (runs/mutants_run1.rst) and a fourth bench run were added since, and the check has
+  not been rerun. The four runs take 43 s of simulation, above the 40 s aim.
+* The GDS finishing script (`scripts/finish_gds.py`) has run only on a stand-in streamed from a
+  clock-tree database, where the kit's density deck still flagged M1Fil.h, M2Fil.h and AFil.g2.
 * The scan capture cycle is not simulated; only shift is (`tests/scan`).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 * The reset value of CR_GAIN (0x0084) does not give stable loops in the reference model;
