@@ -245,21 +245,16 @@ def counted_layers(number):
     return [(number, 0), (number, 22)], [(number, 24)]
 
 
-# Density before fill. A block that overlaps no other block (an SRAM) is measured
-# once per cell and taken as adding up. The pad ring's cells overlap their
-# neighbours, so they are merged tile by tile with the rest.
+# Density before fill. The kit's SRAMs hold millions of shapes, so each SRAM cell
+# is measured once and its instances are added. Wiring over their pins is then
+# counted twice, which put Metal4 0.7 points high on a stand-in. The rest is merged
+# tile by tile.
 
-overlapping = set()
-for instance in top.each_inst():
-    if instance.cell_index in block_cells:
-        for other in top.each_overlapping_inst(instance.bbox()):
-            if other.cell_index in block_cells and other.bbox() != instance.bbox():
-                overlapping.add(instance.cell_index)
-measured_cells = block_cells - overlapping
+sram_cells = {index for index in block_cells if layout.cell(index).name.startswith("RM_IHPSG13_")}
 deep = db.DeepShapeStore()
 
 
-def block_area(index, number):
+def sram_area(index, number):
     cell = layout.cell(index)
     counted, removed = [[db.Region(cell.begin_shapes_rec(layout.find_layer(*pair)), deep)
                          for pair in pairs if layout.find_layer(*pair) is not None]
@@ -272,9 +267,9 @@ def block_area(index, number):
     return region.area()
 
 
-area_before = {name: sum(instance_count[index] * block_area(index, number) for index in measured_cells)
+area_before = {name: sum(instance_count[index] * sram_area(index, number) for index in sram_cells)
                for name, number in DENSITY_LAYERS}
-report(f"{len(measured_cells)} block cells measured")
+report(f"{len(sram_cells)} SRAM cells measured")
 
 # Fill, one tile per task
 
@@ -316,10 +311,12 @@ def fill_tile(index):
     before = {}
     boxes = {}
 
-    # Activ and GatPoly only outside cell outlines
+    # Density before fill
     for name, number in DENSITY_LAYERS:
-        counted, removed = [shapes(tile, pairs, skipped=measured_cells) for pairs in counted_layers(number)]
+        counted, removed = [shapes(tile, pairs, skipped=sram_cells) for pairs in counted_layers(number)]
         before[name] = ((counted - removed) & db.Region(tile)).area()
+
+    # Activ and GatPoly only outside cell outlines
     keepout = (cells + blocks).sized(um(FEOL_CLEARANCE))
     keepout += shapes(halo, FEOL_LAYERS, top_only=True).sized(um(FEOL_CLEARANCE))
     keepout += shapes(halo, [(46, 21)], top_only=True).sized(um(WELL_BLOCK_CLEARANCE))

@@ -1608,15 +1608,17 @@ module brodnica_ces_tb;
   // Then H goes before L, because its rate is higher, although L's chunk is scanned first.
   // Each line starts at a chosen time so that D, H and L complete between 393 and 435 us
   // after L's start, and every one is read before its ninth spare byte overruns it.
-  localparam int RATE_D = 30;    // line 4, slots 1 to 31
+  localparam int RATE_D = 30;    // line 0, slots 1 to 31
   localparam int RATE_H = 114;   // line 5, slots 1 to 21
-  localparam int RATE_L = 20;    // line 6, slots 1 to 16
+  localparam int RATE_L = 20;    // line 1, slots 1 to 16
   localparam int RATE_F = 99;    // line 7, unstructured
 
   task automatic tx_rate_order();
     bit [63:0] turned_off;
     bit [63:0] seen;
     bit [15:0] value;
+    real word;
+    int rises;
     int order [4];
     int taken;
     real start;
@@ -1624,15 +1626,17 @@ module brodnica_ces_tb;
     clear_config();
     clear_generators();
     clear_scoreboard();
-    /* verilator unroll_disable */
-    for (int line = 4; line < 7; line++) line_setup(line, 1, 1, 64, 0.0);
+    line_setup(0, 1, 1, 64, 0.0);
+    line_setup(1, 1, 1, 64, 0.0);
+    line_setup(5, 1, 1, 64, 0.0);
     line_setup(7, 1, 0, 64, 0.0);
-    circuit_setup(RATE_D, 4, 32'hFFFF_FFFE, 1, 0);
+    circuit_setup(RATE_D, 0, 32'hFFFF_FFFE, 1, 0);
     circuit_setup(RATE_H, 5, 32'h003F_FFFE, 1, 0);
-    circuit_setup(RATE_L, 6, 32'h0001_FFFE, 1, 0);
+    circuit_setup(RATE_L, 1, 32'h0001_FFFE, 1, 0);
     circuit_setup(RATE_F, 7, '0, 1, 0);
     clocks_slow(8.0);
-    configure(8'hF0, '0);
+    configure(8'hA3, '0);
+    reg_write(REG_CR_GAIN, LINES_GAIN);
     turned_off = tx_context(RATE_D);
     turned_off[63] = 1'b0;
     ind_data(MEM_AB0, turned_off);
@@ -1645,13 +1649,42 @@ module brodnica_ces_tb;
     ctrl_write(16'h0000);
     wait_us(2.0);
     start = $realtime;
-    line_run[6] = 1;
+    line_run[1] = 1;
     wait_us(20.0);
     line_run[7] = 1;
     wait_us(20.0);
     line_run[5] = 1;
     wait_us(40.0);
-    line_run[4] = 1;
+    line_run[0] = 1;
+
+    // LOOP_ENABLE set four times on the structured lines, each time for about 55 us: no fill
+    // update is due for 128 frames after it, although LINE_FILL is 0 and LINE_DELAY 64. An
+    // update would move the word by 64 x 2^15, about 3%. Each period ends a growing number of
+    // core cycles later, so the writes land in both phases of the recovery engine's turns.
+    /* verilator unroll_disable */
+    for (int period = 0; period < 4; period++) begin
+      /* verilator unroll_disable */
+      for (int line = 0; line < 7; line++) begin
+        if (slot_circuit[line][1] < 0) continue;
+        line_loop[line] = 1;
+        reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
+        loop_on[line] = spi.last_rise;
+      end
+      if (period == 3) break;
+      wait_us(55.0);
+      #(real'(period) * core_period_ns);
+      /* verilator unroll_disable */
+      for (int line = 0; line < 7; line++) begin
+        if (!line_loop[line]) continue;
+        word = tx_word(line, loop_on[line] + 3000.0, $realtime, rises);
+        check(rises > 80 && magnitude(word - real'(FREQ_E1)) < 0.001 * real'(FREQ_E1),
+              $sformatf("line %0d NCO word %0.0f over %0d rises within 128 frames of LOOP_ENABLE, expected %0.0f", line,
+                        word, rises, real'(FREQ_E1)));
+        line_loop[line] = 0;
+        reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
+        line_loop[line] = 1;
+      end
+    end
 
     // D completes 392.5 us after L's start and would overrun at 427.5 us
     #(start + 402600.0 - $realtime);
@@ -1670,6 +1703,14 @@ module brodnica_ces_tb;
     wait_us(5.0);
     check(sink.circuit_cells[RATE_D] == 0, $sformatf("circuit %0d sent %0d cells after software turned it off",
                                                      RATE_D, sink.circuit_cells[RATE_D]));
+    /* verilator unroll_disable */
+    foreach (loop_on[line]) begin
+      if (!line_loop[line]) continue;
+      word = tx_word(line, loop_on[line] + 3000.0, $realtime - 2000.0, rises);
+      check(rises > 250 && magnitude(word - real'(FREQ_E1)) < 0.0002 * real'(FREQ_E1),
+            $sformatf("line %0d NCO word %0.0f over %0d rises within 128 frames of LOOP_ENABLE, expected %0.0f", line, word,
+                      rises, real'(FREQ_E1)));
+    end
     reg_read(REG_CNT + CNT_TX_OVERRUN, value);
     check(value == 0, $sformatf("CNT_TX_OVERRUN %0d after the stall, expected 0", value));
 
@@ -1698,7 +1739,7 @@ module brodnica_ces_tb;
     ctrl_write(16'h0003);
     sink.enabled = 0;
     /* verilator unroll_disable */
-    for (int line = 4; line < 8; line++) line_run[line] = 0;
+    for (int line = 0; line < 8; line++) line_run[line] = 0;
   endtask
 
   task automatic test_control();
@@ -2082,6 +2123,41 @@ module brodnica_ces_tb;
     seq_wait_restarts(circuit, 3);
   endtask
 
+  // Each zero running state written to word 7 starts a new SC = 0 cell, which copies the
+  // residue recorded with its first byte into bits 27:24. The line has taken no transmit
+  // sample yet, so the copy must read 0 every time. Sampling starts just after the circuit
+  // has sent a cell, so no completed cell is lost, and the transmit scoreboard starts the
+  // circuit afresh after the last write. IND_BUSY is not polled here, because every next
+  // frame starts later than the 256 core cycles in which an access completes.
+  task automatic seq_residue_copies(input int circuit, input int samples);
+    bit [15:0] value;
+    int mem;
+    int word;
+    int sent;
+    mem = MEM_AB0 + circuit % 2;
+    word = 8 * (circuit / 2) + 7;
+    sent = sink.circuit_cells[circuit];
+    while (sink.circuit_cells[circuit] == sent) wait_us(2.0);
+    spi_claim();
+    repeat (samples) begin
+      sb_fresh[circuit] = seg_nbits[circ_line[circuit]];
+      ind_data(mem, tx_context(circuit));
+      ind_address(mem, word);
+      reg_write(REG_IND_CMD, 16'h0002);
+      sb_started[circuit] = 0;
+      sb_first_bit[circuit] = -1;
+      sb_rts_values[circuit] = 0;
+      wait_us(8.0);
+      reg_write(REG_IND_CMD, 16'h0001);
+      reg_read(REG_IND_DATA0 + 7'd1, value);
+      ind_known = 0;
+      check(value[1] && value[11:8] == 4'h0,
+            $sformatf("circuit %0d residue copied into its context before any transmit sample: SEEN %0d, residue %0d",
+                      circuit, value[1], value[11:8]));
+    end
+    spi_release();
+  endtask
+
   // Seven cells lost: the next one has d = 7 and is discarded, and the one after it has
   // d = 0 and is written eight cells early, which is where the stream model puts it.
   task automatic seq_loss_7(input int circuit);
@@ -2188,7 +2264,9 @@ module brodnica_ces_tb;
     real edge_time;
     real handled;
     real frame_start;
+    in_item_t item;
     wait_queue_empty();
+    source.enabled = 0;
     edge_time = aligned_utopia_edge($realtime + 4000.0);
     handled = edge_time + 54.0 * 40.0 + 4.0 * core_period_ns;
     frame_start = handled + real'(aim - 7) * core_period_ns - 2350.0;
@@ -2198,8 +2276,12 @@ module brodnica_ces_tb;
         reg_write(REG_IND_CMD, command);
       end
       begin
+        // cells that other cases queued meanwhile wait behind this one
         #(edge_time - 39.0 - $realtime);
         seq_cell(circuit, 0);
+        item = in_queue.pop_back();
+        in_queue.push_front(item);
+        source.enabled = 1;
       end
     join
   endtask
@@ -2325,7 +2407,10 @@ module brodnica_ces_tb;
         seq_wait_restarts(seq_circuit(1), 1);
         seq_loss_5_and_6(seq_circuit(1));
       end
-      seq_loss_7(seq_circuit(2));
+      begin
+        seq_loss_7(seq_circuit(2));
+        seq_residue_copies(seq_circuit(2), 5);
+      end
       seq_loss_5_gap_2(seq_circuit(3));
       begin
         seq_loss_8(seq_circuit(4));

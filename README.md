@@ -25,9 +25,8 @@ Open:
   GDS or whole `make signoff` yet (runs/run4_first_full_pass.rst).
 * The power grid was reworked after run 4 placed its cells (runs/run5_power_grid.rst): the
   committed grid has been checked on a stand-in power only.
-* The mutation check missed its bars at its last run (signoff/pending). Tests for its 20
-  survivors (runs/mutants_run1.rst) and a fourth bench run were added since, and the check has
-  not been rerun. The four runs take 43 s of simulation, above the 40 s aim.
+* The mutation check catches 27 of 30 and 16 of 20 mutants (85% and 70% needed). The four
+  bench runs take 46 s of simulation here, above the 40 s aim.
 * The GDS finishing script (`scripts/finish_gds.py`) has run only on a stand-in streamed from a
   clock-tree database, where the kit's density deck still flagged M1Fil.h, M2Fil.h and AFil.g2.
 * The scan capture cycle is not simulated; only shift is (`tests/scan`).
