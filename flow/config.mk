@@ -110,5 +110,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 # stopped, and placement-based setup reads worse there than after extraction.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Antennas are repaired on the detailed routes, where the router's own passes are multi-threaded.
+# At global route the diodes' incremental reroute ran over 20 minutes on one thread in run 4.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
 # fill cells only, since the kit's decap cells break rule M1.b next to routed Metal1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
