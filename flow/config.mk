@@ -115,5 +115,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# fill cells only, since the kit's decap cells break rule M1.b next to routed Metal1
+# Decap fills the rows before detailed routing (flow/decap.tcl). What is left after routing
+# takes plain fill cells, since decap placed there breaks rule M1.b next to routed Metal1.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
