@@ -2,7 +2,8 @@
 # Brodnica-CES from RTL to the finished GDS
 #
 # Placement and its checks (flow/run_to_place.sh), then the clock tree, routing, fill and
-# the final database, then the seal ring and density fill (scripts/finish_gds.py).
+# the final database, the timing ECO (flow/eco.tcl, variant base_eco), then the seal ring and
+# density fill (scripts/finish_gds.py).
 # A failed placement check is reported and the run goes on, so that the sign-off sees
 # every miss; a failed flow step stops it.
 #
@@ -28,10 +29,22 @@ fi
 set -e
 "${orfs[@]}" finish
 
+# timing ECO on the routed database, as a variant of its own
+eco_variant=${variant}_eco
+eco_results=$work/results/ihp-sg13g2/brodnica_ces/$eco_variant
+eco=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work"
+     FLOW_VARIANT="$eco_variant" NUM_CORES="${NUM_CORES:-8}")
+mkdir -p "$eco_results"
+cp "$results/6_final.odb" "$eco_results/6_eco_in.odb"
+cp "$results/6_final.sdc" "$eco_results/6_eco_in.sdc"
+"${eco[@]}" run RUN_SCRIPT="$project/flow/eco_extract.tcl" RUN_LOG_NAME_STEM=6_0_extract
+"${eco[@]}" run RUN_SCRIPT="$project/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
+"${eco[@]}" do-6_report do-gds
+
 mkdir -p build/final
 PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
   klayout -n sg13g2 -zz -r scripts/finish_gds.py \
-  -rd input="$results/6_final.gds" -rd output=build/final/brodnica_ces.gds
+  -rd input="$eco_results/6_final.gds" -rd output=build/final/brodnica_ces.gds
 
 if [ "$place_status" -ne 0 ]; then
   echo "placement checks failed (see above); the flow went on to GDS"

@@ -1,0 +1,111 @@
+# Timing ECO on the routed database
+#
+# Runs in the flow's environment (make run RUN_SCRIPT=flow/eco.tcl FLOW_VARIANT=...) on a
+# copy of the routed and filled database, and writes 6_1_fill.odb for the flow's final report
+# and GDS steps. Repair reads the parasitics that flow/eco_extract.tcl extracted from the
+# routes, at both corners; the final report extracts the result again.
+# Decap and fill come out for the repair and go back before the incremental detailed route,
+# so that the router sees the decap's Metal1.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_in.sdc
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+proc read_parasitics {spef} {
+  if {[env_var_exists_and_non_empty CORNERS]} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc report_slack {title} {
+  puts "eco: $title"
+  report_worst_slack -max -digits 3
+  report_tns -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -min -digits 3
+}
+
+# timing before. The repair has no estimate for the nets that it changes (EST-0027), and
+# mixing estimates with the SPEF stops it (EST-0104), so it works with margins.
+set_propagated_clock [all_clocks]
+read_parasitics $results/6_eco_in.spef
+report_slack "routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_before.rpt
+report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $reports/eco_hold_before.rpt
+
+# where every instance stands and what it connects, to find what the repair changes
+proc instance_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName] $nets]
+}
+
+array set before {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    set before([$inst getName]) [instance_state $inst]
+  }
+}
+
+global_route -start_incremental
+remove_fillers
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# repair, with the route's parasitics
+repair_design -verbose
+repair_timing -setup -setup_margin 0.02 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+report_slack "repaired, changed nets estimated"
+detailed_placement
+check_placement -verbose
+
+# nets whose pins were added, moved or changed lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [instance_state $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+set wires 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr wires
+  }
+}
+puts "eco: [dict size $touched] nets touched, $wires wires removed"
+
+# the touched nets routed, with decap back in the free sites first
+global_route -end_incremental -allow_congestion
+source $::env(PROJECT_DIR)/flow/decap.tcl
+detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $results/6_1_fill.odb
+orfs_write_sdc $results/6_1_fill.sdc
