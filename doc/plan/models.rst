@@ -6,7 +6,8 @@ I.363.1 sequence count between a far-end sender and one circuit of reassembly, a
 read-modify-writes of reassembly and segmentation against SPI indirect access. ``make model``
 (model/murphi/Makefile) generates each verifier with rumur, compiles it with
 ``cc -O2 -mcx16 -pthread``, runs it on four threads and prints the number of states and the
-verdict. A run that takes longer than five minutes fails.
+verdict. A run that takes longer than five minutes fails. The figures in the table are the ones
+that ``make model`` printed.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -22,15 +23,16 @@ verdict. A run that takes longer than five minutes fails.
      - about 30 s
    * - context_pipeline.m
      - u_rxctx with two circuits, u_ab[0] with circuits 0 and 2, one SPI engine
-     - 216,552
-     - 30 to 45 s
+     - 206,510
+     - about 30 s
 
 Both models pass. Each check in them has also been seen to fail, on copies of the models with
 one rule changed, and the traces of those runs are summarized below. Cover lines confirm that
 the models reach the cases that matter (a loss of 7 or 8, a foreign cell taken as a loss, an SPI
-write landing right behind a write-back, the longest SPI wait). Note that rumur checks liveness
-only when every cover line has been hit, so a cover that is never hit also hides the liveness
-result.
+write landing right behind a write-back, the longest SPI wait, a completed cell cleared by the
+sweep after CORE_RESET, an SPI write of word 7 landing just before the sweep). Note that rumur
+checks liveness only when every cover line has been hit, so a cover that is never hit also hides
+the liveness result.
 
 Sequence count
 ~~~~~~~~~~~~~~
@@ -121,20 +123,34 @@ three cycles after the grant, as in the memories section. Each SRAM has one port
      - read word 7, one or two payload reads, write back word 7 (none when word 7 holds no
        complete cell)
      - 5 or 6 cycles
+   * - running-state sweep
+     - a write of word 7 of each circuit, one a cycle, with the mask that keeps SC, POINTER and
+       the software fields, after every release of CORE_RESET
+     - 2 cycles
    * - SPI indirect access
      - read of word 2c + 1 or word 7, write of word 2c, of word 2c + 1 (0) or of word 7 (TX_ENABLE
        0 or 1, running state 0), one at a time
      - 1 cycle
 
 The words hold only what the checks need: RX_ENABLE, HUNT or SYNC, TX_ENABLE and whether word 7
-holds a completed cell that has not been sent. The tables are in the model too: the restart
+holds a completed cell that has not been sent. Each write of word 7 carries its mask (the whole
+word for SPI, bits 31:0 for a line byte, READY alone for a cell build, the cell fields for the
+sweep). Word 7 also carries a model-only bit that marks cell fields which may hold line bytes
+received before the last CORE_RESET. The reset sets it in every word 7 and in a line byte's
+write-back that is still in the pipeline, a line byte's write-back copies it from the word it
+read, and an SPI write or the sweep clears it. The tables are in the model too: the restart
 flags (set by a playout restart at any cycle, by a second misinserted cell and by CORE_RESET)
-and the ready map. CORE_RESET can come in any cycle and stops every job without its write-back.
-The arbiter is the stated rule and nothing more: the datapath always gets the port, and SPI gets
-it only in a cycle in which the engine holds no context of that SRAM and starts no job.
-Segmentation runs one job at a time, as the transmit path section decides. The two SRAMs share
-only the SPI engine, which serves one access at a time, so each is explored from its own start
-state. The checks are:
+and the ready map.
+
+CORE_RESET can be set in any cycle and held for any number of cycles. It stops every job
+without its write-back, and SPI is served while it is held. From the cycle of the release,
+segmentation writes word 7 of circuit 0 and then of circuit 1, and starts no job until the
+second write has been granted. A reset during the sweep starts it again at the next release.
+The arbiter is the stated rule and nothing more: the datapath, the sweep included, always gets
+the port, and SPI gets it only in a cycle in which the engine holds no context of that SRAM and
+starts no job. Segmentation runs one job at a time, as the transmit path section decides. The two
+SRAMs share only the SPI engine, which serves one access at a time, so each is explored from its
+own start state. The checks are:
 
 * Ownership. Two read-modify-writes of one word never overlap.
 * Order. SPI never reads a word between a job's read and its write-back, nor writes word 2c
@@ -144,6 +160,12 @@ state. The checks are:
 * After a restart, the circuit's next cell is handled in HUNT, unless a HUNT cell has been
   written since.
 * A cell is sent only when word 7 holds a completed cell of an enabled circuit.
+* No cell that was waiting or part-built at CORE_RESET is sent, and none is counted as
+  TX_OVERRUN. A cell build that sends a cell, and a line byte that overruns one, must find the
+  model-only bit clear.
+* TX_ENABLE of every circuit always holds the value of the last SPI write of its word 7, also
+  when that write lands just before the sweep or is made during it.
+* An SPI access that arrives while the sweep writes is served after the sweep's last write.
 * An SPI access waits at most 14 model cycles.
 * Every circuit can always send and receive again (liveness).
 
@@ -153,9 +175,25 @@ follows from the rates, since a cell arrives at most every 247 cycles and is han
 supports. With that, the longest SPI wait is two model cells (14 cycles, and the cover line
 reaches it). In the RTL that is two cells of at most 60 cycles each plus the three pipeline cycles.
 
+The sweep lengthens the longest wait on u_ab[0] from 12 to 13 model cycles. That stays within
+the bound set by reassembly, so the bound is unchanged. An SPI access that arrives in the first
+sweep cycle waits for the second, and then for a line byte (5 cycles) and a cell build (6
+cycles), because the ready map is empty after the reset and only a byte that completes a cell can
+start a build. Without the sweep the worst case on u_ab[0] is two cell builds (12 cycles). Both
+figures come from copies of the model with a lower bound for u_ab[0] alone. With the sweep, 12
+fails with the trace in the findings below and 13 passes. Without it, 11 fails and 12 passes.
+
+The model lets a line byte take the port in the cycle it starts, which is pessimistic. In the RTL
+a byte job first uses the assembly buffer five cycles after it starts, so an access that arrives
+during the 64-cycle sweep is granted in the first cycle after it. A read whose ``ind_req`` rises
+in the first sweep cycle is granted 64 cycles later and brings ``ind_done`` 4 cycles after that,
+68 cycles in all.
+
 The model leaves out u_ab[1] (the same as u_ab[0]), the jitter buffers, u_tsmap, BIST, the
 payload contents, the filler queue, the slot-lookup and filler reads of u_rxctx (read only, ahead
-of SPI, so they can only lengthen the wait), and the SPI clock-domain crossing. A cell build is
+of SPI, so they can only lengthen the wait), and the SPI clock-domain crossing. Its sweep covers
+the two modelled circuits in 2 cycles instead of 64 words in 64 cycles, and SC, POINTER and the
+fill of a cell are not modelled, so a line byte may complete a cell at any time. A cell build is
 assumed to test the cell-out FIFO for space before it reads word 7, so it holds no context while
 it waits.
 
@@ -200,8 +238,29 @@ Findings
        still holds the completed cell, no byte can complete another, and the circuit never sends
        again (liveness).
      - After a datapath reset, segmentation clears the cell fields of every circuit's word 7
-       (transmit path section), so the circuit starts its next cell afresh. The model predates
-       this rule and resolves the case with an overrun of the stale cell instead.
+       before its first job, so the circuit starts its next cell afresh. The model includes the
+       sweep, and the case passes.
+   * - no sweep after the release (deliberate fault)
+     - CORE_RESET is set in cycle 1. In cycle 2 a line byte of circuit 0 reads word 7, whose cell
+       fields predate the reset, and its write-back in cycle 6 completes the cell and marks it
+       ready. The build reads word 7 in cycle 7 and decides in cycle 10 to send the cell.
+     - None, the fault shows the check works. With the send check taken out, the same fault
+       fails the overrun check when a second byte overwrites that cell in cycle 11.
+   * - sweep written without its mask (deliberate fault)
+     - CORE_RESET is set in cycle 1. The sweep's write of circuit 0 is granted in cycle 2 and
+       clears TX_ENABLE, which software had set to 1.
+     - None.
+   * - sweep gives a cycle to a waiting SPI access (deliberate fault)
+     - CORE_RESET is set in cycle 1. An SPI read of word 7 arrives in cycle 2 while the sweep
+       writes circuit 0, is granted in cycle 3, and reaches the macro one cycle before the sweep's
+       write of circuit 1.
+     - None.
+   * - SPI wait on u_ab[0] bounded at 12
+     - CORE_RESET is set in cycle 1. An SPI read of word 7 arrives in cycle 2 with the sweep's
+       first write. A line byte starts in cycle 4 and completes a cell in cycle 8, and the cell
+       build of cycles 9 to 14 reads two payload words. SPI is granted in cycle 15, after 13
+       cycles.
+     - The bound of 14 stands.
    * - three cells back to back
      - SPI asks in cycle 1 and waits 15 cycles.
      - The SPI wait is bounded by the traffic, not by the arbiter.
@@ -219,12 +278,14 @@ from the grant of its first read to the grant of its write-back, or to the cycle
 ends without one. SPI may be granted in the very next cycle, because its access then reaches the
 macro one cycle after the write-back. A job that starts takes the port from a waiting SPI access.
 A cell that reassembly was handling when CORE_RESET came is not written back, and an access
-already in the request register still completes. A completed cell that was waiting at CORE_RESET
-is never sent. The model counts it as one TX_OVERRUN when the first byte reaches it; the RTL
-instead clears every circuit's cell fields after the reset and counts nothing, and the model has
-not been updated to that rule. Software that reads word 7 of an enabled circuit and writes it back loses whatever
-the line bytes changed in between, so the running state is written only as 0, when a circuit is
-enabled.
+already in the request register still completes. A line byte's write-back of word 7 can be such
+an access, so it lands after the reset with running state from before it, and the sweep then
+clears its cell fields. A cell that was part-built or waiting at CORE_RESET is therefore never
+sent and never counted. The sweep is a masked write, not a read-modify-write, so it opens no
+window that an SPI write could fall into. An SPI write of word 7 that lands just before the sweep
+keeps its software fields, and one made during the sweep waits for its end. Software that reads
+word 7 of an enabled circuit and writes it back loses whatever the line bytes changed in between,
+so the running state is written only as 0, when a circuit is enabled.
 
 Bench tests
 ~~~~~~~~~~~
@@ -257,3 +318,9 @@ Each counterexample and each row of the outcome table is a test of the top-level
   job of the same circuit.
 * ``ctx_core_reset_waiting_cell``: CORE_RESET with a completed cell waiting, the cell dropped
   without a count, the circuit sending again from a fresh cell, and SPI served during the reset.
+* ``ctx_core_reset_part_built_cell``: CORE_RESET in the cycle after a byte job's write-back is
+  granted, with a cell part-built, and the circuit's first cell after the release holding only
+  bytes received after it.
+* ``ctx_spi_around_sweep``: SPI writes of word 7 in the last cycle of CORE_RESET and in the first
+  cycle after the release, each keeping its software fields through the sweep, and a read made
+  in the first cycle after the release, served in the first cycle after the sweep.

@@ -1,16 +1,20 @@
 -- Context read-modify-write in u_rxctx and u_ab[0] against SPI indirect access
 
 const
+  CIRCUIT_LAST : 1;
   CELLS_BACK_TO_BACK : 2;
   JOBS_BACK_TO_BACK : 2;
   SOFTWARE_WAIT_MAX : 14;
 
 type
-  circuit_t : 0 .. 1;
+  circuit_t : 0 .. CIRCUIT_LAST;
   memory_t : enum { RXCTX, ASSEMBLY };
   word_t : enum { CONFIG, STATE, CONTEXT, PAYLOAD };
-  agent_t : enum { REASSEMBLY, LINE_BYTE, CELL_BUILD, SOFTWARE };
+  agent_t : enum { REASSEMBLY, LINE_BYTE, CELL_BUILD, SWEEP, SOFTWARE };
   operation_t : enum { READ, WRITE };
+
+  -- bit mask of a word 7 write
+  mask_t : enum { WHOLE_WORD, RUNNING_STATE, READY_BIT, CELL_FIELDS };
 
   -- write data is abstracted to the fields that the checks use
   access_t : record
@@ -22,6 +26,9 @@ type
     enabled : boolean;
     hunt : boolean;
     complete : boolean;
+    mask : mask_t;
+    before_reset : boolean;
+    arrived_in_sweep : boolean;
   end;
 
   receive_phase_t : enum { RX_IDLE, RX_READ_STATE, RX_WAIT, RX_CONFIG, RX_STATE, RX_PROCESS,
@@ -46,6 +53,11 @@ var
   rx_hunt : array [circuit_t] of boolean;
   tx_enabled : array [circuit_t] of boolean;
   tx_complete : array [circuit_t] of boolean;
+
+  -- The cell fields of word 7 may hold line bytes received before the last
+  -- CORE_RESET. Set at the reset, carried by the byte job's write-back and
+  -- cleared by a software write or the sweep.
+  tx_before_reset : array [circuit_t] of boolean;
 
   -- flop tables
   restart : array [circuit_t] of boolean;
@@ -73,6 +85,12 @@ var
   build_enabled : boolean;
   build_complete : boolean;
   assembly_run : 0 .. JOBS_BACK_TO_BACK;
+  line_before_reset : boolean;
+  build_before_reset : boolean;
+
+  -- running-state sweep after CORE_RESET
+  sweep_active : boolean;
+  sweep_circuit : circuit_t;
 
   -- SPI indirect engine
   software_phase : software_phase_t;
@@ -86,6 +104,7 @@ var
   line_window : window_t;
   build_window : window_t;
   must_hunt : array [circuit_t] of boolean;
+  software_enabled : array [circuit_t] of boolean;
 
 function memory_of(word : word_t) : memory_t;
 begin
@@ -188,6 +207,7 @@ begin
         open_window(line_window, a.circuit);
         line_enabled := tx_enabled[a.circuit];
         line_complete := tx_complete[a.circuit];
+        line_before_reset := tx_before_reset[a.circuit];
       end;
     elsif a.word = CONTEXT then
       assert !line_window.stale "line-byte write-back overwrites another write of word 7";
@@ -201,12 +221,21 @@ begin
         open_window(build_window, a.circuit);
         build_enabled := tx_enabled[a.circuit];
         build_complete := tx_complete[a.circuit];
+        build_before_reset := tx_before_reset[a.circuit];
       end;
     elsif a.word = CONTEXT then
       assert !build_window.stale "cell-build write-back overwrites another write of word 7";
       close_window(build_window);
     end;
+  case SWEEP:
   case SOFTWARE:
+    assert !(a.arrived_in_sweep
+             & (sweep_active
+                | (request_stage[ASSEMBLY].valid & request_stage[ASSEMBLY].agent = SWEEP)))
+      "SPI access that arrived in the sweep served before the sweep's last write";
+    if a.operation = WRITE & a.word = CONTEXT then
+      software_enabled[a.circuit] := a.enabled;
+    end;
     software_phase := SW_IDLE;
     clear_access(software_access);
   else
@@ -220,8 +249,11 @@ begin
     case STATE:
       rx_hunt[a.circuit] := a.hunt;
     case CONTEXT:
-      if a.agent = SOFTWARE then
+      if a.mask = WHOLE_WORD then
         tx_enabled[a.circuit] := a.enabled;
+      end;
+      if a.mask != READY_BIT then
+        tx_before_reset[a.circuit] := a.before_reset;
       end;
       tx_complete[a.circuit] := a.complete;
     case PAYLOAD:
@@ -242,6 +274,8 @@ begin
     rx_hunt[c] := true;
     tx_enabled[c] := true;
     tx_complete[c] := false;
+    tx_before_reset[c] := false;
+    software_enabled[c] := true;
     restart[c] := false;
     ready[c] := false;
     must_hunt[c] := false;
@@ -267,6 +301,10 @@ begin
   undefine build_enabled;
   undefine build_complete;
   assembly_run := 0;
+  undefine line_before_reset;
+  undefine build_before_reset;
+  sweep_active := false;
+  undefine sweep_circuit;
 
   software_phase := SW_IDLE;
   clear_access(software_access);
@@ -307,8 +345,10 @@ begin
       result := access(SOFTWARE, READ, circuit, CONTEXT);
     case 1, 2:
       result := access(SOFTWARE, WRITE, circuit, CONTEXT);
+      result.mask := WHOLE_WORD;
       result.enabled := choice >= 5;
       result.complete := false;
+      result.before_reset := false;
     else
       error "unknown software access";
     end;
@@ -325,12 +365,14 @@ end;
 --     LINE_WRITE_BACK 1 completes a cell, 2 overruns the unsent one
 --   build_choice: BUILD_IDLE 1+c builds ready circuit c, BUILD_DECIDE 1 reads
 --     a second payload word
+--   reset: CTRL.CORE_RESET is set in this cycle
 procedure core_cycle(receive_choice : 0 .. 2; line_choice : 0 .. 2; build_choice : 0 .. 2;
                      software_choice : 0 .. 8; restart_event : 0 .. 2; reset : boolean);
 var
   receive_request : access_t;
   line_request : access_t;
   build_request : access_t;
+  sweep_request : access_t;
   restart_clear : boolean;
   restart_set : boolean;
   receive_active : boolean;
@@ -347,6 +389,7 @@ begin
   clear_access(receive_request);
   clear_access(line_request);
   clear_access(build_request);
+  clear_access(sweep_request);
   restart_clear := false;
   restart_set := false;
 
@@ -368,6 +411,31 @@ begin
       restart[c] := true;
       must_hunt[c] := true;
       ready[c] := false;
+    end;
+
+    -- Mark every word 7 as holding old line bytes, and also a byte-job
+    -- write-back in the macro stage, because that one still lands.
+    if checked_memory = ASSEMBLY then
+      for c : circuit_t do
+        tx_before_reset[c] := true;
+      end;
+      if macro_stage[ASSEMBLY].valid & macro_stage[ASSEMBLY].agent = LINE_BYTE
+         & macro_stage[ASSEMBLY].operation = WRITE
+         & macro_stage[ASSEMBLY].word = CONTEXT then
+        macro_stage[ASSEMBLY].before_reset := true;
+      end;
+      sweep_active := true;
+      sweep_circuit := 0;
+    end;
+
+    -- a waiting SPI access is served in this cycle, so it waits for no sweep
+    if software_phase = SW_WAIT then
+      software_access.arrived_in_sweep := false;
+    end;
+    for m : memory_t do
+      if macro_stage[m].valid & macro_stage[m].agent = SOFTWARE then
+        macro_stage[m].arrived_in_sweep := false;
+      end;
     end;
   end;
 
@@ -441,6 +509,20 @@ begin
     undefine receive_circuit;
   end;
 
+  -- running-state sweep, one word a cycle from the release on
+  if sweep_active & !reset then
+    sweep_request := access(SWEEP, WRITE, sweep_circuit, CONTEXT);
+    sweep_request.mask := CELL_FIELDS;
+    sweep_request.complete := false;
+    sweep_request.before_reset := false;
+    if sweep_circuit = CIRCUIT_LAST then
+      sweep_active := false;
+      undefine sweep_circuit;
+    else
+      sweep_circuit := sweep_circuit + 1;
+    end;
+  end;
+
   -- segmentation, one transmit context of the buffer at a time
   assembly_active := line_phase != LINE_IDLE | build_phase != BUILD_IDLE;
   switch line_phase
@@ -467,6 +549,8 @@ begin
     end;
   case LINE_WRITE_BACK:
     line_request := access(LINE_BYTE, WRITE, line_circuit, CONTEXT);
+    line_request.mask := RUNNING_STATE;
+    line_request.before_reset := line_before_reset;
     switch line_choice
     case 0:
       line_request.complete := line_complete;
@@ -475,6 +559,7 @@ begin
       ready[line_circuit] := true;
     case 2:
       -- the unsent cell is overwritten and its sequence count spent
+      assert !line_before_reset "TX_OVERRUN counted for a cell from before the reset";
       line_request.complete := false;
     else
       error "unknown line-byte outcome";
@@ -487,6 +572,7 @@ begin
     undefine line_circuit;
     undefine line_enabled;
     undefine line_complete;
+    undefine line_before_reset;
   end;
 
   switch build_phase
@@ -509,6 +595,7 @@ begin
     if build_enabled & build_complete then
       assert tx_enabled[build_circuit] & tx_complete[build_circuit]
         "cell built from a context that holds no completed cell";
+      assert !build_before_reset "cell sent with line bytes from before the reset";
       build_request := access(CELL_BUILD, READ, build_circuit, PAYLOAD);
       if build_choice = 1 then
         build_phase := BUILD_PAYLOAD;
@@ -524,6 +611,7 @@ begin
     build_phase := BUILD_WRITE_BACK;
   case BUILD_WRITE_BACK:
     build_request := access(CELL_BUILD, WRITE, build_circuit, CONTEXT);
+    build_request.mask := READY_BIT;
     build_request.complete := false;
     build_phase := BUILD_IDLE;
   else
@@ -533,6 +621,7 @@ begin
     undefine build_circuit;
     undefine build_enabled;
     undefine build_complete;
+    undefine build_before_reset;
   end;
 
   if !assembly_active then
@@ -542,12 +631,14 @@ begin
   -- SPI indirect engine
   if software_choice != 0 then
     software_access := software_request(software_choice);
+    software_access.arrived_in_sweep := sweep_request.valid;
     software_phase := SW_WAIT;
     software_wait := 0;
   end;
 
-  -- arbiters: the datapath always wins, SPI only while no context is held, and
-  -- a datapath reset leaves every engine idle, so SPI is served at once
+  -- arbiters: the datapath (the sweep too) always wins, SPI only while no
+  -- context is held, and a datapath reset leaves every engine idle, so SPI is
+  -- served at once
   request_stage[RXCTX] := receive_request;
   if !receive_request.valid & software_phase = SW_WAIT
      & memory_of(software_access.word) = RXCTX
@@ -555,7 +646,9 @@ begin
     request_stage[RXCTX] := software_access;
   end;
 
-  if line_request.valid then
+  if sweep_request.valid then
+    request_stage[ASSEMBLY] := sweep_request;
+  elsif line_request.valid then
     request_stage[ASSEMBLY] := line_request;
   elsif build_request.valid then
     request_stage[ASSEMBLY] := build_request;
@@ -609,7 +702,7 @@ end;
 function line_choice_valid(choice : 0 .. 2; reset : boolean) : boolean;
 begin
   return choice = 0
-    | (line_phase = LINE_IDLE & build_phase = BUILD_IDLE & !reset
+    | (line_phase = LINE_IDLE & build_phase = BUILD_IDLE & !reset & !sweep_active
        & assembly_run < JOBS_BACK_TO_BACK)
     | (line_phase = LINE_WRITE_BACK & !reset
        & ((choice = 1 & !line_complete) | (choice = 2 & line_complete)));
@@ -620,7 +713,7 @@ function build_choice_valid(choice : 0 .. 2; line_choice : 0 .. 2; reset : boole
 begin
   return choice = 0
     | (build_phase = BUILD_IDLE & line_phase = LINE_IDLE & line_choice = 0 & !reset
-       & assembly_run < JOBS_BACK_TO_BACK & ready[choice - 1])
+       & !sweep_active & assembly_run < JOBS_BACK_TO_BACK & ready[choice - 1])
     | (build_phase = BUILD_DECIDE & !reset & choice = 1);
 end;
 
@@ -679,8 +772,35 @@ cover "software served during core reset"
 cover "software waits the longest"
   software_phase = SW_WAIT & software_wait = SOFTWARE_WAIT_MAX;
 
+cover "byte-job write-back lands after the reset"
+  macro_stage[ASSEMBLY].valid & macro_stage[ASSEMBLY].agent = LINE_BYTE
+  & macro_stage[ASSEMBLY].operation = WRITE & macro_stage[ASSEMBLY].word = CONTEXT
+  & macro_stage[ASSEMBLY].before_reset;
+
+cover "sweep clears a completed cell"
+  macro_stage[ASSEMBLY].valid & macro_stage[ASSEMBLY].agent = SWEEP
+  & tx_complete[macro_stage[ASSEMBLY].circuit];
+
+cover "software write of word 7 lands just before the sweep's write"
+  macro_stage[ASSEMBLY].valid & macro_stage[ASSEMBLY].agent = SOFTWARE
+  & macro_stage[ASSEMBLY].operation = WRITE
+  & request_stage[ASSEMBLY].valid & request_stage[ASSEMBLY].agent = SWEEP
+  & request_stage[ASSEMBLY].circuit = macro_stage[ASSEMBLY].circuit;
+
+cover "software changes TX_ENABLE during the sweep"
+  software_phase = SW_WAIT & software_access.arrived_in_sweep
+  & software_access.operation = WRITE
+  & software_access.enabled != tx_enabled[software_access.circuit];
+
+cover "software waits for the sweep, a byte job and a cell job"
+  software_phase = SW_WAIT & software_access.arrived_in_sweep
+  & build_phase = BUILD_WRITE_BACK;
+
 cover "completed cell left without its ready flag by a reset"
   core_reset & exists c : circuit_t do tx_complete[c] & !ready[c] end;
+
+invariant "SPI write of TX_ENABLE lost"
+  forall c : circuit_t do tx_enabled[c] = software_enabled[c] end;
 
 ruleset c : circuit_t do
   liveness "every transmit circuit can always send"
