@@ -6,7 +6,7 @@ FLOW_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base
 NUM_CORES ?= 8
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test model-test fifo-test bench coverage mutants place early trial-route model signoff clean
+.PHONY: test model-test fifo-test bench coverage mutants place early trial-route model signoff handoff clean
 
 # what CI runs, in order of cost
 test: model-test fifo-test bench coverage mutants place early
@@ -47,6 +47,18 @@ model:
 
 # The whole chip from RTL to the finished GDS, the sign-off command on it, and the
 # project's own checks. Every part runs even when an earlier one fails.
+# hand-off views of the finished chip, in build/handoff
+HANDOFF_DIR := $(CURDIR)/build/handoff
+ECO_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base_eco
+handoff:
+	test -f $(ECO_RESULTS)/6_final.odb || { echo "no finished database: run make signoff first"; exit 1; }
+	for corner in slow fast; do \
+	  HANDOFF_DIR=$(HANDOFF_DIR) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+	    WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base_eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+	    CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
+	done
+	cp build/final/brodnica_ces.gds $(HANDOFF_DIR)/
+
 signoff:
 	status=0; \
 	NUM_CORES=$(NUM_CORES) flow/run_full.sh || status=1; \

@@ -40,6 +40,7 @@ cp "$results/6_final.sdc" "$eco_results/6_eco_in.sdc"
 "${eco[@]}" run RUN_SCRIPT="$project/flow/eco_extract.tcl" RUN_LOG_NAME_STEM=6_0_extract
 "${eco[@]}" run RUN_SCRIPT="$project/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
 "${eco[@]}" do-6_report do-gds
+cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
 
 mkdir -p build/final
 PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
