@@ -326,6 +326,30 @@ Metal5, 15 mA/um on TopMetal1, 16 mA/um on TopMetal2, and 0.4 mA a cut on Via1 t
 TopVia1 and 10 mA on TopVia2. The sign-off feeds each net at the bond pads of its four core supply
 pads.
 
+Routing, fill and closure
+-------------------------
+
+Signals route on Metal2 to Metal5. Global routing keeps 45% of Metal2 and 65% of Metal3 for the
+detailed router, since Metal2 is where the cells' pins are reached and Metal3 carries the
+traffic out of the SRAM channels. Timing is repaired after the clock tree with the SDC read
+again, and antennas are repaired on the detailed routes, so that every reroute after the
+global route runs in the detailed router's threads.
+
+At 52% utilization about half of every row is free. Plain filler cells carry little Activ,
+GatPoly or Metal1, and the fill that the GDS adds stays outside the rows, so the kit's density
+rules (35% of Activ over the die, 25% in every 800 um window) would not be met near the empty
+keep-out. Before detailed routing every free span of the rows is therefore filled with decap
+cells (sg13g2_decap_8 and sg13g2_decap_4), which hold about 37% Activ and 40% Metal1, and the
+router routes around their Metal1. What is left after routing takes sg13g2_fill_1 and
+sg13g2_fill_2. The decap also adds some 2 mm2 of local decoupling.
+
+The last timing misses are closed by an ECO on the routed database (flow/eco.tcl). It reads
+the parasitics extracted from the routes at both corners, repairs design rules, setup and hold,
+reroutes only the nets whose pins changed, puts decap back into the free sites before the
+incremental detailed route, and writes a flow variant of its own, from which the final report,
+the GDS and the hand-off views are made. The seal ring and the density fill are added to that
+GDS by scripts/finish_gds.py.
+
 Test
 ----
 
