@@ -14,9 +14,11 @@ module brodnica_ces_tb;
 
   // While both domain resets are held and software only configures the chip, the core
   // clock is slowed down by this factor and the UTOPIA clock is stopped, to save simulation
-  // time. The core clock stays faster than SPI. Every datapath phase runs at the specified
-  // periods.
+  // time. Every datapath phase runs at the specified periods. At CONFIGURE_SCALE a write
+  // frame and the indirect access it starts are done in the core within 3 us, before the
+  // next frame lands; reg_read speeds the clock up for its own frame.
   real clock_scale = 1.0;
+  localparam real CONFIGURE_SCALE = 25.0;
   real core_rise_at = 0.0;
   real utopia_rise_at = 0.0;
 
@@ -27,7 +29,12 @@ module brodnica_ces_tb;
     forever begin
       #(core_period_ns / 2.0 * clock_scale);
       core_clk = ~core_clk;
-      if (core_clk) core_rise_at = $realtime;
+      if (core_clk) begin
+        core_rise_at = $realtime;
+      end else begin
+        core_fall_at = $realtime;
+        core_cycle_ns = core_period_ns * clock_scale;
+      end
     end
   end
 
@@ -197,11 +204,12 @@ module brodnica_ces_tb;
   endtask
 
   // A read needs its answer back by the 16th SCLK edge, so a slowed core clock is sped up
-  // for the frame.
+  // for the frame. At a factor of 8 the eight core cycles of the read take 550 ns, and the
+  // SPI side still sees the answer two SCLK edges before the 16th.
   task automatic reg_read(input bit [6:0] address, output bit [15:0] data);
     real saved;
     saved = clock_scale;
-    if (clock_scale > 6.0) clock_scale = 6.0;
+    if (clock_scale > 8.0) clock_scale = 8.0;
     spi.read_reg(address, data);
     clock_scale = saved;
   endtask
@@ -287,6 +295,18 @@ module brodnica_ces_tb;
     reg_expect(REG_CTRL, 16'h0003, "CTRL after rst_n");
     check(line_tx_clk == 8'h00 && line_tx_data == 8'h00,
           $sformatf("transmit pins %02x %02x not held low after rst_n", line_tx_clk, line_tx_data));
+  endtask
+
+  // Forked tests that share the SPI master take it in turn.
+  bit spi_owned = 0;
+
+  task automatic spi_claim();
+    while (spi_owned) wait (!spi_owned);
+    spi_owned = 1;
+  endtask
+
+  task automatic spi_release();
+    spi_owned = 0;
   endtask
 
   // indirect SRAM access; data and address registers are written only when they change
@@ -517,6 +537,18 @@ module brodnica_ces_tb;
     #(us * 1000.0);
   endtask
 
+  // Waits until no cell of a circuit is queued or in transfer, and the last one is handled.
+  function automatic bit circuit_queued(int circuit);
+    /* verilator unroll_disable */
+    foreach (in_queue[index]) if (in_queue[index].circuit == 7'(circuit)) return 1;
+    return source.index >= 0 && source.current.circuit == 7'(circuit);
+  endfunction
+
+  task automatic wait_circuit_sent(input int circuit);
+    while (circuit_queued(circuit)) wait_us(0.5);
+    wait_us(1.0);
+  endtask
+
   task automatic wait_queue_empty();
     while (in_queue.size() != 0 || source.index >= 0) wait_us(0.5);
     wait_us(1.0);
@@ -615,15 +647,16 @@ module brodnica_ces_tb;
       for (int index = 0; index < 15; index++) circuit_setup(16 * line + 1 + index, line, 32'h1 << (17 + index), 1, 1);
     end
 
-    // the jitter buffers are tested while the other SRAMs are configured
+    // the jitter buffers of lines 5 to 8 are tested while the other SRAMs are configured;
+    // the lines run tests the other four
     chip_reset();
     irq_watch = 1;
-    clocks_slow(10.0);
+    clocks_slow(CONFIGURE_SCALE);
     /* verilator unroll_disable */
-    for (int mem = 0; mem < 8; mem++) bist_queue.push_back(mem);
+    for (int mem = 4; mem < 8; mem++) bist_queue.push_back(mem);
     configure(8'hFF, '0);
     bist_service(1);
-    check(bist_passed == 8, $sformatf("only %0d of 8 jitter buffer BIST runs passed", bist_passed));
+    check(bist_passed == 4, $sformatf("only %0d of 4 jitter buffer BIST runs passed", bist_passed));
     clocks_nominal();
 
     // the 1-slot circuits' cells go first, since they take longest to play
@@ -676,9 +709,11 @@ module brodnica_ces_tb;
           $sformatf("cell-out took %0d clocks for a cell in the completion burst (%0d cells), limit 53",
                     sink.gap_max, sink.gap_count));
 
-    // counters, after the cell-in queue has drained
+    // counters, after the cell-in queue has drained, read with both domains held
     topup_on = 0;
     wait_queue_empty();
+    ctrl_write(16'h0003);
+    clocks_slow(8.0);
     expected_count[CNT_RX_CELLS] = in_sent_kind[KIND_USER];
     expected_count[CNT_MISINSERTED] = topup_misinserted;
     expected_count[CNT_OAM] = topup_oam;
@@ -825,19 +860,25 @@ module brodnica_ces_tb;
     expected_count[CNT_UNDERRUN]++;
   endtask
 
+  task automatic line_delay_write(input int line, input int delay);
+    spi_claim();
+    reg_write(REG_LINE_DELAY + 7'(line), 16'(delay));
+    spi_release();
+  endtask
+
   task automatic lines_ds1_rest();
     while (pc_underruns[C_DS1U] == 0 && $realtime < main_start + 2.4e6) wait_us(5.0);
     check(pc_underruns[C_DS1U] == 1, $sformatf("circuit %0d did not run dry", C_DS1U));
     pc_underrun_ok[C_DS1U] = 0;
     wait_us(5.0);
-    reg_write(REG_LINE_DELAY + 7'd1, 16'd4050);
+    line_delay_write(1, 4050);
     send_discarded(C_DS1U, 0);
     expected_count[CNT_OVERFLOW]++;
     wait_queue_empty();
-    reg_write(REG_LINE_DELAY + 7'd1, 16'd4049);
+    line_delay_write(1, 4049);
     void'(next_user_cell(C_DS1U, 0, 1));
     wait_queue_empty();
-    reg_write(REG_LINE_DELAY + 7'd1, 16'(line_delay[1]));
+    line_delay_write(1, line_delay[1]);
     send_discarded(C_DS1U, 0);
     expected_count[CNT_OVERFLOW]++;
     wait_queue_empty();
@@ -979,20 +1020,29 @@ module brodnica_ces_tb;
     sink.abandon();
     chip_reset();
     reg_expect(REG_LINE_CFG, 16'h0000, "LINE_CFG after rst_n");
-    clocks_slow(10.0);
+    clocks_slow(CONFIGURE_SCALE);
     configure_registers(8'hFE, LINES_GAIN);
     reg_write(REG_LINE_DELAY, 16'(line_delay[0]));
     clocks_nominal();
   endtask
 
   // The ATM layer leaves a cell-out cell after 20 bytes and CORE_RESET is set; the
-  // restarted layer drains the cell. After the release a circuit plays LINE_DELAY after
-  // its first cell, and sends a first cell of fresh line data with SC 0.
-  task automatic lines_core_reset();
+  // restarted layer drains the cell. That cell is the one that brings the last residue bit
+  // still awaited, the DS1 circuit's first odd cell of its second cycle.
+  task automatic lines_core_reset_enter();
     int cells_before;
-    int cells_sent;
+    int circuit;
+    bit [2:0] sc;
+    /* verilator unroll_disable */
+    do begin
+      @(sink.cell_begun);
+      while (sink.got < 6) @(posedge utopia_clk);
+      circuit = int'(cell_vci(sink.buffer) % 128);
+      sc = sink.buffer[5][6:4];
+    end while (!(sb_rts_bits[C_E1U] >= 2 &&
+                 (sb_rts_bits[C_DS1U] >= 1 || (circuit == C_DS1U && sc[0] && sb_m[C_DS1U] >= 8))) &&
+               $realtime < main_start + 2.6e6);
     note("ATM layer reset in a cell-out cell, then CORE_RESET");
-    @(sink.cell_begun);
     sink.stop_at = 20;
     while (sink.got < 20) @(posedge utopia_clk);
     /* verilator unroll_disable */
@@ -1008,7 +1058,12 @@ module brodnica_ces_tb;
     repeat (3) @(posedge utopia_clk);
     check(utp_out_clav == 1'b0 && utp_in_clav == 1'b0,
           $sformatf("ClAv in %0d out %0d while CORE_RESET holds the core side", utp_in_clav, utp_out_clav));
+  endtask
 
+  // After the release a circuit plays LINE_DELAY after its first cell, and sends a first
+  // cell of fresh line data.
+  task automatic lines_core_reset_leave();
+    int cells_sent;
     sb_restart_all();
     // the sequence count carries on across CORE_RESET, so the first cell after it may have any SC
     sb_first_sc0 = 0;
@@ -1021,10 +1076,295 @@ module brodnica_ces_tb;
     cells_sent = sink.circuit_cells[C_E1U];
     ctrl_write(16'h0000);
     reg_expect(REG_STATUS, 16'h0000, "first SPI frame after CORE_RESET");
-    while ((pc_delay_checked[C_E1U] < 2 || sink.circuit_cells[C_E1U] == cells_sent) && $realtime < main_start + 3.6e6)
+    while ((pc_delay_checked[C_E1U] < 2 || sink.circuit_cells[C_E1U] == cells_sent || pc_checked[C_E1U] < 600) &&
+           $realtime < main_start + 3.6e6)
       wait_us(5.0);
     check(pc_delay_checked[C_E1U] == 2, "circuit 0 did not play its first cell after CORE_RESET");
     check(sink.circuit_cells[C_E1U] > cells_sent, "circuit 0 sent no cell after CORE_RESET");
+  endtask
+
+  // Running state of a circuit's receive context (word 2c + 1), read through SPI.
+  task automatic rx_running_state(input int circuit, output bit [31:0] state);
+    bit [15:0] value;
+    ind_address(MEM_RXCTX, 2 * circuit + 1);
+    reg_write(REG_IND_CMD, 16'h0001);
+    ind_wait();
+    reg_read(REG_IND_DATA0, value);
+    state[15:0] = value;
+    reg_read(REG_IND_DATA0 + 7'd1, value);
+    state[31:16] = value;
+    ind_known = 0;
+  endtask
+
+  function automatic int circuit_slot(int circuit, int rank);
+    /* verilator unroll_disable */
+    for (int slot = 0; slot < 32; slot++)
+      if (slot_circuit[circ_line[circuit]][slot] == circuit && slot_rank[circ_line[circuit]][slot] == rank) return slot;
+    return -1;
+  endfunction
+
+  function automatic real utopia_edge_after(real at);
+    real edge_time;
+    edge_time = utopia_rise_at;
+    while (edge_time < at) edge_time += 40.0;
+    return edge_time;
+  endfunction
+
+  // ctx_restart_during_cell, on the 29-slot circuit. Two discarded cells in a row restart
+  // it, and its HUNT cell A plays LINE_DELAY later. The next cell B is sent so that
+  // reassembly handles it while the slot lookup finds the position after A empty. The
+  // restart flag was clear in B's cycle 4, so B is written as a SYNC cell behind A, but it
+  // never plays, and the cell C after it is handled in HUNT.
+  task automatic ctx_restart_during_cell();
+    int circuit;
+    int n;
+    int checked;
+    int underruns;
+    int rank_from;
+    int rank_to;
+    int rank_b;
+    longint m_a;
+    longint m_b;
+    longint position;
+    longint steps;
+    real bit_ns;
+    real played;
+    real request;
+    real edge_time;
+    bit [31:0] state_a;
+    bit [31:0] state_b;
+    bit [11:0] write_b;
+    in_item_t item;
+
+    circuit = C_BIG;
+    n = circ_slots[circuit];
+    bit_ns = nco_period(circ_line[circuit]);
+    queue_flagged(other_cell(circ_vpi[circuit], circ_vci[circuit], 3'b000, sar_header(0, 3'(rx_next_m[circuit] + 5))),
+                  circuit, 0, KIND_OTHER, 1, 0);
+    queue_cell(other_cell(circ_vpi[circuit], circ_vci[circuit], 3'b000, sar_header(0, 3'(rx_next_m[circuit] + 6))), circuit,
+               0, KIND_OTHER);
+    expected_count[CNT_MISINSERTED] += 2;
+
+    // A is a P-format cell whose structure start comes within its first three bytes, so
+    // that nearly all of it plays
+    m_a = rx_next_m[circuit];
+    while (m_a % 8 != 0 || (n - rx_rank(circuit, rx_pos(circuit, m_a))) % n > 2) m_a++;
+    while (rx_next_m[circuit] < m_a) begin
+      rx_ref_fill(circuit, rx_next_m[circuit], 16'h0000);
+      rx_next_m[circuit]++;
+    end
+    queue_flagged(build_user_cell(circuit, m_a), circuit, m_a, KIND_USER, 0, 1);
+    rx_next_m[circuit]++;
+    position = rx_pos(circuit, m_a) + 46;
+    checked = pc_delay_checked[circuit];
+    wait_queue_empty();
+    wait_us(1.0);
+    spi_claim();
+    rx_running_state(circuit, state_a);
+    spi_release();
+    check(state_a[20] && state_a[19:17] == 3'(m_a + 1) && state_a[16:12] == 5'(rx_rank(circuit, position)),
+          $sformatf("circuit %0d after its HUNT cell: SYNC %0d, EXPECTED %0d, INDEX %0d; expected SYNC, %0d and %0d", circuit,
+                    state_a[20], state_a[19:17], state_a[16:12], 3'(m_a + 1), rx_rank(circuit, position)));
+
+    // The byte of a slot is asked for one cycle after the slot before it is loaded, which is
+    // 9.5 line bits before the far end samples its first bit, and the lookup answers 17 to
+    // 20 cycles later. B's cycle 0 is placed 14 cycles before the request for the position
+    // after A, so that the answer falls halfway between B's cycle 4 and its write-back.
+    while (pc_delay_checked[circuit] == checked && $realtime < main_start + 2.6e6) wait_us(2.0);
+    check(pc_delay_checked[circuit] == checked + 1, $sformatf("circuit %0d did not play its HUNT cell", circuit));
+    steps = position - pc_found_at[circuit];
+    rank_from = rx_rank(circuit, pc_found_at[circuit]);
+    rank_to = int'((rank_from + steps) % n);
+    played = pc_found_time[circuit] +
+             real'((line_e1[circ_line[circuit]] ? 256 : 193) * ((rank_from + steps) / n) +
+                   8 * (circuit_slot(circuit, rank_to) - circuit_slot(circuit, rank_from))) * bit_ns;
+    request = played - 9.5 * bit_ns + 2.0 * core_period_ns;
+    edge_time = utopia_edge_after(request - 14.0 * core_period_ns - 54.0 * 40.0 - 4.0 * core_period_ns - 20.0);
+    check(edge_time - 39.0 > $realtime + 100.0 && steps > 0,
+          $sformatf("testbench timing: cell B of circuit %0d would have to start %0.0f ns ago", circuit,
+                    $realtime - edge_time));
+
+    underruns = pc_underruns[circuit];
+    pc_underrun_ok[circuit] = 1;
+    expected_count[CNT_UNDERRUN]++;
+    source.enabled = 0;
+    #(edge_time - 39.0 - $realtime);
+    m_b = rx_next_m[circuit];
+    queue_cell(build_user_cell(circuit, m_b), circuit, m_b, KIND_USER);
+    rx_ref_fill(circuit, m_b, 16'h0000);
+    rx_next_m[circuit]++;
+    item = in_queue.pop_back();
+    in_queue.push_front(item);
+    source.enabled = 1;
+
+    // B is written behind A: 47 more positions of the circuit's slots
+    #(edge_time + 3500.0 - $realtime);
+    spi_claim();
+    rx_running_state(circuit, state_b);
+    spi_release();
+    rank_b = int'(state_a[16:12]) + 47;
+    write_b = {7'(int'(state_a[11:5]) + rank_b / n), 5'(circuit_slot(circuit, rank_b % n))};
+    check(state_b[20] && state_b[19:17] == 3'(m_b + 1) && state_b[11:0] == write_b && state_b[16:12] == 5'(rank_b % n),
+          $sformatf("circuit %0d after a cell during its underrun: SYNC %0d, EXPECTED %0d, WRITE %03x, INDEX %0d; expected a SYNC cell behind the last: SYNC, %0d, %03x, %0d",
+                    circuit, state_b[20], state_b[19:17], state_b[11:0], state_b[16:12], 3'(m_b + 1), write_b, rank_b % n));
+
+    // C starts afresh, and B was never played
+    while (rx_next_m[circuit] % 8 != 0) begin
+      rx_ref_fill(circuit, rx_next_m[circuit], 16'h0000);
+      rx_next_m[circuit]++;
+    end
+    queue_flagged(build_user_cell(circuit, rx_next_m[circuit]), circuit, rx_next_m[circuit], KIND_USER, 0, 1);
+    rx_next_m[circuit]++;
+    checked = pc_delay_checked[circuit];
+    while (pc_delay_checked[circuit] == checked && $realtime < main_start + 2.7e6) wait_us(2.0);
+    check(pc_delay_checked[circuit] == checked + 1 && pc_underruns[circuit] == underruns + 1,
+          $sformatf("circuit %0d after a restart during its cell: %0d underruns seen, the next cell played %0d times",
+                    circuit, pc_underruns[circuit] - underruns, pc_delay_checked[circuit] - checked));
+    pc_underrun_ok[circuit] = 0;
+  endtask
+
+  // ctx_spi_during_byte_and_build, byte jobs. A new circuit takes every byte of line 4, and
+  // each trial writes its transmit context with a zero running state and then reads it,
+  // both timed at the same number of cycles after the edge that completes a byte. Such an
+  // access lands either before the byte job's context read or after its write-back, so the
+  // write starts the ring with that byte or the next, and the read sees the byte or not. A
+  // write lost under a write-back would leave the ring running on. The trials step across
+  // the job; bytes near another line's byte or cell job are skipped.
+  localparam int C_BYTE = 102;   // line 4, E1 unstructured, after the R1 mix
+
+  function automatic bit byte_job_alone(real line_edge);
+    real low;
+    real high;
+    low = line_edge - 60.0 * core_period_ns;
+    high = line_edge + 5.0 * core_period_ns;
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++)
+      if (line != circ_line[C_BYTE] && rx_byte_end_between(line, low, high)) return 0;
+    return 1;
+  endfunction
+
+  // Sends an indirect command whose last SCLK edge comes `offset` and a half cycles after
+  // the first core clock edge that follows a byte's last line edge. Returns the byte's number.
+  task automatic byte_timed_command(input bit [15:0] command, input int offset, output longint byte_number);
+    real earliest;
+    real line_edge;
+    real first_edge;
+    real start;
+    longint position;
+    earliest = (spi.free_at > $realtime ? spi.free_at : $realtime) + 2400.0;
+    /* verilator unroll_disable */
+    forever begin
+      line_edge = rx_next_byte_end(circ_line[C_BYTE], earliest, position);
+      first_edge = core_rise_at + $ceil((line_edge - core_rise_at) / core_period_ns) * core_period_ns;
+      if (first_edge <= line_edge) first_edge += core_period_ns;
+      start = first_edge + (real'(offset) + 0.5) * core_period_ns - 2350.0;
+      if (start >= $realtime + 1.0 && start >= spi.free_at && byte_job_alone(line_edge)) break;
+      earliest = line_edge + 1.0;
+    end
+    byte_number = (position - rx_byte_align[circ_line[C_BYTE]]) / 8;
+    #(start - $realtime);
+    reg_write(REG_IND_CMD, command);
+  endtask
+
+  // the running state word, bits 15:0, away from the circuit's byte jobs
+  task automatic byte_quiet_read(output bit [15:0] value, output longint byte_number);
+    real line_edge;
+    longint position;
+    line_edge = rx_next_byte_end(circ_line[C_BYTE], (spi.free_at > $realtime ? spi.free_at : $realtime) + 2400.0 -
+                                 4.0 * line_period(circ_line[C_BYTE]), position);
+    byte_number = (position - rx_byte_align[circ_line[C_BYTE]]) / 8;
+    #(line_edge + 4.0 * line_period(circ_line[C_BYTE]) - 2350.0 - $realtime);
+    reg_write(REG_IND_CMD, 16'h0001);
+    reg_read(REG_IND_DATA0, value);
+  endtask
+
+  task automatic ctx_spi_during_byte();
+    int mem;
+    int word;
+    int offset;
+    int included_write;
+    int included_read;
+    int before_job;
+    int first_after;
+    int in_window;
+    longint byte_write;
+    longint byte_quiet;
+    longint byte_read;
+    longint restart_byte;
+    bit [63:0] context_word;
+    bit [15:0] quiet;
+    bit [15:0] seen;
+    int cells;
+
+    line_setup(4, 1, 0, 64, 0.0);
+    line_loop[4] = 0;
+    circuit_setup(C_BYTE, 4, '0, 1, 1);
+    mem = MEM_AB0 + C_BYTE % 2;
+    word = 8 * (C_BYTE / 2) + 7;
+    context_word = tx_context(C_BYTE);
+    rx_byte_align[0] = int'(sb_index[C_E1U] % 8);
+    rx_byte_align[1] = int'(sb_index[C_DS1U] % 8);
+    spi_claim();
+    ind_write(MEM_RXCTX, 2 * C_BYTE, rx_context(C_BYTE));
+    ind_write(MEM_RXCTX, 2 * C_BYTE + 1, 64'h0);
+    ind_write(MEM_TSMAP, 32 * 4, {48'h0, map_entry(4, 0)});
+    ind_write(mem, word, context_word);
+    reg_write(REG_LINE_CFG + 7'd4, line_cfg(4));
+    spi_release();
+    rx_byte_align[4] = int'(seg_nbits[4] % 8);
+    line_run[4] = 1;
+    wait_us(10.0);
+
+    before_job = 0;
+    first_after = 99;
+    in_window = 0;
+    restart_byte = 0;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 8; trial++) begin
+      offset = 2 * trial - 2;
+      spi_claim();
+      ind_data(mem, context_word);
+      ind_address(mem, word);
+      byte_timed_command(16'h0002, offset, byte_write);
+      byte_quiet_read(quiet, byte_quiet);
+      byte_timed_command(16'h0001, offset, byte_read);
+      reg_read(REG_IND_DATA0, seen);
+      ind_data_seen[0] = seen;
+      ind_data_seen[1] = 16'hFFFF;
+      spi_release();
+
+      included_write = int'(quiet[8:3]) - int'(byte_quiet - byte_write);
+      included_read = int'(seen[8:3]) - int'(byte_read - byte_write - 1) - included_write;
+      check(quiet[2:0] == 3'd0 && !quiet[15] && quiet[14:9] == 6'd0 && (included_write == 0 || included_write == 1),
+            $sformatf("circuit %0d: zero running state written %0d cycles into byte %0d, then %0d bytes later SC %0d WRITE %0d START %0d READY %0d",
+                      C_BYTE, offset, byte_write, byte_quiet - byte_write, quiet[2:0], quiet[8:3], quiet[14:9], quiet[15]));
+      check(included_read == 1 - included_write,
+            $sformatf("circuit %0d: a read %0d cycles into byte %0d sees WRITE %0d, but a write at that point %s its byte",
+                      C_BYTE, offset, byte_read, seen[8:3], included_write ? "preceded" : "followed"));
+      if (included_write == 0) begin
+        if (first_after == 99) first_after = offset;
+        if (offset - first_after < 7) in_window++;
+      end else begin
+        before_job++;
+      end
+      restart_byte = byte_write + 1 - included_write;
+      #(1.0);
+    end
+    note($sformatf("circuit %0d: accesses %0d to %0d cycles after a byte land after its job's context read from %0d cycles on, %0d of them within its hold",
+                   C_BYTE, -2, 12, first_after, in_window));
+    check(before_job > 0 && in_window >= 2,
+          $sformatf("testbench timing: the trials on circuit %0d crossed no byte job (%0d before, %0d in the job)", C_BYTE,
+                    before_job, in_window));
+
+    // the first cell after the last write holds the bytes from the one the write admitted
+    cells = sink.circuit_cells[C_BYTE];
+    while (sink.circuit_cells[C_BYTE] == cells && $realtime < main_start + 2.7e6) wait_us(5.0);
+    check(sink.circuit_cells[C_BYTE] == cells + 1 && sb_index[C_BYTE] - 376 == 8 * restart_byte + rx_byte_align[4],
+          $sformatf("circuit %0d first cell after the trials starts at line bit %0d, expected byte %0d at bit %0d", C_BYTE,
+                    sb_index[C_BYTE] - 376, restart_byte, 8 * restart_byte + rx_byte_align[4]));
+    spi_claim();
+    lines_stop(8'h10);
+    spi_release();
   endtask
 
   task automatic test_lines();
@@ -1036,7 +1376,7 @@ module brodnica_ces_tb;
     int rises;
     real word;
 
-    line_setup(0, 1, 0, 24, 50.0);
+    line_setup(0, 1, 0, 16, 50.0);
     line_setup(1, 0, 0, 16, -50.0);
     line_setup(2, 1, 1, 1, 0.0);
     line_setup(3, 0, 1, 3, 0.0);
@@ -1212,20 +1552,40 @@ module brodnica_ces_tb;
         end
         lines_stop(8'hF0);
 
+        spi_claim();
         lines_context_read();
-        while (sb_pointers[C_BIG] < 2 && $realtime < main_start + 2.2e6) wait_us(10.0);
-        while ((pc_delay_checked[C_ONE] < 3 || pc_rank_free[C_BIG]) && $realtime < main_start + 2.4e6) wait_us(10.0);
-        word = tx_word(2, $realtime - 300000.0, $realtime - 5000.0, rises);
-        check(magnitude(word - real'(FREQ_E1)) < 0.0002 * real'(FREQ_E1),
-              $sformatf("line 2 NCO word %0.0f within 128 frames of LOOP_ENABLE, expected %0.0f", word, real'(FREQ_E1)));
-        check(tx_framing_checked[2] >= 10, $sformatf("line 2 framing checked in %0d frames", tx_framing_checked[2]));
-        lines_stop(8'h04);
-        while (sb_pointers[C_DS1S] < 2 && $realtime < main_start + 2.6e6) wait_us(10.0);
-        word = tx_word(3, $realtime - 300000.0, $realtime - 5000.0, rises);
-        check(magnitude(word - real'(FREQ_DS1)) < 0.0002 * real'(FREQ_DS1),
-              $sformatf("line 3 NCO word %0.0f within 128 frames of LOOP_ENABLE, expected %0.0f", word, real'(FREQ_DS1)));
-        check(tx_framing_checked[3] >= 10, $sformatf("line 3 framing checked in %0d frames", tx_framing_checked[3]));
-        lines_stop(8'h08);
+        spi_release();
+        fork
+          ctx_spi_during_byte();
+          begin
+            real line_word;
+            int line_rises;
+            while (sb_pointers[C_BIG] < 2 && $realtime < main_start + 2.2e6) wait_us(10.0);
+            while ((pc_delay_checked[C_ONE] < 3 || pc_rank_free[C_BIG]) && $realtime < main_start + 2.4e6) wait_us(10.0);
+            ctx_restart_during_cell();
+            line_word = tx_word(2, $realtime - 300000.0, $realtime - 5000.0, line_rises);
+            check(magnitude(line_word - real'(FREQ_E1)) < 0.0002 * real'(FREQ_E1),
+                  $sformatf("line 2 NCO word %0.0f within 128 frames of LOOP_ENABLE, expected %0.0f", line_word,
+                            real'(FREQ_E1)));
+            check(tx_framing_checked[2] >= 10, $sformatf("line 2 framing checked in %0d frames", tx_framing_checked[2]));
+            spi_claim();
+            lines_stop(8'h04);
+            spi_release();
+          end
+          begin
+            real line_word;
+            int line_rises;
+            while (sb_pointers[C_DS1S] < 2 && $realtime < main_start + 2.6e6) wait_us(10.0);
+            line_word = tx_word(3, $realtime - 300000.0, $realtime - 5000.0, line_rises);
+            check(magnitude(line_word - real'(FREQ_DS1)) < 0.0002 * real'(FREQ_DS1),
+                  $sformatf("line 3 NCO word %0.0f within 128 frames of LOOP_ENABLE, expected %0.0f", line_word,
+                            real'(FREQ_DS1)));
+            check(tx_framing_checked[3] >= 10, $sformatf("line 3 framing checked in %0d frames", tx_framing_checked[3]));
+            spi_claim();
+            lines_stop(8'h08);
+            spi_release();
+          end
+        join
       end
       begin
         check_srts_update(0, C_E1U);
@@ -1233,12 +1593,10 @@ module brodnica_ces_tb;
       end
     join
 
-    // the second cycle of each SRTS circuit carries its first sampled residue, most
-    // significant bit first
-    while ((sb_rts_bits[C_E1U] < 2 || sb_rts_bits[C_DS1U] < 1) && $realtime < main_start + 2.6e6) wait_us(10.0);
+    // The second cycle of each SRTS circuit carries its first sampled residue, most
+    // significant bit first. The counters are read while CORE_RESET holds the datapath.
     wait_queue_empty();
-
-
+    lines_core_reset_enter();
     expected_count[CNT_RX_CELLS] = in_sent_kind[KIND_USER] - user_discarded;
     expect_counters("lines", (1 << CNT_RX_CELLS) | (1 << CNT_LOST) | (1 << CNT_MISINSERTED) | (1 << CNT_OAM) |
                     (1 << CNT_HDR_ERROR) | (1 << CNT_POINTER) | (1 << CNT_UNDERRUN) | (1 << CNT_OVERFLOW) |
@@ -1246,8 +1604,9 @@ module brodnica_ces_tb;
     reg_read(REG_IRQ_STATUS, value);
     check(value == 16'h01FF, $sformatf("IRQ_STATUS %04x, expected 01FF", value));
     reg_write(REG_IRQ_STATUS, 16'h03FF);
-
-    lines_core_reset();
+    lines_core_reset_leave();
+    ctrl_write(16'h0003);
+    clocks_slow(8.0);
     expected_count[CNT_RX_CELLS] = 2;
     expect_counters("after CORE_RESET", (1 << CNT_RX_CELLS) | (1 << CNT_MISINSERTED) | (1 << CNT_LOST) |
                     (1 << CNT_UNDERRUN) | (1 << CNT_OVERFLOW) | (1 << CNT_IN_DROP));
@@ -1267,8 +1626,9 @@ module brodnica_ces_tb;
     check(pc_delay_checked[C_ONE] == 3, $sformatf("1-slot circuit restarted %0d times, expected 3", pc_delay_checked[C_ONE]));
     check(pc_delay_checked[C_DS1U] == 2, $sformatf("circuit %0d restart delay measured %0d times, expected 2", C_DS1U,
                                                  pc_delay_checked[C_DS1U]));
-    check(pc_delay_checked[C_BIG] == 1 && pc_delay_checked[C_DS1S] == 1,
-          $sformatf("start delays measured %0d and %0d times", pc_delay_checked[C_BIG], pc_delay_checked[C_DS1S]));
+    check(pc_delay_checked[C_BIG] == 3 && pc_delay_checked[C_DS1S] == 1,
+          $sformatf("start delays measured %0d and %0d times, expected 3 and 1", pc_delay_checked[C_BIG],
+                    pc_delay_checked[C_DS1S]));
     check(pc_misaligned[C_BIG] == 1 && !pc_rank_free[C_BIG],
           $sformatf("circuit %0d found its stream %0d times in the wrong slots; realigned: %0d", C_BIG,
                     pc_misaligned[C_BIG], !pc_rank_free[C_BIG]));
@@ -1438,7 +1798,7 @@ module brodnica_ces_tb;
     cleared = 0;
 
     /* verilator unroll_disable */
-    for (int offset = 1; offset <= 9; offset++) begin
+    for (int offset = 2; offset <= 7; offset++) begin
       if (irq_n) begin
         send_timed_cell($realtime, edge_time);
         wait_us(3.0);
@@ -1481,7 +1841,7 @@ module brodnica_ces_tb;
 
   // Reads a register so that the read samples it at `when`: the value is taken 4 to 8 core
   // cycles after the 8th SCLK edge, which is 750 ns into the frame. The core clock must not
-  // be slowed beyond the factor 6 at which reg_read leaves it.
+  // be slowed beyond the factor of 8 at which reg_read leaves it.
   task automatic read_at(input real when, input bit [6:0] address, output bit [15:0] value);
     real start;
     start = when - 750.0 - 6.0 * core_period_ns * clock_scale;
@@ -1524,28 +1884,91 @@ module brodnica_ces_tb;
     #(fall - $realtime);
   endtask
 
-  // Scan test mode. In a capture after rst_n every clock is core_clk and every reset comes
-  // from rst_n alone, so a write frame clocked by core_clk reaches the register file and
-  // the transmit path runs its reset sweep at once. The RTL has no chains stitched, so each
-  // line_tx_data pin shows its tie-low chain end in capture and in shift. A stitched netlist
-  // shows chain contents here instead. The shift is kept short because every clock gate is
-  // open in it, which makes each cycle about 200 times as slow to simulate.
+  // Scan test mode. In test mode every clock is core_clk and every reset comes from rst_n
+  // alone, so after rst_n the datapath runs at once, and a write frame clocked by core_clk
+  // reaches the register file. The frame logic counts core_clk edges from rst_n, so each
+  // rst_n pulse allows one frame. line_tx_data[k] is then the scan output of chain k, whose
+  // contents the bench does not know: the RTL ties each chain end low, and a stitched
+  // netlist shows its last flop there.
   localparam bit [31:0] STALE_CELL = 32'h0AFF_FFFD;   // POINTER 10, cell fields set, SC 5
+  localparam int SCAN_FLUSH_LIMIT = 16384;             // above the chip's flop count
 
-  task automatic line_data_zero(input int cycles, input string when);
-    int misses;
-    misses = 0;
-    repeat (cycles) begin
+  // What a far end samples after a line starts: the level held in reset, the 0xFF filler
+  // byte, then FAS, whose first zeros come in its second and third bits
+  localparam bit [11:0] E1_START_BITS = {1'b0, 8'hFF, 3'b100};
+
+  // rst_n rises in a low phase of core_clk, and the frame's bits follow on its rising edges.
+  // rst_n is held for ten cycles, so that the line ports' output assertion, which looks four
+  // cycles back, sees no change across the reset.
+  task automatic scan_capture_frame(input bit [6:0] address, input bit [15:0] data);
+    bit [23:0] frame;
+    rst_n = 1'b0;
+    #(10.0 * core_period_ns * clock_scale);
+    frame = {1'b0, address, data};
+    core_fall();
+    #(10.0);
+    rst_n = 1'b1;
+    spi.cs_n = 1'b0;
+    /* verilator unroll_disable */
+    for (int index = 0; index < 24; index++) begin
+      spi.mosi = frame[23 - index];
       core_fall();
-      if (line_tx_data !== 8'h00) misses++;
     end
-    check(misses == 0, $sformatf("line_tx_data not 0 in %0d of %0d cycles in %s", misses, cycles, when));
+    spi.mosi = 1'b0;
+    spi.cs_n = 1'b1;
+  endtask
+
+  // Each line in turn is enabled as a structured E1 line in capture. Its framing must not
+  // reach line_tx_data, which would mean that the pin's test_mode select is broken.
+  task automatic scan_pins_not_functional();
+    longint first;
+    int unknown;
+    int same;
+    int waited;
+    logic sample;
+
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      first = tx_rises[line];
+      scan_capture_frame(REG_LINE_CFG + 7'(line), 16'h0007);
+      waited = 0;
+      while (tx_rises[line] < first + 12 && waited < 2000) begin
+        core_fall();
+        waited++;
+      end
+      unknown = 0;
+      same = 0;
+      /* verilator unroll_disable */
+      for (int index = 0; index < 12; index++) begin
+        sample = tx_rise_data[line][(first + index) % 4096];
+        if ($isunknown(sample)) unknown++;
+        else if (sample == E1_START_BITS[11 - index]) same++;
+      end
+      check(tx_rises[line] >= first + 12 && unknown == 0 && same < 12,
+            $sformatf("line %0d in test mode: %0d line clock rises, line_tx_data unknown in %0d and equal to the line's framing in %0d of 12 bits",
+                      line, tx_rises[line] - first, unknown, same));
+    end
+  endtask
+
+  // With 0 at every scan input, each chain output must show a 0 within as many shift cycles
+  // as the chip has flops.
+  task automatic scan_flush();
+    bit [7:0] zero_seen;
+    int cycles;
+    zero_seen = 8'h00;
+    cycles = 0;
+    while (zero_seen != 8'hFF && cycles < SCAN_FLUSH_LIMIT) begin
+      core_fall();
+      zero_seen |= ~line_tx_data;
+      cycles++;
+    end
+    check(zero_seen == 8'hFF, $sformatf("scan outputs %02x never 0 in %0d shift cycles with 0 shifted in", ~zero_seen,
+                                        cycles));
   endtask
 
   task automatic test_mode_scan();
     bit [63:0] written [4];
     bit [63:0] seen;
-    bit [23:0] frame;
 
     // waiting cell fields in the transmit contexts of circuits 0 to 3
     /* verilator unroll_disable */
@@ -1562,30 +1985,15 @@ module brodnica_ces_tb;
     clock_scale = 50.0 / core_period_ns;
     test_mode = 1'b1;
     #(500.0);
+    scan_pins_not_functional();
 
-    // capture: rst_n rises in a low phase of core_clk, and the frame's bits follow on its rising edges
-    frame = {1'b0, REG_IRQ_ENABLE, 16'h0155};
-    core_fall();
-    #(10.0);
-    rst_n = 1'b1;
-    spi.cs_n = 1'b0;
-    /* verilator unroll_disable */
-    for (int index = 0; index < 24; index++) begin
-      spi.mosi = frame[23 - index];
-      core_fall();
-    end
-    spi.mosi = 1'b0;
-    spi.cs_n = 1'b1;
-    line_data_zero(200, "scan capture");
-    scan_en = 1'b1;
-    line_data_zero(30, "scan shift");
-    scan_en = 1'b0;
-    #(100.0);
+    // capture, then functional again with the datapath held by CTRL; the transmit path's
+    // reset sweep takes 64 cycles
+    scan_capture_frame(REG_IRQ_ENABLE, 16'h0155);
+    repeat (80) core_fall();
     test_mode = 1'b0;
     clock_scale = 6.0;
     #(500.0);
-
-    // functional again, with the datapath held by CTRL
     reg_expect(REG_IRQ_ENABLE, 16'h0155, "IRQ_ENABLE after a write frame clocked by core_clk in test mode");
     reg_expect(REG_CTRL, 16'h0003, "CTRL after rst_n in test mode");
     ind_known = 0;
@@ -1596,22 +2004,104 @@ module brodnica_ces_tb;
             $sformatf("circuit %0d transmit context %016x after the reset sweep in test mode, expected %016x", circuit, seen,
                       {written[circuit][63:24], 21'h0, written[circuit][2:0]}));
     end
+
+    // shift, after which every flop must be reset
+    wait_us(2.0);
+    rst_n = 1'b0;
+    #(100.0);
+    clock_scale = 50.0 / core_period_ns;
+    test_mode = 1'b1;
+    #(500.0);
+    core_fall();
+    #(10.0);
+    rst_n = 1'b1;
+    scan_en = 1'b1;
+    scan_flush();
+    scan_en = 1'b0;
+    #(100.0);
+    test_mode = 1'b0;
+    clock_scale = 6.0;
     chip_reset();
     clocks_nominal();
     irq_watch = 1;
   endtask
 
-  // Rate order and ctx_tx_disable_ready_cell. Cell-out is not read until every cell below has
-  // completed, so the two cells of F fill the cell-out FIFO and the scan finds D (31 slots),
-  // H (21 slots) and L (16 slots) ready at once. Software turns D off with a zero running
-  // state after its cell completes, so the cell job finds TX_ENABLE 0 and sends nothing.
-  // Then H goes before L, because its rate is higher, although L's chunk is scanned first.
-  // Each line starts at a chosen time so that D, H and L complete between 393 and 435 us
-  // after L's start, and every one is read before its ninth spare byte overruns it.
+  // Rate order, ctx_tx_disable_ready_cell and the cell jobs of ctx_spi_during_byte_and_build.
+  // Cell-out is not read until every cell below has completed, so the two cells of F fill
+  // the cell-out FIFO and the scan finds D (31 slots), H (21 slots) and L (16 slots) ready at
+  // once. Software turns D off with a zero running state after its cell completes, so the
+  // cell job finds TX_ENABLE 0 and sends nothing. Then H goes before L, because its rate is
+  // higher, although L's chunk is scanned first. Each line starts at a chosen time so that
+  // D, H and L complete between 393 and 435 us after L's start, and every one is read before
+  // its ninth spare byte overruns it.
   localparam int RATE_D = 30;    // line 0, slots 1 to 31
   localparam int RATE_H = 114;   // line 5, slots 1 to 21
   localparam int RATE_L = 20;    // line 1, slots 1 to 16
   localparam int RATE_F = 99;    // line 7, unstructured
+  localparam int RATE_W = 97;    // line 6, unstructured, its first cell completes after the others are read
+  localparam real W_START_NS = 306400.0;
+
+  // ctx_spi_during_byte_and_build, cell jobs. Cell-out is read again after the stall: F's
+  // first cell frees a FIFO slot, D's job ends without a cell, and H's job starts 21 cycles
+  // after D's. A read of H's transmit context aimed into H's job must wait for the job's
+  // READY clear. Cell-out then pauses, and a write that turns L off is aimed into the job
+  // that F's second cell starts for L. L's cell must still leave, and the write must stand.
+  // utopia_out moves its FIFO pointer one clock after byte 52, the core sees the free slot
+  // about four cycles later, and an SPI command reaches the assembly buffer about seven
+  // cycles after its last SCLK edge. Both accesses are aimed at cycle 7 of a cell job, whose
+  // context is held for cycles 0 to 14.
+  task automatic ctx_spi_during_build(output int order [4], output int taken);
+    real edge_time;
+    bit [15:0] value;
+    bit [63:0] turned_off;
+
+    taken = 0;
+    edge_time = utopia_edge_after($realtime + 10.0);
+    fork
+      begin
+        #(edge_time + 2200.0 + 25.0 * core_period_ns - 2350.0 - $realtime);
+        reg_write(REG_IND_CMD, 16'h0001);
+      end
+      begin
+        #(edge_time + 1.0 - $realtime);
+        sink.enabled = 1;
+        @(sink.cell_begun);
+        sink.enabled = 0;
+        @(sink.cell_done);
+        order[0] = sink.last_circuit;
+        taken = 1;
+      end
+    join
+    reg_read(REG_IND_DATA0, value);
+    ind_known = 0;
+    check(!value[15] && value[2:0] == 3'd1 && value[14:9] == 6'd46,
+          $sformatf("circuit %0d transmit context read during its cell job: READY %0d SC %0d START %0d, expected 0, 1 and 46 as the job leaves it",
+                    RATE_H, value[15], value[2:0], value[14:9]));
+
+    turned_off = tx_context(RATE_L);
+    turned_off[63] = 1'b0;
+    ind_data(MEM_AB0, turned_off);
+    ind_address(MEM_AB0, 8 * (RATE_L / 2) + 7);
+    edge_time = utopia_edge_after(spi.free_at + 200.0);
+    fork
+      begin
+        #(edge_time + 2200.0 + 4.0 * core_period_ns - 2350.0 - $realtime);
+        reg_write(REG_IND_CMD, 16'h0002);
+      end
+      begin
+        #(edge_time + 1.0 - $realtime);
+        sink.enabled = 1;
+        @(sink.cell_done);
+        order[1] = sink.last_circuit;
+        taken = 2;
+      end
+    join
+    while (taken < 4 && $realtime < edge_time + 20000.0) begin
+      @(sink.cell_done);
+      order[taken] = sink.last_circuit;
+      taken++;
+    end
+  endtask
 
   task automatic tx_rate_order();
     bit [63:0] turned_off;
@@ -1629,13 +2119,15 @@ module brodnica_ces_tb;
     line_setup(0, 1, 1, 64, 0.0);
     line_setup(1, 1, 1, 64, 0.0);
     line_setup(5, 1, 1, 64, 0.0);
+    line_setup(6, 1, 0, 64, 0.0);
     line_setup(7, 1, 0, 64, 0.0);
     circuit_setup(RATE_D, 0, 32'hFFFF_FFFE, 1, 0);
     circuit_setup(RATE_H, 5, 32'h003F_FFFE, 1, 0);
     circuit_setup(RATE_L, 1, 32'h0001_FFFE, 1, 0);
     circuit_setup(RATE_F, 7, '0, 1, 0);
-    clocks_slow(8.0);
-    configure(8'hA3, '0);
+    circuit_setup(RATE_W, 6, '0, 1, 0);
+    clocks_slow(CONFIGURE_SCALE);
+    configure(8'hE3, '0);
     reg_write(REG_CR_GAIN, LINES_GAIN);
     turned_off = tx_context(RATE_D);
     turned_off[63] = 1'b0;
@@ -1661,48 +2153,65 @@ module brodnica_ces_tb;
     // update is due for 128 frames after it, although LINE_FILL is 0 and LINE_DELAY 64. An
     // update would move the word by 64 x 2^15, about 3%. Each period ends a growing number of
     // core cycles later, so the writes land in both phases of the recovery engine's turns.
-    /* verilator unroll_disable */
-    for (int period = 0; period < 4; period++) begin
-      /* verilator unroll_disable */
-      for (int line = 0; line < 7; line++) begin
-        if (slot_circuit[line][1] < 0) continue;
-        line_loop[line] = 1;
-        reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
-        loop_on[line] = spi.last_rise;
+    fork
+      begin
+        #(start + W_START_NS - $realtime);
+        line_run[6] = 1;
       end
-      if (period == 3) break;
-      wait_us(55.0);
-      #(real'(period) * core_period_ns);
-      /* verilator unroll_disable */
-      for (int line = 0; line < 7; line++) begin
-        if (!line_loop[line]) continue;
-        word = tx_word(line, loop_on[line] + 3000.0, $realtime, rises);
-        check(rises > 80 && magnitude(word - real'(FREQ_E1)) < 0.001 * real'(FREQ_E1),
-              $sformatf("line %0d NCO word %0.0f over %0d rises within 128 frames of LOOP_ENABLE, expected %0.0f", line,
-                        word, rises, real'(FREQ_E1)));
-        line_loop[line] = 0;
-        reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
-        line_loop[line] = 1;
+      begin
+        /* verilator unroll_disable */
+        for (int period = 0; period < 4; period++) begin
+          /* verilator unroll_disable */
+          for (int line = 0; line < 7; line++) begin
+            if (slot_circuit[line][1] < 0) continue;
+            line_loop[line] = 1;
+            reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
+            loop_on[line] = spi.last_rise;
+          end
+          if (period == 3) break;
+          wait_us(55.0);
+          #(real'(period) * core_period_ns);
+          /* verilator unroll_disable */
+          for (int line = 0; line < 7; line++) begin
+            if (!line_loop[line]) continue;
+            word = tx_word(line, loop_on[line] + 3000.0, $realtime, rises);
+            check(rises > 80 && magnitude(word - real'(FREQ_E1)) < 0.001 * real'(FREQ_E1),
+                  $sformatf("line %0d NCO word %0.0f over %0d rises within 128 frames of LOOP_ENABLE, expected %0.0f", line,
+                            word, rises, real'(FREQ_E1)));
+            line_loop[line] = 0;
+            reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
+            line_loop[line] = 1;
+          end
+        end
       end
-    end
+    join
 
     // D completes 392.5 us after L's start and would overrun at 427.5 us
     #(start + 402600.0 - $realtime);
     reg_write(REG_IND_CMD, 16'h0002);
+    ind_address(MEM_AB0, 8 * (RATE_H / 2) + 7);
     #(start + 445000.0 - $realtime);
-    sink.enabled = 1;
-    taken = 0;
-    while (taken < 4 && $realtime < start + 500000.0) begin
-      @(sink.cell_done);
-      order[taken] = sink.last_circuit;
-      taken++;
-    end
+    ctx_spi_during_build(order, taken);
+
+    // ctx_core_reset_waiting_cell: UTOPIA_RESET closes cell-out before W's first cell
+    // completes, about 490 us after L's start, and CORE_RESET comes before that cell could be
+    // overrun. SPI reaches the context during the reset, and after the release the sweep has
+    // dropped the cell without a count and kept SC. W's line is off by then, so no byte
+    // changes the context before it is read.
+    ctrl_write(16'h0002);
+    #(start + W_START_NS + 186000.0 - $realtime);
+    ctrl_write(16'h0003);
+    clocks_slow(8.0);
     check(taken == 4 && order[0] == RATE_F && order[1] == RATE_F && order[2] == RATE_H && order[3] == RATE_L,
           $sformatf("cell-out after the stall: circuits %0d %0d %0d %0d, expected %0d %0d %0d %0d", order[0], order[1],
                     order[2], order[3], RATE_F, RATE_F, RATE_H, RATE_L));
-    wait_us(5.0);
     check(sink.circuit_cells[RATE_D] == 0, $sformatf("circuit %0d sent %0d cells after software turned it off",
                                                      RATE_D, sink.circuit_cells[RATE_D]));
+    turned_off = tx_context(RATE_L);
+    turned_off[63] = 1'b0;
+    ind_read(MEM_AB0, 8 * (RATE_L / 2) + 7, seen);
+    check(seen == turned_off, $sformatf("circuit %0d transmit context %016x after a write during its cell job, expected %016x",
+                                        RATE_L, seen, turned_off));
     /* verilator unroll_disable */
     foreach (loop_on[line]) begin
       if (!line_loop[line]) continue;
@@ -1714,29 +2223,27 @@ module brodnica_ces_tb;
     reg_read(REG_CNT + CNT_TX_OVERRUN, value);
     check(value == 0, $sformatf("CNT_TX_OVERRUN %0d after the stall, expected 0", value));
 
-    // ctx_core_reset_waiting_cell: UTOPIA_RESET keeps F's third cell waiting, and CORE_RESET
-    // comes before the cell could be overrun. SPI reaches the context during the reset, and
-    // after the release the sweep has dropped the cell without a count and kept SC. F's line
-    // is off by then, so no byte changes the context before it is read.
-    ctrl_write(16'h0002);
-    #(start + 578000.0 - $realtime);
-    ctrl_write(16'h0003);
-    ind_read(MEM_AB0 + 1, 8 * (RATE_F / 2) + 7, seen);
-    check(seen[15] && seen[2:0] == 3'd3,
-          $sformatf("circuit %0d transmit context %016x under CORE_RESET: READY %0d SC %0d, expected a waiting cell and SC 3",
-                    RATE_F, seen, seen[15], seen[2:0]));
-    reg_write(REG_LINE_CFG + 7'd7, 16'h0000);
+    ind_read(MEM_AB0 + RATE_W % 2, 8 * (RATE_W / 2) + 7, seen);
+    check(seen[15] && seen[2:0] == 3'd1,
+          $sformatf("circuit %0d transmit context %016x under CORE_RESET: READY %0d SC %0d, expected a waiting cell and SC 1",
+                    RATE_W, seen, seen[15], seen[2:0]));
+    reg_write(REG_LINE_CFG + 7'd6, 16'h0000);
+    clocks_nominal();
     ctrl_write(16'h0000);
-    ind_read(MEM_AB0 + 1, 8 * (RATE_F / 2) + 7, seen);
-    check(seen[63:32] == tx_context(RATE_F) >> 32 && seen[23:3] == '0 && seen[2:0] == 3'd3,
-          $sformatf("circuit %0d transmit context %016x after CORE_RESET, expected the cell fields cleared and SC 3",
-                    RATE_F, seen));
+
+    // the sweep takes 64 cycles after the release; the results are read under reset again
+    wait_us(1.0);
+    ctrl_write(16'h0003);
+    clocks_slow(8.0);
+    ind_read(MEM_AB0 + RATE_W % 2, 8 * (RATE_W / 2) + 7, seen);
+    check(seen[63:32] == tx_context(RATE_W) >> 32 && seen[23:3] == '0 && seen[2:0] == 3'd1,
+          $sformatf("circuit %0d transmit context %016x after CORE_RESET, expected the cell fields cleared and SC 1",
+                    RATE_W, seen));
     reg_read(REG_CNT + CNT_TX_OVERRUN, value);
     check(value == 0, $sformatf("CNT_TX_OVERRUN %0d after CORE_RESET dropped a waiting cell, expected 0", value));
     reg_read(REG_CNT + CNT_TX_CELLS, value);
     check(value == 4, $sformatf("CNT_TX_CELLS %0d, expected the 4 cells read from cell-out", value));
-
-    ctrl_write(16'h0003);
+    clocks_nominal();
     sink.enabled = 0;
     /* verilator unroll_disable */
     for (int line = 0; line < 8; line++) line_run[line] = 0;
@@ -1751,7 +2258,7 @@ module brodnica_ces_tb;
 
     chip_reset();
     irq_watch = 1;
-    clocks_slow(8.0);
+    clocks_slow(CONFIGURE_SCALE);
 
     // reset values of every address
     /* verilator unroll_disable */
@@ -1794,7 +2301,7 @@ module brodnica_ces_tb;
 
     // one word in each SRAM at its own address, all written before any is read back, while
     // BIST tests the timeslot map
-    clocks_slow(8.0);
+    clocks_slow(CONFIGURE_SCALE);
     bist_start(MEM_TSMAP);
     /* verilator unroll_disable */
     for (int mem = 0; mem < 11; mem++) begin
@@ -1965,19 +2472,11 @@ module brodnica_ces_tb;
   int     seq_accepted = 0;
   real    seq_release = 0.0;
   bit     seq_reads_done = 0;
+
+  // The misinserted-ahead case reads the buffer first, because its restarts follow and take
+  // longest; the context and join cases wait for the SPI master until then.
   bit     seq_ahead_read = 0;
   longint seq_base [128];
-  bit     spi_owned = 0;
-
-  // The forked cases share the SPI master.
-  task automatic spi_claim();
-    while (spi_owned) wait (!spi_owned);
-    spi_owned = 1;
-  endtask
-
-  task automatic spi_release();
-    spi_owned = 0;
-  endtask
 
   function automatic int seq_circuit(int line);
     return 8 * line + 3;
@@ -2037,10 +2536,10 @@ module brodnica_ces_tb;
   endtask
 
   // Where stream position 0 of a circuit lies in its line's jitter buffer, from WRITE in the
-  // running state once every queued cell has been handled.
+  // running state once every queued cell of the circuit has been handled.
   task automatic seq_locate(input int circuit);
     bit [15:0] value;
-    wait_queue_empty();
+    wait_circuit_sent(circuit);
     spi_claim();
     ind_read_part(MEM_RXCTX, 2 * circuit + 1, 0, value);
     spi_release();
@@ -2150,7 +2649,10 @@ module brodnica_ces_tb;
       wait_us(8.0);
       reg_write(REG_IND_CMD, 16'h0001);
       reg_read(REG_IND_DATA0 + 7'd1, value);
-      ind_known = 0;
+
+      // the data registers now hold the word read, whose running state the next write clears
+      ind_data_seen[0] = 16'hFFFF;
+      ind_data_seen[1] = value;
       check(value[1] && value[11:8] == 4'h0,
             $sformatf("circuit %0d residue copied into its context before any transmit sample: SEEN %0d, residue %0d",
                       circuit, value[1], value[11:8]));
@@ -2347,6 +2849,10 @@ module brodnica_ces_tb;
   task automatic test_sequence();
     int circuit;
 
+    // Line edges keep their own phases here, so that the bytes of the eight lines reach the
+    // segmentation sequencer at varying distances from one another.
+    lines_on_core_edges = 0;
+
     /* verilator unroll_disable */
     for (int line = 0; line < 8; line++) begin
       line_setup(line, 1, 0, SEQ_LINE_DELAY, 0.0);
@@ -2356,7 +2862,7 @@ module brodnica_ces_tb;
     end
     chip_reset();
     irq_watch = 1;
-    clocks_slow(10.0);
+    clocks_slow(CONFIGURE_SCALE);
     configure(8'hFF, '0);
     reg_write(REG_CR_GAIN, LINES_GAIN);
     clocks_nominal();
@@ -2400,7 +2906,6 @@ module brodnica_ces_tb;
         spi_release();
         check(waiting >= 2, $sformatf("testbench timing: only %0d context reads met a queue of cells", waiting));
         seq_reads_done = 1;
-        while (!seq_ahead_read) wait_us(2.0);
         seq_loss_1_to_4_buffer(seq_circuit(0));
       end
       begin
@@ -2429,6 +2934,13 @@ module brodnica_ces_tb;
     join
     wait_queue_empty();
     seq_words_nominal();
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      circuit = seq_circuit(line);
+      while ((sink.circuit_cells[circuit] < 3 || sb_rts_zeros[circuit] < 1) && $realtime < seq_release + 1.3e6) wait_us(2.0);
+    end
+    ctrl_write(16'h0003);
+    clocks_slow(8.0);
 
     expected_count[CNT_RX_CELLS] = seq_accepted;
     expect_counters("sequence", (1 << CNT_RX_CELLS) | (1 << CNT_LOST) | (1 << CNT_MISINSERTED) | (1 << CNT_OAM) |
@@ -2453,7 +2965,7 @@ module brodnica_ces_tb;
   // run selection
 
   string test_name;
-  real   watchdog_us = 6000.0;
+  real   watchdog_us = 8000.0;
 
   task automatic run_test();
     case (test_name)

@@ -80,6 +80,23 @@ package ces_tb_pkg;
   int unsigned error_count = 0;
   real core_period_ns = 8.574;
 
+  // The last falling edge of core_clk and the period it runs at. UTOPIA inputs, and line
+  // inputs where lines_on_core_edges is set, change on falling edges of core_clk, so that
+  // each change falls on a time step that the simulation has anyway, and never on a rising
+  // edge.
+  real core_fall_at = 0.0;
+  real core_cycle_ns = 8.574;
+  bit  lines_on_core_edges = 1;
+
+  function automatic real core_fall_after(real at);
+    if (at <= core_fall_at) return core_fall_at;
+    return core_fall_at + $ceil((at - core_fall_at) / core_cycle_ns) * core_cycle_ns;
+  endfunction
+
+  function automatic real line_edge_after(real at);
+    return lines_on_core_edges ? core_fall_after(at) : at;
+  endfunction
+
   function automatic string now_text();
     return $sformatf("%0.3f us", $realtime / 1000.0);
   endfunction
@@ -279,13 +296,15 @@ package ces_tb_pkg;
   longint       seg_nbits [8];
   real          seg_rise  [8][HIST];
 
-  // rising edges of line_tx_clk since the last datapath release
+  // rising edges of line_tx_clk since the last datapath release, and line_tx_data at each
   real          tx_rise_time [8][4096];
+  logic         tx_rise_data [8][4096];
   longint       tx_rises     [8];
 
   function automatic void clear_generators();
     /* verilator unroll_disable */
     foreach (gen_frame[k]) begin
+      rx_byte_align[k] = 0;
       gen_frame[k] = 0;
       gen_bit[k] = 0;
       gen_byte[k] = 0;
@@ -343,6 +362,58 @@ package ces_tb_pkg;
       gen_frame[line]++;
     end
     return {sync, data};
+  endfunction
+
+  // The last rising edge of each receive line clock, and its bit: the position in the frame
+  // on a structured line, the bit count on an unstructured one. rx_byte_align gives the
+  // bit count modulo 8 at which the chip starts a byte on an unstructured line.
+  real    rx_last_rise  [8];
+  real    rx_last_ideal [8];     // the same edge before it was moved to a core clock edge
+  longint rx_last_pos   [8];
+  int     rx_byte_align [8];
+
+  function automatic bit rx_byte_end(int line, longint position);
+    if (!line_struct[line]) return (position - rx_byte_align[line]) % 8 == 7;
+    if (line_e1[line]) return position % 8 == 7;
+    return position >= 8 && position % 8 == 0;
+  endfunction
+
+  // Whether a received byte of the line completes at a rising edge between two times.
+  function automatic bit rx_byte_end_between(int line, real low, real high);
+    real period;
+    real edge_time;
+    longint position;
+    int frame_bits;
+    if (!line_run[line]) return 0;
+    period = line_period(line);
+    frame_bits = line_e1[line] ? 256 : 193;
+    /* verilator unroll_disable */
+    for (int step = -16; step < 400; step++) begin
+      edge_time = (step <= 0) ? rx_last_rise[line] + real'(step) * period
+                              : line_edge_after(rx_last_ideal[line] + real'(step) * period);
+      if (edge_time > high) return 0;
+      if (edge_time < low) continue;
+      position = rx_last_pos[line] + step;
+      if (line_struct[line]) position = (position % frame_bits + frame_bits) % frame_bits;
+      if (rx_byte_end(line, position)) return 1;
+    end
+    return 0;
+  endfunction
+
+  // The first received byte of the line that completes at or after a time, and its count.
+  function automatic real rx_next_byte_end(int line, real after, output longint position);
+    real period;
+    real edge_time;
+    period = line_period(line);
+    /* verilator unroll_disable */
+    for (int step = 0; step < 64; step++) begin
+      edge_time = (step == 0) ? rx_last_rise[line] : line_edge_after(rx_last_ideal[line] + real'(step) * period);
+      position = rx_last_pos[line] + step;
+      if (line_struct[line]) position = position % (line_e1[line] ? 256 : 193);
+      if (edge_time >= after && rx_byte_end(line, position)) return edge_time;
+    end
+    position = -1;
+    return -1.0;
   endfunction
 
   function automatic bit seg_bit(int line, longint index);
@@ -882,6 +953,8 @@ package ces_tb_pkg;
   longint   pc_delay_m     [128];
   int       pc_delay_checked [128];
   real      pc_delay_seen  [128];
+  longint   pc_found_at    [128];    // stream position and time at which a circuit was last found
+  real      pc_found_time  [128];
 
   function automatic void clear_playout();
     /* verilator unroll_disable */
@@ -1014,6 +1087,8 @@ package ces_tb_pkg;
 
   function automatic void pc_found(int circuit, longint position, real played, int rank);
     if (circ_struct[circuit] && rank != rx_rank(circuit, position)) pc_misaligned[circuit]++;
+    pc_found_at[circuit] = position;
+    pc_found_time[circuit] = played;
     pc_sync[circuit] = 1;
     pc_next[circuit] = position + pc_window(circuit);
     pc_syncs[circuit]++;

@@ -78,7 +78,7 @@ module tb_cell_sink (
     want = (in_cell && asked < 53) || (enabled && clav && (!in_cell || asked >= 53));
     if (stop_at > 0 && in_cell && asked >= stop_at && asked < 53) want = 0;
     drove_fresh = want && enb_n && !in_cell;
-    #(10.0);
+    #(core_fall_after($realtime + 6.0) - $realtime);
     enb_n = !want;
   end
 

@@ -77,7 +77,7 @@ module tb_cell_source (
       end
     end
 
-    #(10.0);
+    #(core_fall_after($realtime + 6.0) - $realtime);
     if (index >= 0 && !paused) begin
       enb_n = 1'b0;
       data = current.cell_data[index];

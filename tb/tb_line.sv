@@ -12,28 +12,40 @@ module tb_line #(
 );
   import ces_tb_pkg::*;
 
-  // receive side: data and sync change with the falling edge; an unused line stays still
+  // receive side: data and sync change with the falling edge; an unused line stays low.
+  // Each edge may be moved to the next falling edge of core_clk, and `ideal` keeps the
+  // line's own rate.
   initial begin
     real half;
+    real ideal;
     bit [1:0] next;
     rx_clk = 1'b0;
     rx_data = 1'b0;
     rx_sync = 1'b0;
+    ideal = 0.0;
     forever begin
       if (!line_run[LINE]) begin
         rx_clk = 1'b0;
+        rx_data = 1'b0;
+        rx_sync = 1'b0;
         wait (line_run[LINE]);
-        #(7.3 * (LINE + 1));
+        ideal = $realtime + 7.3 * (LINE + 1);
+        #(line_edge_after(ideal) - $realtime);
       end
       half = line_period(LINE) / 2.0;
       rx_clk = 1'b0;
       next = line_next_bit(LINE);
       rx_sync = next[1];
       rx_data = next[0];
-      #(half);
+      ideal += half;
+      #(line_edge_after(ideal) - $realtime);
       rx_clk = 1'b1;
       if (!line_struct[LINE]) seg_rise[LINE][(seg_nbits[LINE] - 1) % HIST] = $realtime;
-      #(half);
+      rx_last_rise[LINE] = $realtime;
+      rx_last_ideal[LINE] = ideal;
+      rx_last_pos[LINE] = !line_struct[LINE] ? seg_nbits[LINE] - 1 : (gen_bit[LINE] + (line_e1[LINE] ? 255 : 192)) % (line_e1[LINE] ? 256 : 193);
+      ideal += half;
+      #(line_edge_after(ideal) - $realtime);
     end
   end
 
@@ -42,6 +54,7 @@ module tb_line #(
 
   always @(posedge tx_clk) begin
     tx_rise_time[LINE][tx_rises[LINE] % 4096] = $realtime;
+    tx_rise_data[LINE][tx_rises[LINE] % 4096] = tx_data;
     tx_rises[LINE]++;
     if (sample_on) line_tx_bit(LINE, tx_data, $realtime);
   end
