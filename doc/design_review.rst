@@ -143,3 +143,12 @@ commit d9c3c57.
      - ``tests/scan`` on a stitched netlist: chains 4 and 7 failed (53 and 234 bad bits) before
        the fix; with the fixed RTL all eight shift clean on run 4's clock-tree netlist
        (12,350 flops, 1,751 shift clocks)
+   * - S6
+     - Raising ``test_mode`` while ``rst_n`` is high and CTRL holds 3 (both domain resets set)
+       stopped the RTL simulation with a zero-delay loop that did not settle (Verilator
+       DIDNOTCONVERGE). The interface document does not say that ``test_mode`` may change
+       only while ``rst_n`` is low.
+     - medium
+     - None yet. The loop has not been traced. The bench raises ``test_mode`` only while
+       ``rst_n`` is low.
+     - Open. Seen once in a bench experiment; no committed test reproduces it.
