@@ -110,10 +110,13 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 # stopped, and placement-based setup reads worse there than after extraction.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Antennas are repaired on the detailed routes, where the router's own passes are multi-threaded.
-# At global route the diodes' incremental reroute ran over 20 minutes on one thread in run 4.
+# Antennas are not repaired in the flow for now. At global route the diodes' incremental reroute
+# ran over 20 minutes on one thread in run 4. After detailed routing (run 6), the 1,044 diodes
+# went into the gaps between decap cells and the reroute that followed started again from
+# 22,769 violations, as long as the first route. Diodes placed at global route, before the
+# decap fill, are the next step; the sign-off's antenna check judges what is left.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Decap fills the rows before detailed routing (flow/decap.tcl). What is left after routing
 # takes plain fill cells, since decap placed there breaks rule M1.b next to routed Metal1.
