@@ -332,8 +332,8 @@ Routing, fill and closure
 Signals route on Metal2 to Metal5. Global routing keeps 45% of Metal2 and 65% of Metal3 for the
 detailed router, since Metal2 is where the cells' pins are reached and Metal3 carries the
 traffic out of the SRAM channels. Timing is repaired after the clock tree with the SDC read
-again, and antennas are repaired on the detailed routes, so that every reroute after the
-global route runs in the detailed router's threads.
+again. Antenna diodes need room in the rows, so they must be placed at global route, before the
+decap fill described below; the flow does not place them yet (runs/run6_routed.rst).
 
 At 52% utilization about half of every row is free. Plain filler cells carry little Activ,
 GatPoly or Metal1, and the fill that the GDS adds stays outside the rows, so the kit's density
