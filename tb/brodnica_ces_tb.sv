@@ -1232,20 +1232,21 @@ module brodnica_ces_tb;
   // the job; bytes near another line's byte or cell job are skipped.
   localparam int C_BYTE = 102;   // line 4, E1 unstructured, after the R1 mix
 
-  function automatic bit byte_job_alone(real line_edge);
+  function automatic bit byte_job_alone(int own_line, real line_edge);
     real low;
     real high;
     low = line_edge - 60.0 * core_period_ns;
     high = line_edge + 5.0 * core_period_ns;
     /* verilator unroll_disable */
     for (int line = 0; line < 8; line++)
-      if (line != circ_line[C_BYTE] && rx_byte_end_between(line, low, high)) return 0;
+      if (line != own_line && rx_byte_end_between(line, low, high)) return 0;
     return 1;
   endfunction
 
-  // Sends an indirect command whose last SCLK edge comes `offset` and a half cycles after
-  // the first core clock edge that follows a byte's last line edge. Returns the byte's number.
-  task automatic byte_timed_command(input bit [15:0] command, input int offset, output longint byte_number);
+  // Waits until an SPI frame started now ends its last SCLK edge `offset` and a half cycles
+  // after the first core clock edge that follows the last line edge of a byte of an
+  // unstructured line. Returns the byte's number.
+  task automatic byte_timed_wait(input int own_line, input int offset, output longint byte_number);
     real earliest;
     real line_edge;
     real first_edge;
@@ -1254,26 +1255,36 @@ module brodnica_ces_tb;
     earliest = (spi.free_at > $realtime ? spi.free_at : $realtime) + 2400.0;
     /* verilator unroll_disable */
     forever begin
-      line_edge = rx_next_byte_end(circ_line[C_BYTE], earliest, position);
+      line_edge = rx_next_byte_end(own_line, earliest, position);
       first_edge = core_rise_at + $ceil((line_edge - core_rise_at) / core_period_ns) * core_period_ns;
       if (first_edge <= line_edge) first_edge += core_period_ns;
       start = first_edge + (real'(offset) + 0.5) * core_period_ns - 2350.0;
-      if (start >= $realtime + 1.0 && start >= spi.free_at && byte_job_alone(line_edge)) break;
+      if (start >= $realtime + 1.0 && start >= spi.free_at && byte_job_alone(own_line, line_edge)) break;
       earliest = line_edge + 1.0;
     end
-    byte_number = (position - rx_byte_align[circ_line[C_BYTE]]) / 8;
+    byte_number = (position - rx_byte_align[own_line]) / 8;
     #(start - $realtime);
+  endtask
+
+  task automatic byte_timed_command(input bit [15:0] command, input int offset, output longint byte_number);
+    byte_timed_wait(circ_line[C_BYTE], offset, byte_number);
     reg_write(REG_IND_CMD, command);
+  endtask
+
+  // Waits until a frame started now ends four bits after a byte of the line, away from its
+  // byte jobs. Returns the byte's number.
+  task automatic byte_quiet_wait(input int own_line, output longint byte_number);
+    real line_edge;
+    longint position;
+    line_edge = rx_next_byte_end(own_line, (spi.free_at > $realtime ? spi.free_at : $realtime) + 2400.0 -
+                                 4.0 * line_period(own_line), position);
+    byte_number = (position - rx_byte_align[own_line]) / 8;
+    #(line_edge + 4.0 * line_period(own_line) - 2350.0 - $realtime);
   endtask
 
   // the running state word, bits 15:0, away from the circuit's byte jobs
   task automatic byte_quiet_read(output bit [15:0] value, output longint byte_number);
-    real line_edge;
-    longint position;
-    line_edge = rx_next_byte_end(circ_line[C_BYTE], (spi.free_at > $realtime ? spi.free_at : $realtime) + 2400.0 -
-                                 4.0 * line_period(circ_line[C_BYTE]), position);
-    byte_number = (position - rx_byte_align[circ_line[C_BYTE]]) / 8;
-    #(line_edge + 4.0 * line_period(circ_line[C_BYTE]) - 2350.0 - $realtime);
+    byte_quiet_wait(circ_line[C_BYTE], byte_number);
     reg_write(REG_IND_CMD, 16'h0001);
     reg_read(REG_IND_DATA0, value);
   endtask
@@ -2249,6 +2260,150 @@ module brodnica_ces_tb;
     for (int line = 0; line < 8; line++) line_run[line] = 0;
   endtask
 
+  // ctx_spi_around_sweep. The order in which the sweep visits the areas is free, so the two
+  // contexts sit in the last area of each buffer. An SPI frame lasts about 300 core cycles,
+  // so the pins cannot place an indirect access within the 64-cycle sweep. The nearest ones
+  // are the frames just before and just after a release, and those are used.
+  localparam int C_BEFORE = 126;   // no slot
+  localparam int C_AFTER = 127;    // no slot
+
+  task automatic ctx_spi_around_sweep();
+    bit [63:0] before_word;
+    bit [63:0] after_word;
+    bit [63:0] expected;
+    bit [63:0] seen;
+
+    // written in the last frame of the reset, read in the first frame after the release
+    before_word = {1'b1, 8'hB6, 16'h4CFE, 5'd31, 1'b0, 1'b0, STALE_CELL};
+    clocks_slow(CONFIGURE_SCALE);
+    ind_write(MEM_AB0 + C_BEFORE % 2, 8 * (C_BEFORE / 2) + 7, before_word);
+    clocks_nominal();
+    ctrl_write(16'h0000);
+    ind_read(MEM_AB0 + C_BEFORE % 2, 8 * (C_BEFORE / 2) + 7, seen);
+    expected = {before_word[63:24], 21'h0, before_word[2:0]};
+    check(seen == expected, $sformatf("circuit %0d transmit context written just before a release reads %016x after it, expected %016x",
+                                      C_BEFORE, seen, expected));
+
+    // written in the first frame after the release, when the sweep is over
+    after_word = {1'b1, 8'h6D, 16'h38FF, 5'd12, 1'b1, 1'b0, 3'b000, 5'd19, 21'h0A_5C3A, 3'd6};
+    ctrl_write(16'h0003);
+    clocks_slow(CONFIGURE_SCALE);
+    ind_data(MEM_AB0 + C_AFTER % 2, after_word);
+    ind_address(MEM_AB0 + C_AFTER % 2, 8 * (C_AFTER / 2) + 7);
+    clocks_nominal();
+    ctrl_write(16'h0000);
+    reg_write(REG_IND_CMD, 16'h0002);
+    ind_wait();
+    ind_read(MEM_AB0 + C_AFTER % 2, 8 * (C_AFTER / 2) + 7, seen);
+    check(seen == after_word, $sformatf("circuit %0d transmit context written just after a release reads %016x, expected %016x",
+                                        C_AFTER, seen, after_word));
+  endtask
+
+  // ctx_core_reset_part_built_cell, on circuit F. Each trial aims CORE_RESET one cycle later
+  // at a byte job of a part-built cell, and stops the line while the reset is held, so that
+  // the line restarts on a byte boundary. Read under the reset, the fill shows whether the
+  // byte's write-back landed. The first trial in which it did put the reset in the cycle
+  // after the write-back's grant. The circuit's next cell must then hold exactly the bytes
+  // received after the release, with the SC it had before.
+  localparam int PART_OFFSET = 11;   // two cycles before the cycle after the grant
+  localparam int PART_TRIALS = 6;
+
+  task automatic ctx_core_reset_part_built_cell();
+    int line;
+    int hit;
+    int fill;
+    int fill_after;
+    int included;
+    int cells;
+    longint cell_byte;
+    longint byte_number;
+    longint restart_bits;
+    real deadline;
+    bit [2:0] sc;
+    bit [15:0] state_low;
+    bit [15:0] state_high;
+    bit [15:0] after_low;
+    bit [15:0] after_high;
+    bit [15:0] value;
+
+    line = circ_line[RATE_F];
+    deadline = $realtime + 1.0e6;
+    clear_scoreboard();
+    sb_first_sc0 = 0;
+    sink.enabled = 1;
+    ind_address(MEM_AB0 + RATE_F % 2, 8 * (RATE_F / 2) + 7);
+    rx_byte_align[line] = int'(seg_nbits[line] % 8);
+    restart_bits = seg_nbits[line];
+    cell_byte = (restart_bits - rx_byte_align[line]) / 8;
+    line_run[line] = 1;
+    wait_us(8.0);
+    hit = -1;
+    sc = 3'd0;
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < PART_TRIALS && hit < 0; trial++) begin
+      byte_timed_wait(line, PART_OFFSET + trial, byte_number);
+      ctrl_write(16'h0001);
+      line_run[line] = 0;
+      fill = int'(byte_number - cell_byte) + 1;
+      check(fill >= 2 && fill <= 30, $sformatf("testbench timing: CORE_RESET aimed at byte %0d of circuit %0d's cell", fill,
+                                               RATE_F));
+
+      // the byte's write-back either landed or never left the job
+      reg_write(REG_IND_CMD, 16'h0001);
+      reg_read(REG_IND_DATA0, state_low);
+      reg_read(REG_IND_DATA0 + 7'd1, state_high);
+      if (trial == 0) sc = state_low[2:0];
+      included = int'(state_low[8:3]) - int'(state_low[14:9]) - (fill - 1);
+      check(state_low[2:0] == sc && state_low[15:9] == 0 && (included == 0 || included == 1),
+            $sformatf("circuit %0d under CORE_RESET aimed %0d cycles after byte %0d of its cell: SC %0d READY %0d START %0d WRITE %0d, expected SC %0d, READY 0, START 0 and WRITE %0d or %0d",
+                      RATE_F, PART_OFFSET + trial, fill, state_low[2:0], state_low[15], state_low[14:9], state_low[8:3], sc,
+                      fill - 1, fill));
+      if (included == 1) hit = trial;
+
+      // release, then the running state a few bytes later
+      cells = sink.circuit_cells[RATE_F];
+      sb_restart_all();
+      ctrl_write(16'h0000);
+      rx_byte_align[line] = int'(seg_nbits[line] % 8);
+      restart_bits = seg_nbits[line];
+      cell_byte = (restart_bits - rx_byte_align[line]) / 8;
+      line_run[line] = 1;
+      wait_us(1.0);
+      byte_quiet_wait(line, byte_number);
+      reg_write(REG_IND_CMD, 16'h0001);
+      ind_wait();
+      reg_read(REG_IND_DATA0, after_low);
+      reg_read(REG_IND_DATA0 + 7'd1, after_high);
+      fill_after = int'(byte_number - cell_byte) + 1;
+      check(after_high[15:8] == state_high[15:8] && after_high[1:0] == 2'b10 && after_low[15:9] == 0 &&
+            int'(after_low[8:3]) == fill_after && after_low[2:0] == sc,
+            $sformatf("circuit %0d running state %04x%04x %0d bytes after the release, expected bits 31:24 %02x as before the reset, SEEN, no cell waiting, START 0, WRITE %0d and SC %0d",
+                      RATE_F, after_high, after_low, fill_after, state_high[15:8], fill_after, sc));
+    end
+    ind_known = 0;
+    check(hit != 0, "testbench timing: the byte's write-back landed in the first trial");
+    check(hit > 0, "testbench timing: the byte's write-back landed in no trial");
+    check(sc != 0, $sformatf("circuit %0d is at SC 0 before the trials, so a cleared sequence count would go unseen", RATE_F));
+    if (hit > 0)
+      note($sformatf("circuit %0d at SC %0d: CORE_RESET aimed %0d cycles after a byte is the first to keep its write-back",
+                     RATE_F, sc, PART_OFFSET + hit));
+
+    // the first cell after that release
+    while (sink.circuit_cells[RATE_F] == cells && $realtime < deadline) wait_us(2.0);
+    check(sink.circuit_cells[RATE_F] == cells + 1 && sb_index[RATE_F] - 376 == restart_bits && sb_sc[RATE_F] == 3'(sc + 1),
+          $sformatf("circuit %0d first cell after the release: %0d sent, line bits from %0d with SC %0d, expected bits from %0d with SC %0d",
+                    RATE_F, sink.circuit_cells[RATE_F] - cells, sb_index[RATE_F] - 376, (sb_sc[RATE_F] + 7) % 8, restart_bits, sc));
+    line_run[line] = 0;
+    ctrl_write(16'h0003);
+    clocks_slow(8.0);
+    reg_read(REG_CNT + CNT_TX_OVERRUN, value);
+    check(value == 0, $sformatf("CNT_TX_OVERRUN %0d after part-built cells were dropped, expected 0", value));
+    reg_read(REG_CNT + CNT_TX_CELLS, value);
+    check(value == 1, $sformatf("CNT_TX_CELLS %0d, expected the one cell of circuit %0d", value, RATE_F));
+    clocks_nominal();
+    sink.enabled = 0;
+  endtask
+
   task automatic test_control();
     bit [15:0] value;
     bit [63:0] pattern_word;
@@ -2458,6 +2613,8 @@ module brodnica_ces_tb;
     bist_duration();
     test_mode_scan();
     tx_rate_order();
+    ctx_spi_around_sweep();
+    ctx_core_reset_part_built_cell();
   endtask
 
   // sequence: eight unstructured E1 lines with one circuit each. Every line receives one or
