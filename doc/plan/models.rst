@@ -323,4 +323,7 @@ Each counterexample and each row of the outcome table is a test of the top-level
   bytes received after it.
 * ``ctx_spi_around_sweep``: SPI writes of word 7 in the last cycle of CORE_RESET and in the first
   cycle after the release, each keeping its software fields through the sweep, and a read made
-  in the first cycle after the release, served in the first cycle after the sweep.
+  in the first cycle after the release, served in the first cycle after the sweep. An SPI frame
+  takes about 300 core cycles against the sweep's 64, so from the pins the bench can only write
+  in the last frame before the release and read in the first frame after it. The order of an
+  access against the sweep itself rests on the model.
