@@ -29,6 +29,6 @@ run_check() {
 run_check scan_shift tests/scan/run.sh "$results/6_final.v" "$reports/scan_chains.txt"
 run_check reset_xcheck tests/xcheck/run.sh "$results/6_final.v"
 run_check current_density openroad -python scripts/check_current_density.py "$signoff_out" --odb "$results/6_final.odb"
-run_check floorplan openroad -python scripts/check_floorplan.py "$results/6_final.odb"
+run_check floorplan openroad -python scripts/check_floorplan.py "$results/6_final.odb" --stage routed
 
 exit $failed

@@ -1,0 +1,104 @@
+Run 6: first routed chip
+========================
+
+RTL to a detailed route and the flow's GDS, with the reworked power grid of run 5 and decap in
+the free sites before detailed routing. Synthesis to the clock tree and global route ran at
+commit 1d0f8f7 on eight threads, into an empty folder. The detailed route and the final steps
+ran again on twelve threads at the settings of commit a4eb549 (antenna repair left out), after
+the first detailed route had been stopped in its antenna pass (below). The timing ECO stage
+(flow/eco.tcl) was not run on this database.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figure
+   * - synthesis
+     - 4 min
+     - 55,074 logic cells (12,350 flops), 12 SRAMs, 88 pads, as in run 4
+   * - placement
+     - 13 min
+     - func and bist WNS -0.012 ns, TNS -0.019 ns; shift +0.352 ns; utilization 50.82%
+       (project), 49.75% (whole core)
+   * - clock tree and repair
+     - 6 min
+     - setup WNS +0.01 ns, hold WNS +0.05 ns (flow's estimate); registers' mean 3.584 ns slow,
+       1.906 ns fast; SRAM clock lead 1.005 to 1.196 ns slow, 0.379 to 0.594 ns fast
+   * - global route
+     - 18 min, 7 of them pin access
+     - 1 track of overflow (Metal3, at the east stack's edge), 7,667,344 um, 633,278 vias
+   * - decap fill
+     - 9 s
+     - 183,865 decap cells, 2.27 mm2
+   * - detailed route
+     - 101 min on 8 threads, 69 min on 12
+     - 26,611 violations after the first pass, then 6,102, 5,387, 85, 10 and 0;
+       6,103,462 um, 564,990 vias
+   * - final report and GDS
+     - 14 min
+     - 299,545 instances with decap and fill; 391 nets over the antenna ratio
+   * - seal ring and density fill
+     - 2.6 min
+     - Activ 43.5%, GatPoly 22.8%, Metal1 to Metal5 42.4, 32.6, 47.1, 51.0, 48.6%,
+       TopMetal1 51.6%, TopMetal2 46.5%
+
+Global routing converged this time. With the new grid and the same settings as run 4 it ended
+with one track of overflow, and the detailed router cleared it. The detailed route's slow part is
+Metal2 around the densest logic in the centre column, where spacing and short violations stayed
+above 5,000 for two passes before falling to 85::
+
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing     2872     65     41      4
+    Short             2033    202     86     76
+
+Antenna repair after the detailed route
+---------------------------------------
+
+The first detailed route ran antenna repair after its last pass, as the committed settings then
+asked::
+
+    [INFO GRT-0012] Found 391 antenna violations.
+    [INFO GRT-0015] Inserted 1,044 diodes.
+
+The rows were full of decap, so the diodes went into the small gaps left between decap cells,
+some way from their pins, and the detailed route that followed started again from 22,769
+violations, a route as long as the first. With up to three such rounds the run could not finish
+in the time left, so it was stopped and the detailed route was run again with antenna repair off
+(commit a4eb549). The 391 nets over the antenna ratio stay in this database. Diodes belong at
+global route, before the decap fill, where they get room next to their pins; that is the next
+change to the flow.
+
+Routed utilization and outline
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6, routed
+   * - core and die
+     - 2,412.48 um square core in a 3,198.72 um die
+   * - standard cells (no fill or decap), SRAMs
+     - 1,482,673 um2, 1,622,332 um2
+   * - utilization, project's definition (core less keep-out)
+     - 54.52%
+   * - utilization over the whole core
+     - 53.37%
+   * - core for 52% at this area
+     - 2,468.5 um (die 3,254.8 um with the same pad ring)
+
+The clock tree, hold buffers and timing repair added 16.5% to the placed cell area (1,273,168 um2), so the routed
+design misses the 52% target by 2.5 points on the current core (scripts/check_floorplan.py
+--stage routed fails). The outline that 52% gives, a 2,468.5 um core, is the one to fix at
+the targets.
+
+Pictures
+--------
+
+``runs/routed_layout.png`` (the final database), ``runs/run6_congestion.png`` (global-route
+congestion) and ``runs/run6_ir_vss_flow.png`` (the flow's own VSS drop map at its default settings
+and activity, not the sign-off's figure).
