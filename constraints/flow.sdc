@@ -24,7 +24,6 @@ if {[llength $clock_mux_test_pins] != 2} {
 set_sense -type clock -stop_propagation -clocks [get_clocks core_clk] $clock_mux_test_pins
 
 source constraints/board.sdc
-source /opt/signoff/sdc.tcl
 source constraints/utopia.sdc
 source constraints/spi.sdc
 source constraints/lines.sdc
@@ -36,7 +35,7 @@ source constraints/crossings.sdc
 # scan_clk instead, as in shift mode.
 set_false_path -from [get_clocks spi_clk] -to [get_ports {line_tx_data[7]}]
 
-set test_outside [at_mean_arrival scan_clk]
+set test_outside [list -clock [get_clocks scan_clk]]
 set_input_delay {*}$test_outside -max 20.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$test_outside -min 0.0 [get_ports {test_mode scan_en}]
 

@@ -13,7 +13,6 @@ set clock_muxes [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_2" *cl
 set_disable_timing -from A1 -to X $clock_muxes
 
 source constraints/board.sdc
-source /opt/signoff/sdc.tcl
 source constraints/utopia.sdc
 source constraints/spi.sdc
 source constraints/lines.sdc

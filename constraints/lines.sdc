@@ -2,7 +2,7 @@
 
 set line_inputs [get_ports {line_rx_clk[*] line_rx_data[*] line_rx_sync[*]}]
 set line_outputs [get_ports {line_tx_clk[*] line_tx_data[*]}]
-set core_outside [at_mean_arrival core_clk]
+set core_outside [list -clock [get_clocks core_clk]]
 
 # The line inputs are asynchronous and each enters a two-flop synchronizer. The bound
 # keeps the three pins of a line within one core cycle of each other at their synchronizers.

@@ -10,7 +10,6 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 source constraints/board.sdc
-source /opt/signoff/sdc.tcl
 source constraints/scan.sdc
 source constraints/reset.sdc
 source constraints/derate.sdc

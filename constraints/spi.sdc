@@ -1,7 +1,7 @@
 # SPI mode 0 host port
 
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set spi_outside [at_mean_arrival spi_clk]
+set spi_outside [list -clock [get_clocks spi_clk]]
 
 set_input_delay {*}$spi_outside -max 45.0 $spi_inputs
 set_input_delay {*}$spi_outside -min 0.0 $spi_inputs

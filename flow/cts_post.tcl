@@ -1,7 +1,7 @@
 # After the tree: the SRAM clock tree, then timing repair against the committed SDC
 #
-# The SDC is read again with the tree built, so port budgets count from the registers' mean
-# clock arrival (signoff's at_mean_arrival). SDC_FILE is unset at this stage.
+# The SDC is read again with the tree built, so that repair sees the propagated clocks and the
+# port budgets from the pins. SDC_FILE is unset at this stage.
 
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 

@@ -51,6 +51,41 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10000
 
+# output pads into the board's 10 pF
+[[timing.macro_pin]]
+name = [
+    "g_pad[0].u_pad_line_tx_clk/pad",
+    "g_pad[0].u_pad_line_tx_data/pad",
+    "g_pad[0].u_pad_utp_out_data/pad",
+    "g_pad[1].u_pad_line_tx_clk/pad",
+    "g_pad[1].u_pad_line_tx_data/pad",
+    "g_pad[1].u_pad_utp_out_data/pad",
+    "g_pad[2].u_pad_line_tx_clk/pad",
+    "g_pad[2].u_pad_line_tx_data/pad",
+    "g_pad[2].u_pad_utp_out_data/pad",
+    "g_pad[3].u_pad_line_tx_clk/pad",
+    "g_pad[3].u_pad_line_tx_data/pad",
+    "g_pad[3].u_pad_utp_out_data/pad",
+    "g_pad[4].u_pad_line_tx_clk/pad",
+    "g_pad[4].u_pad_line_tx_data/pad",
+    "g_pad[4].u_pad_utp_out_data/pad",
+    "g_pad[5].u_pad_line_tx_clk/pad",
+    "g_pad[5].u_pad_line_tx_data/pad",
+    "g_pad[5].u_pad_utp_out_data/pad",
+    "g_pad[6].u_pad_line_tx_clk/pad",
+    "g_pad[6].u_pad_line_tx_data/pad",
+    "g_pad[6].u_pad_utp_out_data/pad",
+    "g_pad[7].u_pad_line_tx_clk/pad",
+    "g_pad[7].u_pad_line_tx_data/pad",
+    "g_pad[7].u_pad_utp_out_data/pad",
+    "u_pad_irq_n/pad",
+    "u_pad_spi_miso/pad",
+    "u_pad_utp_in_clav/pad",
+    "u_pad_utp_out_clav/pad",
+    "u_pad_utp_out_soc/pad",
+]
+reason = "The output pads' Liberty capacitance limits (about 2 pF at the slow corner) lie below the 10 pF board load of the port budgets. Their delay tables reach 30 pF, so each pad pin is held to the range of its tables."
+
 # power from the workload run's peak window, after its configuration phase
 [power]
 workload = "test=workload"
