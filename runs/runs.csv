@@ -10,3 +10,8 @@ run3_clock_tree_trial,203b22c,global route (stopped),55074,,,,291 tracks on 212 
 run4_first_full_pass,6f4ad16,detailed placement + setup repair,55074,-0.013,-0.013,-0.736,congestion (placer estimate),,,50.82
 run4_first_full_pass,6f4ad16,clock tree and repair,55074,-0.06,,0.05,,,,
 run4_first_full_pass,6f4ad16,global route,55074,,,,9 tracks,,,
+run6_routed,1d0f8f7,detailed placement + setup repair,55074,-0.012,-0.019,-0.736,congestion (placer estimate),,,50.82
+run6_routed,1d0f8f7,clock tree and repair,55074,0.01,,0.05,,,,
+run6_routed,1d0f8f7,global route,55074,,,,1 track,,,
+run6_routed,a4eb549,detailed route (antenna repair off),55074,,,,,0,1482673,54.52
+run6_routed,a4eb549,sign-off timing (routed and extracted),55074,-4.594,-735.5,-0.229,,0,1482673,54.52

@@ -6,58 +6,91 @@ a UTOPIA Level 1 port in each direction, and plays received cells back onto the 
 their clocks recovered by a per-line NCO. Software configures it over SPI. The chip is built flat
 in IHP SG13G2 at 116.64 MHz, with 12 SRAMs and 88 pads.
 
-![Layout](runs/placed_layout.png)
+![Layout](runs/routed_layout.png)
 
-The picture is the placed database of run 4 (runs/run4_first_full_pass.rst): the two SRAM
-stacks standing 40 um in from the west and east core edges, the logic in the centre column, the
-keep-out at the northeast corner, the grid's upper layers and the pad ring.
+The picture is the routed database of run 6 (runs/run6_routed.rst): the two SRAM stacks standing
+40 um in from the west and east core edges, the logic in the centre column, the keep-out at the
+northeast corner, the TopMetal1/TopMetal2 mesh with its spines between facing supply pads, and
+the pad ring.
 
 ## Status
 
-The design is **not signed off**. The whole chip goes through synthesis, scan stitching,
-placement, clock trees and global routing at the real clock; the first full pass to GDS and the
-whole sign-off run have not finished yet. RTL is frozen (see below).
+The design is **not signed off**. Run 6 took the whole chip from RTL through placement, scan
+stitching, clock trees, global and detailed routing (no violations left by the router) to a
+filled GDS with seal ring, and the sign-off command ran on it (runs/run6_routed.rst). RTL is
+frozen (see below).
 
 Open:
 
-* Run 4, the first full pass, reached global routing with 9 tracks of overflow; its routing
-  stalled in the flow's incremental reroutes and was stopped, so there is no detailed route,
-  GDS or whole `make signoff` yet (runs/run4_first_full_pass.rst).
-* The power grid was reworked after run 4 placed its cells (runs/run5_power_grid.rst): the
-  committed grid has been checked on a stand-in power only.
-* The mutation check catches 27 of 30 and 16 of 20 mutants (85% and 70% needed). The four
-  bench runs take 46 s of simulation here, above the 40 s aim.
-* The GDS finishing script (`scripts/finish_gds.py`) has run only on a stand-in streamed from a
-  clock-tree database, where the kit's density deck still flagged M1Fil.h, M2Fil.h and AFil.g2.
+* Routed utilization is 54.5% by the project's definition against the 52% target. A core of
+  2,468.5 um (die 3,254.8 um) gives 52% at run 6's routed area.
+* Antenna repair is not in the flow: 391 nets are over the antenna ratio in run 6. After the
+  detailed route, the diodes' reroute took as long as the route, because the decap-filled rows
+  left them no room; diodes at global route, before the decap fill, are next.
+* Metal2 density after fill is 32.6% against the kit's 35% minimum.
+* The timing ECO stage (`flow/eco.tcl`) is in `make signoff` but has run only on the
+  flow's small example design, not on this chip; run 6 was judged before it.
+* Review finding S6: raising `test_mode` with `rst_n` high and both domain resets set stopped the
+  RTL simulation with a zero-delay loop; not yet traced.
 * The scan capture cycle is not simulated; only shift is (`tests/scan`).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 * The reset value of CR_GAIN (0x0084) does not give stable loops in the reference model;
   software writes about 0x001A before it sets LOOP_ENABLE.
+* The bench's runs take 37 to 46 s together on this machine depending on its load, against the
+  40 s aim; mutants 27 of 30 and 16 of 20 (bars 26 and 14).
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns); placed worst slack no worse than -0.43 ns | placed WNS -0.013 ns (func, bist), shift +0.582 ns; after the tree and repair -0.06 ns setup, +0.05 ns hold | run 4 |
-| cells (logic, buffers and ties apart) | about 32,000 | 55,074 (12,350 flops) at CELL_FIFO_DEPTH 2 | run 4 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 50.8% placed; 49.8% over the whole core | run 4 |
-| core outline | square, first 2,265 um | 2,412.48 um core, 3,198.72 um die | run 4 |
-| SRAM clock lead (R10) | about 1 ns | 1.02 to 1.19 ns slow, 0.43 to 0.59 ns fast | run 4 |
+| core clock, slow corner | 116.64 MHz (8.5734 ns); placed worst slack no worse than -0.43 ns | placed WNS -0.012 ns (func, bist), shift +0.352 ns; after the tree and repair +0.01 ns setup, +0.05 ns hold (flow's estimate) | run 6 |
+| routed timing, every mode and corner | no negative slack | setup -4.594 ns (func, bist, slow; 875 endpoints), hold -0.229 ns (shift, fast); before the ECO | run 6, sign-off |
+| cells (logic, buffers and ties apart) | about 32,000 | 55,074 (12,350 flops) at CELL_FIFO_DEPTH 2 | run 6 |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 54.52% routed; 53.37% over the whole core | run 6 |
+| core outline | square; fixed at 52% of the routed area | 2,412.48 um core, 3,198.72 um die; 52% needs a 2,468.5 um core | run 6 |
+| SRAM clock lead (R10) | about 1 ns | 1.005 to 1.196 ns slow, 0.379 to 0.594 ns fast | run 6 |
 | rx cell cycles | at most 64 | 57 | bench workload run |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
-| coverage, lines / branches | 90% / 90% | 98.3% / 96.6% | `make coverage`, commit fdfab2f |
-| static IR drop | 1.6% per rail at the workload's power | 0.53% at a 250 mW stand-in (not the sign-off's) | run 5 |
-| current density | 56% of the LEF DC limit at the workload's power | 20.6% at a 250 mW stand-in | run 5 |
-| DRC, LVS, antennas | clean | not run yet (no routed database) | |
+| coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | `signoff run --only coverage`, commit a38ec13 |
+| static IR drop | 1.6% per rail at the workload's power | not measured yet on the routed chip (the sign-off's ir check had not finished) | run 6 |
+| current density | 56% of the LEF DC limit at the workload's power | not measured yet (needs the sign-off's ir files) | run 6 |
+| detailed-route violations | none | 0 | run 6 |
+| DRC, LVS | clean | not finished when recorded; Metal2 density after fill is 32.6% against 35% | run 6 |
+| antennas | clean | 391 nets over the ratio (no repair in the flow) | run 6, sign-off |
+| scan shift, all eight chains | pass | pass on the routed netlist, 1,751 shift clocks | run 6, `tests/scan` |
+| no unknown control output after reset | pass | pass on the routed netlist | run 6, `tests/xcheck` |
+
+## Sign-off of run 6
+
+`signoff run` on run 6's routed database and finished GDS (a copy of signoff/brodnica_ces.toml
+with the run's paths, commit 6328997, twelve jobs). The run was still in its routing, power, IR,
+DRC and LVS checks when this was written; the checks that had finished:
+
+| Check | Result |
+|---|---|
+| lock, design, size, structure, equiv, crossings, placement, macros, grid, constrained, exceptions, corners, parasitics | pass |
+| bench, coverage, mutants, gatesim (synthesized and final netlists) | pass |
+| antenna | fail: 391 nets |
+| slack | fail: setup -4.594 ns, hold -0.229 ns |
+| electrical | fail: slew on 1,343 pins, capacitance on 408, fanout 16 on 8 clock root buffers |
+| clocks | fail: clock-pin slew 313 ps at the typical corner on 389 pins |
+| sdc | fail: port budgets read from the registers' mean clock arrival instead of the pin |
+
+The setup and slew misses come from long routed nets that had no buffers; the ECO stage repairs
+them (a first ECO pass on this database took the flow's own estimate from -3.51 ns to -0.58 ns,
+with the changed nets not yet extracted; its detailed route did not finish in this session). The sdc and pad capacitance misses are fixed in the constraints and the
+sign-off configuration since commit 03e4f5f, and need the flow run again from the clock tree.
+Each miss stands in signoff/pending.
 
 ## Sign-off
 
 `signoff` is the project's sign-off command and a required tool. The chip is one flat level,
 so the command's own timing is the flat timing. `make signoff` builds the chip from RTL to the
-finished GDS (`flow/run_full.sh`: the flow, then `scripts/finish_gds.py` for the seal ring and
-density fill), runs `signoff run signoff/brodnica_ces.toml`, and then the project's own checks
-(`scripts/own_checks.sh`):
+finished GDS (`flow/run_full.sh`: the flow with decap in the free sites before detailed routing,
+the timing ECO on the routed database in a flow variant of its own (`flow/eco.tcl`), then
+`scripts/finish_gds.py` for the seal ring and density fill), runs `signoff run
+signoff/brodnica_ces.toml`, and then the project's own checks (`scripts/own_checks.sh`):
 
 | Check | Script |
 |---|---|
@@ -66,7 +99,9 @@ density fill), runs `signoff run signoff/brodnica_ces.toml`, and then the projec
 | current density at 56% of the LEF limit on every strap, via, ring segment and pad connection | `scripts/check_current_density.py` |
 | floorplan and pads: utilization, square core, empty keep-out, pads per side, SRAM stacks and orientation, scan chains, routing layers | `scripts/check_floorplan.py` |
 
-Each miss stands in signoff/pending with its figure.
+Each miss stands in signoff/pending with its figure. `make handoff` then writes the hand-off
+views into build/handoff: the GDS, an abstract LEF, a Liberty timing model for each corner, the
+netlist, the SPEF and the SDC.
 
 ## RTL freeze
 
