@@ -102,3 +102,56 @@ Pictures
 ``runs/routed_layout.png`` (the final database), ``runs/run6_congestion.png`` (global-route
 congestion) and ``runs/run6_ir_vss_flow.png`` (the flow's own VSS drop map at its default settings
 and activity, not the sign-off's figure).
+
+Sign-off
+--------
+
+``signoff run`` on the routed database and the finished GDS, from a copy of
+signoff/brodnica_ces.toml with this run's paths, at commit 6328997 with twelve jobs. Routing,
+power, IR, DRC and LVS had not finished when this record was written. The rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, equiv, crossings, placement, macros, grid, constrained,
+       exceptions, corners, parasitics, bench, coverage, mutants, gatesim
+     - pass (gatesim on the synthesized and the final netlist, 8 of 8)
+   * - antenna
+     - fail: 391 nets
+   * - slack
+     - fail: setup -4.594 ns in func and bist at the slow corner (875 endpoints, 735.5 ns in
+       all); hold -0.189 ns slow, -0.178 ns fast (func), -0.229 ns (shift, fast)
+   * - electrical
+     - fail: slew over on 1,343 pins at the slow corner (worst 6.66 ns at
+       ``g_jb[7].u_jb/mem_addr_q[4]``), capacitance on 408 pins (the output pads into 10 pF
+       among them), fanout 16 on 8 clock root buffers
+   * - clocks
+     - fail: clock-pin slew 313 ps at the typical corner on 389 pins, against 150 ps
+   * - sdc
+     - fail: every port budget shifted by the registers' mean clock arrival
+
+The worst setup path runs from the stack write request to ``g_jb[7]``'s address register through a
+net whose slew reached 6.7 ns: long routed nets that the placement-based repair had judged short
+enough. That is the ECO's work. The sdc miss is a fault of the constraints: with pads, budgets count
+from the pin edge, and the SDC took ``at_mean_arrival``, which is meant for a block without pads.
+Commit 03e4f5f counts them from the pins and lists the output pads' pins under
+``[[timing.macro_pin]]``, whose Liberty limit of about 2 pF lies below the 10 pF board load. Input
+hold at the port flops then needs the clock tree's insertion delay in delay cells, which the
+repair after the tree adds; this needs the flow run again from the clock tree.
+
+The project's own checks on the routed netlist and database: scan shift through all eight
+chains (1,751 shift clocks) and the four-state reset check pass; the floorplan check fails on
+utilization alone (54.52%).
+
+ECO trial
+---------
+
+flow/eco.tcl ran on this database on four threads. At its own extraction it read setup
+-3.512 ns and hold -0.217 ns. repair_design inserted 106 buffers and resized 108 cells for 219
+slew and capacitance misses, repair_timing resized 107 cells for setup (-0.584 ns with the changed
+nets not extracted) and added 394 hold buffers (+0.030 ns). 5,091 nets were touched. Its detailed
+route then ran track assignment on every net of the design (574,703 wires), as the antenna pass
+had, and had not finished when the session ended; why the router takes the whole design again is
+the first thing to find before the next ECO.
