@@ -153,5 +153,5 @@ flow/eco.tcl ran on this database on four threads. At its own extraction it read
 slew and capacitance misses, repair_timing resized 107 cells for setup (-0.584 ns with the changed
 nets not extracted) and added 394 hold buffers (+0.030 ns). 5,091 nets were touched. Its detailed
 route then ran track assignment on every net of the design (574,703 wires), as the antenna pass
-had, and had not finished when the session ended; why the router takes the whole design again is
+had, and had not finished when this record was written; why the router takes the whole design again is
 the first thing to find before the next ECO.
