@@ -108,7 +108,7 @@ Sign-off
 
 ``signoff run`` on the routed database and the finished GDS, from a copy of
 signoff/brodnica_ces.toml with this run's paths, at commit 6328997 with twelve jobs. Routing,
-power, IR, DRC and LVS had not finished when this record was written. The rest:
+IR, DRC and LVS had not finished when this record was written. The rest:
 
 .. list-table::
    :header-rows: 1
@@ -118,6 +118,9 @@ power, IR, DRC and LVS had not finished when this record was written. The rest:
    * - lock, design, size, structure, equiv, crossings, placement, macros, grid, constrained,
        exceptions, corners, parasitics, bench, coverage, mutants, gatesim
      - pass (gatesim on the synthesized and the final netlist, 8 of 8)
+   * - power
+     - pass: 108.2 mW in the workload's peak window at the typical corner, 80.2 mW internal,
+       27.9 mW switching, 0.17 mW leakage (the sum of power/instances.tsv)
    * - antenna
      - fail: 391 nets
    * - slack

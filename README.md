@@ -64,12 +64,13 @@ Open:
 ## Sign-off of run 6
 
 `signoff run` on run 6's routed database and finished GDS (a copy of signoff/brodnica_ces.toml
-with the run's paths, commit 6328997, twelve jobs). The run was still in its routing, power, IR,
-DRC and LVS checks when this was written; the checks that had finished:
+with the run's paths, commit 6328997, twelve jobs). The run was still in its routing, IR, DRC
+and LVS checks when this was written; the checks that had finished:
 
 | Check | Result |
 |---|---|
 | lock, design, size, structure, equiv, crossings, placement, macros, grid, constrained, exceptions, corners, parasitics | pass |
+| power | pass: 108.2 mW in the workload's peak window at the typical corner (80.2 mW internal, 27.9 mW switching, 0.17 mW leakage; sum of power/instances.tsv) |
 | bench, coverage, mutants, gatesim (synthesized and final netlists) | pass |
 | antenna | fail: 391 nets |
 | slack | fail: setup -4.594 ns, hold -0.229 ns |
