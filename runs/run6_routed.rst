@@ -108,7 +108,7 @@ Sign-off
 
 ``signoff run`` on the routed database and the finished GDS, from a copy of
 signoff/brodnica_ces.toml with this run's paths, at commit 6328997 with twelve jobs. Routing,
-IR, DRC and LVS had not finished when this record was written. The rest:
+DRC and LVS had not finished when this record was written. The rest:
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,9 @@ IR, DRC and LVS had not finished when this record was written. The rest:
    * - power
      - pass: 108.2 mW in the workload's peak window at the typical corner, 80.2 mW internal,
        27.9 mW switching, 0.17 mW leakage (the sum of power/instances.tsv)
+   * - ir
+     - pass: VDD 7.02 mV (0.58%), VSS 7.19 mV (0.60%) at the workload's power, fed at the core
+       supply pads, against 1.6%
    * - antenna
      - fail: 391 nets
    * - slack

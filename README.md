@@ -53,7 +53,7 @@ Open:
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
 | coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | `signoff run --only coverage`, commit a38ec13 |
-| static IR drop | 1.6% per rail at the workload's power | not measured yet on the routed chip (the sign-off's ir check had not finished) | run 6 |
+| static IR drop | 1.6% per rail at the workload's power | VDD 0.58% (7.02 mV), VSS 0.60% (7.19 mV), fed at the core supply pads | run 6, sign-off ir |
 | current density | 56% of the LEF DC limit at the workload's power | not measured yet (needs the sign-off's ir files) | run 6 |
 | detailed-route violations | none | 0 | run 6 |
 | DRC, LVS | clean | not finished when recorded; Metal2 density after fill is 32.6% against 35% | run 6 |
@@ -64,12 +64,13 @@ Open:
 ## Sign-off of run 6
 
 `signoff run` on run 6's routed database and finished GDS (a copy of signoff/brodnica_ces.toml
-with the run's paths, commit 6328997, twelve jobs). The run was still in its routing, IR, DRC
-and LVS checks when this was written; the checks that had finished:
+with the run's paths, commit 6328997, twelve jobs). The run was still in its routing, DRC and
+LVS checks when this was written; the checks that had finished:
 
 | Check | Result |
 |---|---|
 | lock, design, size, structure, equiv, crossings, placement, macros, grid, constrained, exceptions, corners, parasitics | pass |
+| ir | pass: VDD 0.58%, VSS 0.60% at the workload's power, fed at the pads |
 | power | pass: 108.2 mW in the workload's peak window at the typical corner (80.2 mW internal, 27.9 mW switching, 0.17 mW leakage; sum of power/instances.tsv) |
 | bench, coverage, mutants, gatesim (synthesized and final netlists) | pass |
 | antenna | fail: 391 nets |
