@@ -115,7 +115,7 @@ DRC and LVS had not finished when this record was written. The rest:
 
    * - Check
      - Result
-   * - lock, design, size, structure, equiv, crossings, placement, macros, grid, constrained,
+   * - lock, design, size, structure, equiv, rtl, crossings, placement, macros, grid, constrained,
        exceptions, corners, parasitics, bench, coverage, mutants, gatesim
      - pass (gatesim on the synthesized and the final netlist, 8 of 8)
    * - power

@@ -69,7 +69,7 @@ LVS checks when this was written; the checks that had finished:
 
 | Check | Result |
 |---|---|
-| lock, design, size, structure, equiv, crossings, placement, macros, grid, constrained, exceptions, corners, parasitics | pass |
+| lock, design, size, structure, equiv, rtl, crossings, placement, macros, grid, constrained, exceptions, corners, parasitics | pass |
 | ir | pass: VDD 0.58%, VSS 0.60% at the workload's power, fed at the pads |
 | power | pass: 108.2 mW in the workload's peak window at the typical corner (80.2 mW internal, 27.9 mW switching, 0.17 mW leakage; sum of power/instances.tsv) |
 | bench, coverage, mutants, gatesim (synthesized and final netlists) | pass |
