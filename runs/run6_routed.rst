@@ -149,7 +149,11 @@ repair after the tree adds; this needs the flow run again from the clock tree.
 
 The project's own checks on the routed netlist and database: scan shift through all eight
 chains (1,751 shift clocks) and the four-state reset check pass; the floorplan check fails on
-utilization alone (54.52%).
+utilization alone (54.52%). The current-density check read the sign-off's VDD file (1,408,542
+segments; the four VDD feed points carry 87.9 mA, 19.1 to 25.3 mA each) but was still in the
+VSS file when it was stopped after 13 minutes, so it gave no verdict; it needs to be made faster
+for files of this size. The sign-off run was stopped at the same time, in its routing, DRC and
+LVS checks, so it printed no verdict line.
 
 ECO trial
 ---------

@@ -54,7 +54,7 @@ Open:
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
 | coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | `signoff run --only coverage`, commit a38ec13 |
 | static IR drop | 1.6% per rail at the workload's power | VDD 0.58% (7.02 mV), VSS 0.60% (7.19 mV), fed at the core supply pads | run 6, sign-off ir |
-| current density | 56% of the LEF DC limit at the workload's power | not measured yet (needs the sign-off's ir files) | run 6 |
+| current density | 56% of the LEF DC limit at the workload's power | no verdict: the check was stopped after 13 minutes in the VSS file (3.1 million segments in all) | run 6 |
 | detailed-route violations | none | 0 | run 6 |
 | DRC, LVS | clean | not finished when recorded; Metal2 density after fill is 32.6% against 35% | run 6 |
 | antennas | clean | 391 nets over the ratio (no repair in the flow) | run 6, sign-off |
@@ -64,8 +64,8 @@ Open:
 ## Sign-off of run 6
 
 `signoff run` on run 6's routed database and finished GDS (a copy of signoff/brodnica_ces.toml
-with the run's paths, commit 6328997, twelve jobs). The run was still in its routing, DRC and
-LVS checks when this was written; the checks that had finished:
+with the run's paths, commit 6328997, twelve jobs). It was stopped in its routing, DRC and LVS
+checks, so it printed no verdict line; the checks that had finished:
 
 | Check | Result |
 |---|---|
