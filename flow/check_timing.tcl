@@ -11,7 +11,7 @@ read_db $::env(CHECK_ODB)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(PROJECT_DIR)/flow/layer_rc.tcl
 
 # SDC warnings are errors
 sta::redirect_string_begin

@@ -52,13 +52,14 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
 export DONT_USE_CELLS += sg13g2_IOPad*
 
-# Floorplan: a 2,412.48 um core in a 3,198.72 um die, pads 73 um outside the core.
-# The plan's first core of 2,265 um assumed 0.98 mm2 of cells; the first synthesis
-# placed 1.24 mm2, so the core is sized for about 1.34 mm2 routed at 52% of the
-# core less the keep-out (runs/trial_netlist.rst).
+# Floorplan: a 2,469.60 um core in a 3,255.84 um die, pads 73 um outside the core.
+# Run 6 routed 1,482,673 um2 of standard cells (no fill or decap) and 1,622,332 um2 of SRAM,
+# 54.52% of its 2,412.48 um core less the keep-out; 52% needs 2,468.5 um. The core is the
+# next multiple of 3.36 um (the 0.48 and 0.42 um track pitches) above that, 51.95% at run 6's
+# cell area (runs/run6_routed.rst).
 
-export DIE_AREA = 0 0 3198.72 3198.72
-export CORE_AREA = 393.12 393.12 2805.60 2805.60
+export DIE_AREA = 0 0 3255.84 3255.84
+export CORE_AREA = 393.12 393.12 2862.72 2862.72
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pads.tcl
 export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
@@ -70,6 +71,12 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 # Placement
 
 export PLACE_DENSITY = 0.60
+
+# Wire estimates matched to the sign-off extraction (flow/layer_rc.tcl), and repair at
+# placement held 10% inside the slew and capacitance limits
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 
 # scan chains are stitched once the first global placement has given the flops places
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -110,15 +117,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_pre.tcl
 # stopped, and placement-based setup reads worse there than after extraction.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Antennas are not repaired in the flow for now. At global route the diodes' incremental reroute
-# ran over 20 minutes on one thread in run 4. After detailed routing (run 6), the 1,044 diodes
-# went into the gaps between decap cells and the reroute that followed started again from
-# 22,769 violations, as long as the first route. Diodes placed at global route, before the
-# decap fill, are the next step; the sign-off's antenna check judges what is left.
-export MAX_REPAIR_ANTENNAS_ITER_GRT =
+# Antennas are repaired at global route, before the decap fill takes the free sites
+# (flow/decap.tcl). After detailed routing (run 6) the 1,044 diodes went into the gaps
+# between decap cells and the reroute that followed started again from 22,769 violations,
+# as long as the first route.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-
-# Decap fills the rows before detailed routing (flow/decap.tcl). What is left after routing
-# takes plain fill cells, since decap placed there breaks rule M1.b next to routed Metal1.
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

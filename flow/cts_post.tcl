@@ -4,6 +4,9 @@
 # port budgets from the pins. SDC_FILE is unset at this stage.
 
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
+source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
+repair_clock_fanout 8
+detailed_placement
 
 set ::clock_tree_built 1
 source $::env(PROJECT_DIR)/constraints/flow.sdc
@@ -12,6 +15,10 @@ estimate_parasitics -placement
 
 source $::env(PROJECT_DIR)/flow/clock_report.tcl
 
+# nets that placement left long, read with the tree's wires
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -43,8 +43,10 @@ SEAL_CLEARANCE = 5.0        # Seal.b: 4.9
 
 # No fill in the 350 um keep-out at the northeast core corner. The analog group
 # places the process monitor there after hand-off, and our fill would collide with
-# it. The box follows CORE_AREA in flow/config.mk.
-MONITOR_KEEPOUT = db.DBox(2455.60, 2455.60, 2805.60, 2805.60)
+# it. The core's edge lies 393.12 um inside the die's on every side (CORE_AREA in
+# flow/config.mk).
+CORE_MARGIN = 393.12
+MONITOR_SIZE = 350.0
 
 # Any cell bigger than this is a block (SRAM, pad, I/O filler, corner, bond pad)
 BLOCK_SIZE = 25.0
@@ -76,6 +78,10 @@ die = db.Region(top.shapes(layer(189, 4))).bbox()
 if die.empty():
     fail("no die outline (189/4) in the top cell")
 report(f"read {top.name}, die {die.width() * dbu:.2f} x {die.height() * dbu:.2f} um")
+core_right = die.right * dbu - CORE_MARGIN
+core_top = die.top * dbu - CORE_MARGIN
+MONITOR_KEEPOUT = db.DBox(core_right - MONITOR_SIZE, core_top - MONITOR_SIZE, core_right, core_top)
+report(f"monitor keep-out {MONITOR_KEEPOUT}")
 
 # Cells placed in the top cell
 
@@ -210,9 +216,15 @@ FEOL_PATTERN = Pattern([
 ], (6.15, 5.45))
 
 
-def metal_patterns(number):
-    return [Pattern([(number, (0.0, 0.0, 3.0, 3.0))], (4.2, 4.2)),
-            Pattern([(number, (0.0, 0.0, 1.0, 1.0))], (1.6, 1.6))]
+def metal_patterns(number, large_pitch=4.2, small_pitch=1.6):
+    return [Pattern([(number, (0.0, 0.0, 3.0, 3.0))], (large_pitch, large_pitch)),
+            Pattern([(number, (0.0, 0.0, 1.0, 1.0))], (small_pitch, small_pitch))]
+
+
+# Metal2 carries little wiring (15.7% drawn in run 6, against 27 to 35% on Metal1, 3 and 4),
+# and the patterns above left it at 32.6%, under the global 35%. Its fill is packed closer:
+# 0.45 um between fill shapes (M2Fil.b: 0.42) and from drawn metal.
+METAL2_SPACE = 0.45
 
 
 def top_metal_patterns(number):
@@ -223,7 +235,7 @@ def top_metal_patterns(number):
 # name, layer, clearance to drawn shapes, space between fill, patterns
 METALS = [
     ("Metal1", 8, METAL_CLEARANCE, 0.6, metal_patterns(8)),
-    ("Metal2", 10, METAL_CLEARANCE, 0.6, metal_patterns(10)),
+    ("Metal2", 10, METAL2_SPACE, METAL2_SPACE, metal_patterns(10, 3.0 + METAL2_SPACE, 1.0 + METAL2_SPACE)),
     ("Metal3", 30, METAL_CLEARANCE, 0.6, metal_patterns(30)),
     ("Metal4", 50, METAL_CLEARANCE, 0.6, metal_patterns(50)),
     ("Metal5", 67, METAL_CLEARANCE, 0.6, metal_patterns(67)),
