@@ -69,7 +69,23 @@ repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 report_slack "repaired, changed nets estimated"
+
+# Only new and resized cells move in legalisation: every other cell is locked for it, so
+# that the routes of the untouched nets stand
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 2] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "eco: [llength $locked] cells locked in legalisation"
 check_placement -verbose
 
 # nets whose pins were added, moved or changed lose their wires
