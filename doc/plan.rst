@@ -247,6 +247,11 @@ keep-out, on the routed database, and is held to 52%. So the core less the keep-
 2,265 um. The sign-off report's own utilization divides by the whole core and reads about 1.3
 points lower. The outline is fixed at RTL freeze from the measured area (review finding R9).
 
+The first routed chip (run 6) held 1.483 mm2 of standard cells, 1.5 times the plan, so the core
+less the keep-out must be (1.622 + 1.483) / 0.52 = 5.971 mm2 and the core's side 2,468.5 um.
+We round it up to 2,469.60 um, a multiple of the 0.48 um and 0.42 um track pitches, which gives
+51.95% at run 6's area. The pads stay 73 um outside the core, so the die is 3,255.84 um.
+
 Timing plan
 -----------
 
@@ -332,8 +337,25 @@ Routing, fill and closure
 Signals route on Metal2 to Metal5. Global routing keeps 45% of Metal2 and 65% of Metal3 for the
 detailed router, since Metal2 is where the cells' pins are reached and Metal3 carries the
 traffic out of the SRAM channels. Timing is repaired after the clock tree with the SDC read
-again. Antenna diodes need room in the rows, so they must be placed at global route, before the
-decap fill described below; the flow does not place them yet (runs/run6_routed.rst).
+again.
+
+The flow's wire estimates must match the sign-off's extraction, or repair at placement leaves
+long nets unbuffered. The platform estimates signal wire at 0.173 fF/um. Run 6's extracted nets
+over 50 um came to 0.348 fF/um and 2.93 ohm/um against their routed length, because the thick
+Metal2 to Metal5 couple strongly to their neighbours at minimum pitch. With the platform's figure
+a NAND3 drove 1 mm of wire (0.44 pF, 6.7 ns slew) and fanout buffers drove 1.4 pF against a
+0.6 pF limit. From run 7 the flow uses the measured figures (flow/layer_rc.tcl, from
+scripts/wire_rc_correlation.py), and placement repair keeps 10% inside the slew and
+capacitance limits.
+
+The tree builder can leave the root buffer of a small gated tree with 16 loads, twice the kit's
+fanout limit. After the tree, each such buffer is cloned on the same input net and the loads are
+shared between the two by position (flow/clock_fanout.tcl).
+
+Antenna diodes need room in the rows, so they are placed at global route, before the decap
+fill described below. The flow's repair sees no antenna figures on the SRAMs' pins, so before
+global routing a diode is also put beside every SRAM input and beside every gate input that an
+SRAM output drives (flow/sram_antenna.tcl).
 
 At 52% utilization about half of every row is free. Plain filler cells carry little Activ,
 GatPoly or Metal1, and the fill that the GDS adds stays outside the rows, so the kit's density

@@ -223,8 +223,12 @@ def metal_patterns(number, large_pitch=4.2, small_pitch=1.6):
 
 # Metal2 carries little wiring (15.7% drawn in run 6, against 27 to 35% on Metal1, 3 and 4),
 # and the patterns above left it at 32.6%, under the global 35%. Its fill is packed closer:
-# 0.45 um between fill shapes (M2Fil.b: 0.42) and from drawn metal.
+# 0.45 um between fill shapes (M2Fil.b: 0.42) and from drawn metal. Over the centre column
+# Metal2 and Metal3 also fell short of 25% in 800 um windows (MFil.h), since the gaps between
+# wires there are too narrow for a grid of squares. On those two layers what is left after the
+# squares takes strips of any length, at least 1 um wide.
 METAL2_SPACE = 0.45
+STRIP_WIDTH = 1.0
 
 
 def top_metal_patterns(number):
@@ -232,15 +236,15 @@ def top_metal_patterns(number):
             Pattern([(number, (0.0, 0.0, 5.0, 5.0))], (8.2, 8.2))]
 
 
-# name, layer, clearance to drawn shapes, space between fill, patterns
+# name, layer, clearance to drawn shapes, space between fill, patterns, strips
 METALS = [
-    ("Metal1", 8, METAL_CLEARANCE, 0.6, metal_patterns(8)),
-    ("Metal2", 10, METAL2_SPACE, METAL2_SPACE, metal_patterns(10, 3.0 + METAL2_SPACE, 1.0 + METAL2_SPACE)),
-    ("Metal3", 30, METAL_CLEARANCE, 0.6, metal_patterns(30)),
-    ("Metal4", 50, METAL_CLEARANCE, 0.6, metal_patterns(50)),
-    ("Metal5", 67, METAL_CLEARANCE, 0.6, metal_patterns(67)),
-    ("TopMetal1", 126, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(126)),
-    ("TopMetal2", 134, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(134)),
+    ("Metal1", 8, METAL_CLEARANCE, 0.6, metal_patterns(8), False),
+    ("Metal2", 10, METAL2_SPACE, METAL2_SPACE, metal_patterns(10, 3.0 + METAL2_SPACE, 1.0 + METAL2_SPACE), True),
+    ("Metal3", 30, METAL2_SPACE, METAL2_SPACE, metal_patterns(30), True),
+    ("Metal4", 50, METAL_CLEARANCE, 0.6, metal_patterns(50), False),
+    ("Metal5", 67, METAL_CLEARANCE, 0.6, metal_patterns(67), False),
+    ("TopMetal1", 126, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(126), False),
+    ("TopMetal2", 134, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(134), False),
 ]
 DENSITY_LAYERS = [("Activ", 1), ("GatPoly", 5)] + [(name, number) for name, number, *_ in METALS]
 
@@ -337,7 +341,7 @@ def fill_tile(index):
     # Metal over standard cells too: large squares, then small ones in what is left.
     # The small ones keep half a fill space from the tile edge, clear of the next
     # tile's small ones.
-    for name, number, clearance, spacing, sizes in METALS:
+    for name, number, clearance, spacing, sizes, strips in METALS:
         counted, removed = counted_layers(number)
         drawn = shapes(halo, counted + removed + [(number, 23), (160, 0)])
         allowed = free - (drawn + blocks).sized(um(clearance))
@@ -349,7 +353,27 @@ def fill_tile(index):
         # Where two polygons of the region meet at a corner, their squares can too
         small -= small.interacting(small.space_check(um(spacing)).edges())
         boxes[number] = kept[number] + [corners(polygon.bbox()) for polygon in small.each()]
+        if strips:
+            boxes[number] += strip_fill(remaining - small.sized(um(spacing)), spacing)
     return before, boxes
+
+
+def strip_fill(region, spacing):
+    # the parts of the region at least a strip wide, cut into rectangles. Pieces that come
+    # closer than the fill space, or that make a narrow joint with a neighbour, are dropped.
+    half = um(STRIP_WIDTH) // 2
+    wide = region.sized(-half).sized(half)
+    boxes = []
+    for polygon in wide.each_merged():
+        for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
+            box = piece.bbox()
+            if piece.is_box() and box.width() >= um(STRIP_WIDTH) and box.height() >= um(STRIP_WIDTH):
+                boxes.append(box)
+    merged = db.Region(boxes)
+    errors = merged.space_check(um(spacing)).edges() + merged.width_check(um(STRIP_WIDTH)).edges()
+    raw = db.Region(boxes)
+    raw.merged_semantics = False
+    return [corners(polygon.bbox()) for polygon in raw.not_interacting(errors).each()]
 
 
 # Workers are forked, so they share the layout as read
