@@ -405,6 +405,28 @@ with multiprocessing.get_context("fork").Pool(WORKERS) as pool:
         if done % columns == 0 or done == tiles:
             report(f"{done} of {tiles} tiles filled")
 
+# Fill shapes of one tile can still come closer than the kit's fill space to those of
+# the tile beside it, or corner to corner where a strip was cut, so the strip layers are
+# checked whole and the offending shapes removed
+FILL_SPACE_RULE = 0.42
+for name, number, clearance, spacing, sizes, strips in METALS:
+    if not strips:
+        continue
+    target = top.shapes(layer(number, 22))
+    raw = db.Region(target)
+    raw.merged_semantics = False
+    merged = db.Region(target)
+    errors = merged.space_check(um(FILL_SPACE_RULE)).edges() + merged.width_check(um(STRIP_WIDTH)).edges()
+    bad = raw.interacting(errors)
+    if bad.is_empty():
+        continue
+    kept = raw.not_interacting(errors)
+    area_added[name] -= bad.area()
+    fill_count[name] -= bad.count()
+    target.clear()
+    target.insert(kept)
+    report(f"{name}: {bad.count()} fill shapes too close to others removed")
+
 # Density report
 
 LIMITS = {"Activ": "35 to 55", "GatPoly": "15 to -", "TopMetal1": "25 to 70", "TopMetal2": "25 to 70"}
