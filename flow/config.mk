@@ -123,3 +123,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # as long as the first route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Decap fills the rows before detailed routing (flow/decap.tcl). What is left after routing
+# takes plain fill cells, since decap placed there breaks rule M1.b next to routed Metal1.
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
