@@ -15,6 +15,11 @@ estimate_parasitics -placement
 
 source $::env(PROJECT_DIR)/flow/clock_report.tcl
 
+# The platform holds sizing to cells of the same outline, which left the tree's repair of
+# run 7 at -0.58 ns; with any outline allowed it reached -0.09 ns on the same database.
+# Detailed placement legalises the resized cells.
+set ::env(MATCH_CELL_FOOTPRINT) 0
+
 # nets that placement left long, read with the tree's wires
 repair_design_helper
 detailed_placement
