@@ -126,5 +126,6 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Decap fills the rows before detailed routing (flow/decap.tcl). What is left after routing
 # takes plain fill cells, since decap placed there breaks rule M1.b next to routed Metal1.
-export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/detail_route_pre.tcl
+export DETAILED_ROUTE_THREADS = 12
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
