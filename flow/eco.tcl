@@ -65,8 +65,8 @@ set_placement_padding -global \
 set_dont_use $::env(DONT_USE_CELLS)
 
 # repair, with the route's parasitics
-repair_design -verbose
-repair_timing -setup -setup_margin 0.02 -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 report_slack "repaired, changed nets estimated"
 
