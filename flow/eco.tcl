@@ -118,6 +118,7 @@ puts "eco: [dict size $touched] nets touched, $wires wires removed"
 # the touched nets routed, with decap back in the free sites first
 global_route -end_incremental -allow_congestion
 source $::env(PROJECT_DIR)/flow/decap.tcl
+set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
