@@ -87,6 +87,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 0
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/place.tcl
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.02
 
 # Clock tree
 #

@@ -25,6 +25,11 @@ repair_design_helper
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
+
+# One call of the repair stops at its pass limit. On run 7's tree a second call on setup
+# alone took -0.67 ns to -0.09 ns, so setup and then hold are repaired once more.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
