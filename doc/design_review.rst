@@ -145,10 +145,15 @@ commit d9c3c57.
        (12,350 flops, 1,751 shift clocks)
    * - S6
      - Raising ``test_mode`` while ``rst_n`` is high and CTRL holds 3 (both domain resets set)
-       stopped the RTL simulation with a zero-delay loop that did not settle (Verilator
-       DIDNOTCONVERGE). The interface document does not say that ``test_mode`` may change
-       only while ``rst_n`` is low.
+       stopped an RTL simulation with Verilator DIDNOTCONVERGE. The interface document did not
+       say when ``test_mode`` may change.
      - medium
-     - None yet. The loop has not been traced. The bench raises ``test_mode`` only while
-       ``rst_n`` is low.
-     - Open. Seen once in a bench experiment; no committed test reproduces it.
+     - Traced. There is no loop: Verilator's loop report and OpenSTA's loop check find none in
+       the RTL or the synthesized netlist, and no reset feeds back to CTRL. Raising
+       ``test_mode`` there releases both domain resets at once, at any phase of ``core_clk``,
+       and switches the UTOPIA and SPI clock roots through plain multiplexers. That is an
+       illegal pin sequence, so the interface document now says that ``test_mode`` must rise
+       only while ``rst_n`` is low. The RTL is unchanged.
+     - A directed harness, 100 random pin sequences (3,779 raises in that state) and an Icarus
+       run of the synthesized netlist all settled; the non-convergence did not reproduce. The
+       bench raises ``test_mode`` only while ``rst_n`` is low.

@@ -155,6 +155,10 @@ synchronizer in the core and UTOPIA domains. The SPI domain has no free-running 
 shift logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and is released
 when ``spi_cs_n`` falls. ``rst_n`` must be high before ``spi_cs_n`` falls.
 
+``test_mode`` must rise only while ``rst_n`` is low. Raising it moves the UTOPIA and SPI clock
+roots to ``core_clk`` through plain multiplexers, and releases at once, without
+synchronization, any domain reset that CTRL holds. Lowering it is safe at any time.
+
 After ``rst_n`` the CTRL register reads 0x0003, so the datapath and the UTOPIA ports are held in
 reset until software clears CORE_RESET and UTOPIA_RESET. SRAM contents are undefined at power-up,
 so software writes every receive context, transmit context and timeslot map entry it will use
