@@ -353,9 +353,11 @@ fanout limit. After the tree, each such buffer is cloned on the same input net a
 shared between the two by position (flow/clock_fanout.tcl).
 
 Antenna diodes need room in the rows, so they are placed at global route, before the decap
-fill described below. The flow's repair sees no antenna figures on the SRAMs' pins, so before
-global routing a diode is also put beside every SRAM input and beside every gate input that an
-SRAM output drives (flow/sram_antenna.tcl).
+fill described below. The SRAMs' LEF gives their pins no antenna figures, so the flow's repair
+can't see a long wire into an SRAM input. A diode beside every SRAM input and every gate that an
+SRAM output drives (3,908 diodes) was tried in run 7, but the diodes crowded the SRAM channels
+and global routing stopped converging at their mouths (326 tracks of overflow after 20
+iterations, against 1 in run 6), so the flow places none there for now.
 
 At 52% utilization about half of every row is free. Plain filler cells carry little Activ,
 GatPoly or Metal1, and the fill that the GDS adds stays outside the rows, so the kit's density

@@ -13,5 +13,3 @@ if {[info commands ::flow_global_route] eq ""} {
     ::flow_global_route {*}$args
   }
 }
-
-source $::env(PROJECT_DIR)/flow/sram_antenna.tcl
