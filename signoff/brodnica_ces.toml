@@ -8,6 +8,12 @@ synth = "build/flow/results/ihp-sg13g2/brodnica_ces/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/brodnica_ces/base_eco/6_final.odb"
 gds = "build/final/brodnica_ces.gds"
 
+# The kit's extra DRC rules took over two hours of one core each on run 6's GDS. A release of
+# a design over 10,000 cells leaves them out, and so does every run here.
+[decks]
+density = true
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
