@@ -355,9 +355,10 @@ shared between the two by position (flow/clock_fanout.tcl).
 Antenna diodes need room in the rows, so they are placed at global route, before the decap
 fill described below. The SRAMs' LEF gives their pins no antenna figures, so the flow's repair
 can't see a long wire into an SRAM input. A diode beside every SRAM input and every gate that an
-SRAM output drives (3,908 diodes) was tried in run 7, but the diodes crowded the SRAM channels
-and global routing stopped converging at their mouths (326 tracks of overflow after 20
-iterations, against 1 in run 6), so the flow places none there for now.
+SRAM output drives (3,908 diodes) was tried in run 7, where global routing stalled at about 320
+tracks of overflow at the mouth of the channel between the receive-context SRAM and the first
+assembly buffer. Without the diodes it stalled there as well, so they were not the cause, but
+run 7 went on without them (runs/run7.rst).
 
 At 52% utilization about half of every row is free. Plain filler cells carry little Activ,
 GatPoly or Metal1, and the fill that the GDS adds stays outside the rows, so the kit's density
