@@ -15,9 +15,8 @@ estimate_parasitics -placement
 
 source $::env(PROJECT_DIR)/flow/clock_report.tcl
 
-# The platform holds sizing to cells of the same outline, which left the tree's repair of
-# run 7 at -0.58 ns; with any outline allowed it reached -0.09 ns on the same database.
-# Detailed placement legalises the resized cells.
+# The platform holds sizing to cells of the same outline. Here any size may be taken, and
+# detailed placement legalises the resized cells.
 set ::env(MATCH_CELL_FOOTPRINT) 0
 
 # nets that placement left long, read with the tree's wires
@@ -26,8 +25,8 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing_helper
 
-# One call of the repair stops at its pass limit. On run 7's tree a second call on setup
-# alone took -0.67 ns to -0.09 ns, so setup and then hold are repaired once more.
+# One call of the repair stops at its pass limit, so setup and then hold are repaired once
+# more. In run 7 the second setup call took -0.44 ns to -0.30 ns.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
