@@ -1,0 +1,114 @@
+Run 7: the 52% outline and wire estimates matched to the extraction
+===================================================================
+
+Run 6's sign-off missed setup by 4.6 ns where the flow had seen +0.01 ns, and its routed
+utilization was 54.5%. Run 7 takes the chip from RTL again with three changes of substance:
+the core grows to 2,469.60 um (die 3,255.84 um) for 52% at run 6's routed area, the flow's wire
+estimates follow the sign-off's extraction, and antenna repair runs at global route. It also
+splits clock buffers over a fanout of 8, repairs design rules and setup once more after the
+tree, and routes on a fixed 12 threads. Synthesis and placement ran at commit 47ac95c, the clock
+tree at ddaa7cc and global routing at f652974, into an empty folder on eight threads.
+
+Wire estimates
+--------------
+
+scripts/wire_rc_correlation.py set each of run 6's extracted nets (the sign-off's SPEF at the
+slow corner) against its routed length in the final DEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Capacitance
+     - Resistance
+   * - platform's estimate, signal
+     - 0.173 fF/um
+     - 2.07 ohm/um
+   * - signal nets over 50 um (9,580)
+     - 0.348 fF/um (0.337 under 200 um, 0.373 over 1 mm)
+     - 2.93 ohm/um
+   * - clock nets over 50 um (265)
+     - 0.371 fF/um
+     - 2.59 ohm/um
+
+Coupling to neighbours on the thick Metal2 to Metal5 at minimum pitch is most of the
+difference. One of run 6's worst slews was a NAND3 driving 1,022 um of wire to a jitter
+buffer's address register: 0.44 pF routed, 6.66 ns of slew. flow/layer_rc.tcl now gives the
+measured figures, and the per-layer capacitances, which global-route estimates use, twice the
+platform's.
+
+Placement and clock tree
+------------------------
+
+With the matched estimates, placement reads the truth that run 6 only found at sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 6
+     - Run 7
+   * - repair_design after global placement
+     - 1.5 min, 9,121 buffers in 1,668 nets
+     - 34.5 min, 11,102 buffers in 2,774 nets
+   * - placed setup, func (flow/check_timing.tcl)
+     - -0.012 ns
+     - -5.326 ns, TNS -2,276 ns
+   * - placed utilization (project)
+     - 50.82%
+     - 49.22%
+   * - setup after the tree and repair (flow's estimate)
+     - +0.01 ns
+     - -0.48 ns, hold +0.04 ns
+   * - SRAM clock lead, slow corner
+     - 1.005 to 1.196 ns
+     - 0.448 to 1.043 ns
+
+The tree's repair started from -5.86 ns and 6,094 failing endpoints. One call of
+repair_timing stopped at -0.44 ns, a second at -0.30 ns, and legalisation and the last hold
+pass left -0.48 ns. The worst paths are the register block's read data (``answer_rdata_q``,
+from the SPI request registers through chains of sg13g2_buf_1 fanout buffers) and recovery at
+the far ends of the datapath reset's buffer tree, whose root flop is clocked 1 ns later than
+some of its loads. Seven clock buffers with 16 loads were split (flow/clock_fanout.tcl).
+
+The SRAM clock lead fell because the leaf taps that flow/sram_clock.tcl chooses lie up to
+1,363 um from the SRAMs, and its allowance of 0.3 ns/mm for that wire was set with the old
+estimates. The fast-corner lead of 0.05 ns at the jitter buffers costs hold buffers at the
+SRAM inputs.
+
+Global route
+------------
+
+Global routing did not converge. After 30 iterations 1,092 tracks were over (Metal2 310,
+Metal3 383, Metal4 341, Metal5 58), against 1 in run 6. The overflow gathers at the east mouth
+of the channel between the receive-context SRAM and the first assembly buffer (x 1,100 to
+1,300 um, y 1,700 to 1,900 um), at the west end of the same channel and at the mouth between
+jitter buffers 6 and 7. That channel's east end holds more logic than in run 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x 1,000 to 1,220 um, y 1,650 to 1,950 um
+     - Run 6
+     - Run 7
+   * - cells
+     - 391 (7,871 um2)
+     - 601 (11,433 um2)
+   * - buffers
+     - 82
+     - 180
+
+The extra buffers come from the repair of the channel's long nets under the new estimates.
+A first attempt also placed 3,908 antenna diodes at the SRAM pins before global routing
+(stopped at 326 tracks after 20 iterations); without them the count was 305 at the same
+iteration, so they were not the cause, and the run went on without them.
+
+Antenna repair after global routing found 250 violations, put jumpers on 135 nets and 264
+diodes, and its incremental global route then ran on one thread for over 15 minutes a round.
+
+Not run yet
+-----------
+
+The detailed route, the ECO, the GDS and the sign-off of this run. Global routing was allowed
+to go on to detailed routing with its overflow, because the session's time did not allow
+another placement.
