@@ -26,14 +26,12 @@ coverage:
 mutants:
 	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_JOBS) --out build/signoff-mutants
 
-# synthesis through global placement with scan stitching, with the checks on the placed database
-PLACE_STAGE ?= 3_3_place_gp
-
+# synthesis through detailed placement, with the checks on the placed database
 place:
-	NUM_CORES=$(NUM_CORES) PLACE_STAGE=$(PLACE_STAGE) flow/run_to_place.sh
+	NUM_CORES=$(NUM_CORES) flow/run_to_place.sh
 
 early:
-	signoff run $(CONFIG) --early $(FLOW_RESULTS)/$(PLACE_STAGE).odb -j $(SIGNOFF_JOBS) --out build/signoff-early
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_5_place_dp.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
 
 # trial global route of the placed database, outside CI
 trial-route:

@@ -5,9 +5,7 @@
 # macro, an unconnected supply pin or a floorplan miss.
 #
 # Environment: WORK_HOME (default build/flow), FLOW_VARIANT (default base), NUM_CORES
-# (default 8), RTL_FILES (default: the files of design.json), PLACE_STAGE (default
-# 3_5_place_dp; CI stops at 3_3_place_gp, since timing repair after global placement takes
-# over half an hour with the chip's wire estimates).
+# (default 8), RTL_FILES (default: the files of design.json).
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
@@ -24,9 +22,7 @@ checks=$work/checks/$variant
 mkdir -p "$checks"
 
 # flow
-stage=${PLACE_STAGE:-3_5_place_dp}
-"${orfs[@]}" "$stage"
-placed=$results/$stage.odb
+"${orfs[@]}" 3_5_place_dp
 
 # settings the checks share with the flow
 export PROJECT_DIR=$project
@@ -49,11 +45,11 @@ run_check() {
 }
 
 CHECK_ODB=$results/1_synth.odb run_check cells openroad -no_init -exit flow/count_cells.tcl
-CHECK_ODB=$placed run_check layout openroad -no_init -exit flow/check_layout.tcl
+CHECK_ODB=$results/3_5_place_dp.odb run_check layout openroad -no_init -exit flow/check_layout.tcl
 for mode in func bist shift flow; do
-  CHECK_ODB=$placed CHECK_MODE=$mode \
+  CHECK_ODB=$results/3_5_place_dp.odb CHECK_MODE=$mode \
     run_check "timing_$mode" openroad -no_init -threads 4 -exit flow/check_timing.tcl
 done
-run_check floorplan openroad -python scripts/check_floorplan.py "$placed"
+run_check floorplan openroad -python scripts/check_floorplan.py "$results/3_5_place_dp.odb"
 
 exit $failed

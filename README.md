@@ -125,11 +125,9 @@ The project needs, on PATH: the `signoff` command, Verilator, Icarus Verilog, Yo
 
 This runs the reference model's tests, the cell FIFO unit bench, `signoff run
 signoff/brodnica_ces.toml --only lock,design,bench`, `--only coverage` and `--only mutants`, the
-flow through global placement with scan stitching and its checks (unconstrained endpoints,
+flow through detailed placement with scan stitching and its checks (unconstrained endpoints,
 unmatched constraints, macro legality, supply connections, floorplan and scan chains), and
 `signoff run --early` on the placed database. `.ci/run` installs what it needs and calls it.
-`make place PLACE_STAGE=3_5_place_dp` goes on through repair and detailed placement (over half an
-hour more).
 
 Other targets: `make model` runs the Murphi models (outside CI), `make trial-route` a trial
 global route of the placed database, `make place` the flow through placement, and
