@@ -15,3 +15,6 @@ run6_routed,1d0f8f7,clock tree and repair,55074,0.01,,0.05,,,,
 run6_routed,1d0f8f7,global route,55074,,,,1 track,,,
 run6_routed,a4eb549,detailed route (antenna repair off),55074,,,,,0,1482673,54.52
 run6_routed,a4eb549,sign-off timing (routed and extracted),55074,-4.594,-735.5,-0.229,,0,1482673,54.52
+run7_matched_estimates,47ac95c,detailed placement (matched wire estimates),55074,-5.326,-2275.7,-0.721,,,,49.22
+run7_matched_estimates,ddaa7cc,clock tree and repair,55074,-0.48,,0.04,,,,
+run7_matched_estimates,f652974,global route,55074,,,,1092 tracks,,,

@@ -15,75 +15,83 @@ the pad ring.
 
 ## Status
 
-The design is **not signed off**. Run 6 took the whole chip from RTL through placement, scan
-stitching, clock trees, global and detailed routing (no violations left by the router) to a
-filled GDS with seal ring, and the sign-off command ran on it (runs/run6_routed.rst). RTL is
-frozen (see below).
+The design is **not signed off**. Run 6 took the whole chip from RTL to a filled GDS with seal
+ring, and its routed database is the one judged by the sign-off below. Run 7 (runs/run7.rst)
+starts again from RTL with the outline sized for 52% and the flow's wire estimates matched to
+the sign-off's extraction; it reached global routing, which did not converge. RTL is frozen
+(see below).
 
 Open:
 
-* Routed utilization is 54.5% by the project's definition against the 52% target. A core of
-  2,468.5 um (die 3,254.8 um) gives 52% at run 6's routed area.
-* Antenna repair is not in the flow: 391 nets are over the antenna ratio in run 6. After the
-  detailed route, the diodes' reroute took as long as the route, because the decap-filled rows
-  left them no room; diodes at global route, before the decap fill, are next.
-* Metal2 density after fill is 32.6% against the kit's 35% minimum.
-* The timing ECO stage (`flow/eco.tcl`) is in `make signoff` but has run only on the
-  flow's small example design, not on this chip; run 6 was judged before it.
-* Review finding S6: raising `test_mode` with `rst_n` high and both domain resets set stopped the
-  RTL simulation with a zero-delay loop; not yet traced.
+* Timing. Run 6's flow estimated wires at half their extracted capacitance, so it saw +0.01 ns
+  where the sign-off found -4.59 ns. With matched estimates run 7 reads -5.3 ns after placement
+  and -0.48 ns after the tree and its repair, before routing. The timing ECO stage
+  (`flow/eco.tcl`) has run only on the flow's small example design.
+* Routing. Run 7's global route ended with 1,092 tracks of overflow, gathered at the mouths of
+  the SRAM channels, where the repair under the new estimates placed more buffers (180 against
+  82 at the worst mouth). The channels need less logic or more room before the next route.
+* Routed utilization is 54.5% in run 6 against the 52% target. The core is now 2,469.60 um (die
+  3,255.84 um), 51.95% at run 6's area; run 7 placed at 49.2%.
+* Antennas: 391 nets over the ratio in run 6, which had no repair. The flow repairs at global
+  route from run 7.
+* Current density: 74.8% of the LEF limit on a Metal1 rail next to its via stack (VSS, run 6),
+  against the 56% bar; 15 items over. Rails meet the mesh every 75.6 um; more via stacks, at a
+  closer TopMetal1 pitch, are needed.
+* The SRAM clock lead fell to 0.45 to 1.04 ns at the slow corner in run 7, since the tap
+  search's wire allowance predates the matched estimates.
 * The scan capture cycle is not simulated; only shift is (`tests/scan`).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 * The reset value of CR_GAIN (0x0084) does not give stable loops in the reference model;
   software writes about 0x001A before it sets LOOP_ENABLE.
 * The bench's runs take 37 to 46 s together on this machine depending on its load, against the
   40 s aim; mutants 27 of 30 and 16 of 20 (bars 26 and 14).
+* CI takes over an hour: repair after global placement runs 34 minutes with the matched wire
+  estimates.
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns); placed worst slack no worse than -0.43 ns | placed WNS -0.012 ns (func, bist), shift +0.352 ns; after the tree and repair +0.01 ns setup, +0.05 ns hold (flow's estimate) | run 6 |
-| routed timing, every mode and corner | no negative slack | setup -4.594 ns (func, bist, slow; 875 endpoints), hold -0.229 ns (shift, fast); before the ECO | run 6, sign-off |
-| cells (logic, buffers and ties apart) | about 32,000 | 55,074 (12,350 flops) at CELL_FIFO_DEPTH 2 | run 6 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 54.52% routed; 53.37% over the whole core | run 6 |
-| core outline | square; fixed at 52% of the routed area | 2,412.48 um core, 3,198.72 um die; 52% needs a 2,468.5 um core | run 6 |
-| SRAM clock lead (R10) | about 1 ns | 1.005 to 1.196 ns slow, 0.379 to 0.594 ns fast | run 6 |
+| core clock, slow corner | 116.64 MHz (8.5734 ns); placed worst slack no worse than -0.43 ns | placed WNS -5.326 ns (func, matched estimates); after the tree and repair -0.48 ns setup, +0.04 ns hold (flow's estimate) | run 7 |
+| routed timing, every mode and corner | no negative slack | setup -4.594 ns (func, bist, slow; 875 endpoints), hold -3.121 ns (shift, slow, at a port) under the present port budgets | run 6, sign-off |
+| cells (logic, buffers and ties apart) | about 32,000 | 55,074 (12,350 flops) at CELL_FIFO_DEPTH 2 | runs 6 and 7 |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 54.52% routed (53.37% over the whole core); run 7 placed 49.22% in the larger core | run 6, run 7 |
+| core outline | square; fixed at 52% of the routed area | 2,469.60 um core, 3,255.84 um die from run 7 (run 6: 2,412.48 um in 3,198.72 um) | run 7 |
+| SRAM clock lead (R10) | about 1 ns | 0.448 to 1.043 ns slow, 0.050 to 0.501 ns fast (run 6: 1.005 to 1.196, 0.379 to 0.594) | run 7 |
 | rx cell cycles | at most 64 | 57 | bench workload run |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
 | coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | `signoff run --only coverage`, commit a38ec13 |
 | static IR drop | 1.6% per rail at the workload's power | VDD 0.58% (7.02 mV), VSS 0.60% (7.19 mV), fed at the core supply pads | run 6, sign-off ir |
-| current density | 56% of the LEF DC limit at the workload's power | no verdict: the check was stopped after 13 minutes in the VSS file (3.1 million segments in all) | run 6 |
+| current density | 56% of the LEF DC limit at the workload's power | 74.8% on a VSS Metal1 rail beside its via stack; 15 items over | run 6, `scripts/check_current_density.py` |
 | detailed-route violations | none | 0 | run 6 |
-| DRC, LVS | clean | not finished when recorded; Metal2 density after fill is 32.6% against 35% | run 6 |
-| antennas | clean | 391 nets over the ratio (no repair in the flow) | run 6, sign-off |
+| global-route overflow | none | 1 track (run 6); 1,092 tracks (run 7) | runs 6, 7 |
+| DRC, LVS | clean | LVS clean (25 of 25 items); the kit's main DRC deck had not finished; density deck clean after the new fill (Metal2 40.3%) | run 6 |
+| antennas | clean | 391 nets over the ratio (no repair in that flow) | run 6, sign-off |
 | scan shift, all eight chains | pass | pass on the routed netlist, 1,751 shift clocks | run 6, `tests/scan` |
 | no unknown control output after reset | pass | pass on the routed netlist | run 6, `tests/xcheck` |
 
 ## Sign-off of run 6
 
-`signoff run` on run 6's routed database and finished GDS (a copy of signoff/brodnica_ces.toml
-with the run's paths, commit 6328997, twelve jobs). It was stopped in its routing, DRC and LVS
-checks, so it printed no verdict line; the checks that had finished:
+`signoff run` on run 6's routed database and its GDS with the present fill
+(`scripts/finish_gds.py`), under the present constraints and configuration: a copy of
+signoff/brodnica_ces.toml with the run's paths. The run had not ended when this was written;
+the checks that had:
 
 | Check | Result |
 |---|---|
-| lock, design, size, structure, equiv, rtl, crossings, placement, macros, grid, constrained, exceptions, corners, parasitics | pass |
-| ir | pass: VDD 0.58%, VSS 0.60% at the workload's power, fed at the pads |
-| power | pass: 108.2 mW in the workload's peak window at the typical corner (80.2 mW internal, 27.9 mW switching, 0.17 mW leakage; sum of power/instances.tsv) |
-| bench, coverage, mutants, gatesim (synthesized and final netlists) | pass |
-| antenna | fail: 391 nets |
-| slack | fail: setup -4.594 ns, hold -0.229 ns |
-| electrical | fail: slew on 1,343 pins, capacitance on 408, fanout 16 on 8 clock root buffers |
-| clocks | fail: clock-pin slew 313 ps at the typical corner on 389 pins |
-| sdc | fail: port budgets read from the registers' mean clock arrival instead of the pin |
+| lock, design, size, structure, crossings, placement, bench, equiv, parasitics, corners, coverage, exceptions, constrained | pass |
+| sdc | all 31 constraint items pass; the run failed only the stale pending row for the old budgets, now removed |
+| antenna | open: 391 nets |
+| slack | open: setup -4.594 ns (func and bist, slow corner, 875 endpoints); hold -3.121 ns (shift, slow corner, port inputs), 58 to 232 endpoints by mode and corner |
+| electrical | open: slew on 1,314 pins and capacitance on 379 at the slow corner; fanout 16 on 8 clock root buffers |
+| clocks | open: clock-pin slew at the typical corner |
 
-The setup and slew misses come from long routed nets that had no buffers; the ECO stage repairs
-them (a first ECO pass on this database took the flow's own estimate from -3.51 ns to -0.58 ns,
-with the changed nets not yet extracted; its detailed route did not finish in this session). The sdc and pad capacitance misses are fixed in the constraints and the
-sign-off configuration since commit 03e4f5f, and need the flow run again from the clock tree.
-Each miss stands in signoff/pending.
+An earlier run of the same database (LVS and routing only) passed LVS, 25 of 25 items, in
+86 minutes. The earlier whole run of this database (commit 6328997) passed gatesim (8 of 8),
+power (108.2 mW at the typical corner in the workload's peak window: 80.2 mW internal, 27.9 mW
+switching, 0.17 mW leakage), ir (VDD 0.58%, VSS 0.60%), mutants and rtl. Each miss stands in
+signoff/pending.
 
 ## Sign-off
 
