@@ -13,7 +13,9 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set root_net [$block findNet $::sram_clock_root]
 set lead 1.0
 set leaf_delay 0.15
-set wire_delay_per_mm 0.3
+# From tap to SRAM clock pin, leaf buffer apart, run 7's tree took 0.34 to 0.96 ns/mm at the
+# slow corner with the matched wire estimates (0.6 on average over the 12 SRAMs)
+set wire_delay_per_mm 0.6
 set fanout_limit 8
 
 source /opt/signoff/sdc.tcl
