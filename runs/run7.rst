@@ -104,11 +104,11 @@ A first attempt also placed 3,908 antenna diodes at the SRAM pins before global 
 iteration, so they were not the cause, and the run went on without them.
 
 Antenna repair after global routing found 250 violations, put jumpers on 135 nets and 264
-diodes, and its incremental global route then ran on one thread for over 15 minutes a round.
+diodes, and the incremental global route that followed its first round ran on one thread for
+an hour without an end in the congested channels. The run was stopped there, so it has no
+5_1_grt.odb.
 
-Not run yet
------------
+Not run
+-------
 
-The detailed route, the ECO, the GDS and the sign-off of this run. Global routing was allowed
-to go on to detailed routing with its overflow, because the session's time did not allow
-another placement.
+The detailed route, the ECO, the GDS and the sign-off of this run.
