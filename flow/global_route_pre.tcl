@@ -13,3 +13,13 @@ if {[info commands ::flow_global_route] eq ""} {
     ::flow_global_route {*}$args
   }
 }
+
+# Routing capacity for the global route. The floorplan's settings (flow/fastroute.tcl) steer
+# the placer's routability estimate; here Metal3 to Metal5 get more of their tracks. With the
+# floorplan's 0.35, 0.15 and 0.15 run 7 stalled at about 1,090 tracks of overflow at the SRAM
+# channel mouths; with these it ended at 2 from the same tree.
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
+
