@@ -108,7 +108,41 @@ diodes, and the incremental global route that followed its first round ran on on
 an hour without an end in the congested channels. The run was stopped there, so it has no
 5_1_grt.odb.
 
+Global route again from the same tree
+-------------------------------------
+
+The overflow sits where Metal3 to Metal5 run out of the channels, and the floorplan's layer
+adjustments (0.55, 0.35, 0.15, 0.15 on Metal2 to Metal5) held back a third of Metal3 there.
+The global route was run again from run 7's tree database with 0.55, 0.2, 0.1 and 0.1, set
+just before the route (variant grtexp, with the values that commit 81fbbbf puts in the flow;
+antenna repair left out). It converged in 27.7 minutes on four threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Floorplan's adjustments
+     - Route's own adjustments
+   * - 5
+     - 2,630
+     - 1,057
+   * - 10
+     - 434
+     - 84
+   * - 15
+     - 294
+     - 10
+   * - final (route's summary)
+     - 1,092
+     - 2 (Metal3 1, Metal5 1)
+
+The rows by iteration sum the congestion reports' overflow; the final row is the route's own
+total over all layers, which counts differently.
+
+The flow now sets these adjustments in flow/global_route_pre.tcl. The detailed route of this
+variant was started from it, with decap and 12 threads as in the flow.
+
 Not run
 -------
 
-The detailed route, the ECO, the GDS and the sign-off of this run.
+The ECO, the GDS fill and the sign-off of this run.
