@@ -18,3 +18,4 @@ run6_routed,a4eb549,sign-off timing (routed and extracted),55074,-4.594,-735.5,-
 run7_matched_estimates,47ac95c,detailed placement (matched wire estimates),55074,-5.326,-2275.7,-0.721,,,,49.22
 run7_matched_estimates,ddaa7cc,clock tree and repair,55074,-0.48,,0.04,,,,
 run7_matched_estimates,f652974,global route,55074,,,,1092 tracks,,,
+run7_matched_estimates,81fbbbf,global route again (route's own layer adjustments),55074,,,,2 tracks,,,

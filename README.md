@@ -27,9 +27,11 @@ Open:
   where the sign-off found -4.59 ns. With matched estimates run 7 reads -5.3 ns after placement
   and -0.48 ns after the tree and its repair, before routing. The timing ECO stage
   (`flow/eco.tcl`) has run only on the flow's small example design.
-* Routing. Run 7's global route ended with 1,092 tracks of overflow, gathered at the mouths of
-  the SRAM channels, where the repair under the new estimates placed more buffers (180 against
-  82 at the worst mouth). The channels need less logic or more room before the next route.
+* Routing. Run 7's global route ended with 1,092 tracks of overflow at the mouths of the SRAM
+  channels, where the repair under the new estimates placed more buffers (180 against 82 at the
+  worst mouth). Run again with more of Metal3 to Metal5 given to the route, it ended at 2
+  tracks; its detailed route had not ended at this writing. Antenna repair after the
+  congested route ran for an hour without an end and was stopped.
 * Routed utilization is 54.5% in run 6 against the 52% target. The core is now 2,469.60 um (die
   3,255.84 um), 51.95% at run 6's area; run 7 placed at 49.2%.
 * Antennas: 391 nets over the ratio in run 6, which had no repair. The flow repairs at global
@@ -65,7 +67,7 @@ Open:
 | static IR drop | 1.6% per rail at the workload's power | VDD 0.58% (7.02 mV), VSS 0.60% (7.19 mV), fed at the core supply pads | run 6, sign-off ir |
 | current density | 56% of the LEF DC limit at the workload's power | 74.8% on a VSS Metal1 rail beside its via stack; 15 items over | run 6, `scripts/check_current_density.py` |
 | detailed-route violations | none | 0 | run 6 |
-| global-route overflow | none | 1 track (run 6); 1,092 tracks (run 7) | runs 6, 7 |
+| global-route overflow | none | 1 track (run 6); 1,092 tracks (run 7), 2 with the route's own layer adjustments | runs 6, 7 |
 | DRC, LVS | clean | LVS clean (25 of 25 items); the kit's main DRC deck had not finished; density deck clean after the new fill (Metal2 40.3%) | run 6 |
 | antennas | clean | 391 nets over the ratio (no repair in that flow) | run 6, sign-off |
 | scan shift, all eight chains | pass | pass on the routed netlist, 1,751 shift clocks | run 6, `tests/scan` |
