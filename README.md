@@ -18,8 +18,9 @@ the pad ring.
 The design is **not signed off**. Run 6 took the whole chip from RTL to a filled GDS with seal
 ring, and its routed database is the one judged by the sign-off below. Run 7 (runs/run7.rst)
 starts again from RTL with the outline sized for 52% and the flow's wire estimates matched to
-the sign-off's extraction; it reached global routing, which did not converge. RTL is frozen
-(see below).
+the sign-off's extraction. Its first global route did not converge; run again from the same
+clock tree with more of Metal3 to Metal5 given to the route, it converged, and that variant's
+detailed route was running at this writing. RTL is frozen (see below).
 
 Open:
 
@@ -40,7 +41,8 @@ Open:
   against the 56% bar; 15 items over. Rails meet the mesh every 75.6 um; more via stacks, at a
   closer TopMetal1 pitch, are needed.
 * The SRAM clock lead fell to 0.45 to 1.04 ns at the slow corner in run 7, since the tap
-  search's wire allowance predates the matched estimates.
+  search allowed 0.3 ns/mm for the wire to the SRAM; run 7's tree took 0.6 ns/mm on average,
+  which the flow now uses.
 * The scan capture cycle is not simulated; only shift is (`tests/scan`).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 * The reset value of CR_GAIN (0x0084) does not give stable loops in the reference model;
@@ -98,7 +100,9 @@ signoff/pending.
 ## Sign-off
 
 `signoff` is the project's sign-off command and a required tool. The chip is one flat level,
-so the command's own timing is the flat timing. `make signoff` builds the chip from RTL to the
+so the command's own timing is the flat timing. The kit's extra DRC rules are left out, as at a
+release of a design over 10,000 cells: on run 6's GDS each of them took over two hours of one
+core. `make signoff` builds the chip from RTL to the
 finished GDS (`flow/run_full.sh`: the flow with decap in the free sites before detailed routing,
 the timing ECO on the routed database in a flow variant of its own (`flow/eco.tcl`), then
 `scripts/finish_gds.py` for the seal ring and density fill), runs `signoff run
