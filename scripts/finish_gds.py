@@ -229,6 +229,7 @@ def metal_patterns(number, large_pitch=4.2, small_pitch=1.6):
 # squares takes strips of any length, at least 1 um wide.
 METAL2_SPACE = 0.45
 STRIP_WIDTH = 1.0
+STRIP_MAX_WIDTH = 4.5
 
 
 def top_metal_patterns(number):
@@ -359,16 +360,27 @@ def fill_tile(index):
 
 
 def strip_fill(region, spacing):
-    # the parts of the region at least a strip wide, cut into rectangles. Pieces that come
-    # closer than the fill space, or that make a narrow joint with a neighbour, are dropped.
+    # The parts of the region at least a strip wide, in horizontal bands no taller than the
+    # widest fill allowed (MFil.a2: 5 um), so that no strip can grow wider than that.
+    # Pieces that come closer than the fill space, or that make a narrow joint with a
+    # neighbour, are dropped.
     half = um(STRIP_WIDTH) // 2
-    wide = region.sized(-half).sized(half)
+    band = um(STRIP_MAX_WIDTH)
+    pitch = band + um(spacing)
+    box = region.bbox()
+    if box.empty():
+        return []
+    cuts = db.Region()
+    y = box.bottom - box.bottom % pitch + band
+    while y < box.top:
+        cuts.insert(db.Box(box.left, y, box.right, y + um(spacing)))
+        y += pitch
+    wide = (region - cuts).sized(-half).sized(half)
     boxes = []
     for polygon in wide.each_merged():
         for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
-            box = piece.bbox()
-            if piece.is_box() and box.width() >= um(STRIP_WIDTH) and box.height() >= um(STRIP_WIDTH):
-                boxes.append(box)
+            if piece.is_box():
+                boxes.append(piece.bbox())
     merged = db.Region(boxes)
     errors = merged.space_check(um(spacing)).edges() + merged.width_check(um(STRIP_WIDTH)).edges()
     raw = db.Region(boxes)
@@ -409,23 +421,29 @@ with multiprocessing.get_context("fork").Pool(WORKERS) as pool:
 # the tile beside it, or corner to corner where a strip was cut, so the strip layers are
 # checked whole and the offending shapes removed
 FILL_SPACE_RULE = 0.42
+FILL_MAX_WIDTH_RULE = 5.0
 for name, number, clearance, spacing, sizes, strips in METALS:
     if not strips:
         continue
     target = top.shapes(layer(number, 22))
-    raw = db.Region(target)
-    raw.merged_semantics = False
-    merged = db.Region(target)
-    errors = merged.space_check(um(FILL_SPACE_RULE)).edges() + merged.width_check(um(STRIP_WIDTH)).edges()
-    bad = raw.interacting(errors)
-    if bad.is_empty():
-        continue
-    kept = raw.not_interacting(errors)
-    area_added[name] -= bad.area()
-    fill_count[name] -= bad.count()
-    target.clear()
-    target.insert(kept)
-    report(f"{name}: {bad.count()} fill shapes too close to others removed")
+    for cleanup in range(4):
+        raw = db.Region(target)
+        raw.merged_semantics = False
+        merged = db.Region(target)
+        errors = merged.space_check(um(FILL_SPACE_RULE)).edges() + merged.width_check(um(STRIP_WIDTH)).edges()
+        too_wide = merged.sized(-um(FILL_MAX_WIDTH_RULE) // 2)
+        bad = raw.interacting(errors) + raw.interacting(too_wide)
+        if bad.is_empty():
+            break
+        # removing part of a merged strip can leave a narrow neck, which the next pass finds
+        kept = raw - bad
+        area_added[name] -= merged.area() - kept.area()
+        target.clear()
+        target.insert(kept)
+        report(f"{name}: fill shapes too close, too narrow or too wide removed, pass {cleanup + 1}")
+    else:
+        fail(f"{name}: fill still breaks the width or space rules after {cleanup + 1} passes")
+    fill_count[name] = target.size()
 
 # Density report
 

@@ -70,32 +70,34 @@ Open:
 | current density | 56% of the LEF DC limit at the workload's power | 74.8% on a VSS Metal1 rail beside its via stack; 15 items over | run 6, `scripts/check_current_density.py` |
 | detailed-route violations | none | 0 | run 6 |
 | global-route overflow | none | 1 track (run 6); 1,092 tracks (run 7), 2 with the route's own layer adjustments | runs 6, 7 |
-| DRC, LVS | clean | LVS clean (25 of 25 items); the kit's main DRC deck had not finished; density deck clean after the new fill (Metal2 40.3%) | run 6 |
+| DRC, LVS | clean | LVS clean (25 of 25 items); main deck: 6,515 markers, most of them fill strips over 5 um wide (fixed in the fill since), then TopVia1 at the east stack (258), M5.b 4, NW.b1 2; density deck clean (Metal2 40.3%) | run 6, sign-off |
 | antennas | clean | 391 nets over the ratio (no repair in that flow) | run 6, sign-off |
 | scan shift, all eight chains | pass | pass on the routed netlist, 1,751 shift clocks | run 6, `tests/scan` |
 | no unknown control output after reset | pass | pass on the routed netlist | run 6, `tests/xcheck` |
 
 ## Sign-off of run 6
 
-`signoff run` on run 6's routed database and its GDS with the present fill
-(`scripts/finish_gds.py`), under the present constraints and configuration: a copy of
-signoff/brodnica_ces.toml with the run's paths. The run had not ended when this was written;
-the checks that had:
+`signoff run` on run 6's routed database and its GDS with the fill of that day
+(`scripts/finish_gds.py` at commit 125c9e0), under the present constraints and configuration: a
+copy of signoff/brodnica_ces.toml with the run's paths, seven jobs, out build/signoff-r6-whole.
+Every check but LVS had ended when this was written:
 
 | Check | Result |
 |---|---|
-| lock, design, size, structure, crossings, placement, bench, equiv, parasitics, corners, coverage, exceptions, constrained | pass |
-| sdc | all 31 constraint items pass; the run failed only the stale pending row for the old budgets, now removed |
+| lock, design, size, structure, placement, crossings, equiv, parasitics, corners, bench, grid, exceptions, constrained, sdc (31 of 31), coverage, gatesim (8 of 8), macros, mutants, rtl | pass |
+| power | pass: 108.2 mW in the workload's peak window at the typical corner (earlier run of the same database) |
+| ir | pass: VDD 0.58%, VSS 0.60% at the workload's power, fed at the pads |
 | antenna | open: 391 nets |
 | slack | open: setup -4.594 ns (func and bist, slow corner, 875 endpoints); hold -3.121 ns (shift, slow corner, port inputs), 58 to 232 endpoints by mode and corner |
 | electrical | open: slew on 1,314 pins and capacitance on 379 at the slow corner; fanout 16 on 8 clock root buffers |
-| clocks | open: clock-pin slew at the typical corner |
+| clocks | open: clock-pin slew 313 ps at the typical corner on 389 pins of the jitter-buffer request registers |
+| drc | open: fill strips merged wider than 5 um on Metal2 and Metal3 (M2Fil.a2 2,356, M3Fil.a2 3,895), TopVia1 width and space at the east stack (TV1.a 68, TV1.b 190), M5.b 4, NW.b1 2 |
+| routing | fail: the 72 signal ports are the bond pads' pins on TopMetal2, above the Metal5 limit for signal nets; not listed as pending when the run began |
+| lvs | running; an earlier run of the same database passed, 25 of 25 items, in 86 minutes |
 
-An earlier run of the same database (LVS and routing only) passed LVS, 25 of 25 items, in
-86 minutes. The earlier whole run of this database (commit 6328997) passed gatesim (8 of 8),
-power (108.2 mW at the typical corner in the workload's peak window: 80.2 mW internal, 27.9 mW
-switching, 0.17 mW leakage), ir (VDD 0.58%, VSS 0.60%), mutants and rtl. Each miss stands in
-signoff/pending.
+The verdict of this run is therefore SIGNOFF FAIL on the routing item, which signoff/pending
+now lists. The fill's strips are cut in 4.5 um bands since (no fill wider than 5 um on run 6's
+GDS, checked with a KLayout script). Each miss stands in signoff/pending.
 
 ## Sign-off
 
