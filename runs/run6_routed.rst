@@ -165,3 +165,35 @@ nets not extracted) and added 394 hold buffers (+0.030 ns). 5,091 nets were touc
 route then ran track assignment on every net of the design (574,703 wires), as the antenna pass
 had, and had not finished when this record was written; why the router takes the whole design again is
 the first thing to find before the next ECO.
+
+Sign-off under the present constraints
+--------------------------------------
+
+The next day the sign-off ran whole on this database again, with the port budgets counted from
+the pins, the GDS refilled by the fill of commit 125c9e0 and the kit's extra DRC rules left out
+(seven jobs). The current-density check, made faster, gave its verdict on the same currents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -4.594 ns (func and bist, slow corner, 875 endpoints); hold -3.121 ns (shift,
+       slow corner) at port inputs, which the flow had repaired against the older budgets
+   * - electrical
+     - slew on 1,314 pins, capacitance on 379 (slow corner), fanout 16 on 8 clock root buffers
+   * - drc (main deck)
+     - M2Fil.a2 2,356 and M3Fil.a2 3,895 (fill strips merged wider than 5 um), TV1.a 68 and
+       TV1.b 190 (TopVia1 at the east stack's west edge), M5.b 4, NW.b1 2 (a row meeting the
+       receive-context SRAM and the timeslot map)
+   * - routing
+     - top_layer fails: the 72 signal ports are the bond pads' pins on TopMetal2
+   * - ir, power, gatesim, mutants, rtl, sdc (31 of 31) and the rest
+     - pass
+   * - current density (own check)
+     - 74.8% of the LEF limit on a VSS Metal1 followpin beside its via stack, 15 items over
+       the 56% bar; 2 min 16 s for both nets
+
+The ECO's full reroute turned out to be expected: every incremental detailed route starts
+with the router's first passes over the whole design.
