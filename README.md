@@ -79,8 +79,9 @@ Open:
 
 `signoff run` on run 6's routed database and its GDS with the fill of that day
 (`scripts/finish_gds.py` at commit 125c9e0), under the present constraints and configuration: a
-copy of signoff/brodnica_ces.toml with the run's paths, seven jobs, out build/signoff-r6-whole.
-Every check but LVS had ended when this was written:
+copy of signoff/brodnica_ces.toml with the run's paths, seven jobs, 2 h 2 min, out
+build/signoff-r6-whole, figures in runs/signoff.csv. The verdict was **SIGNOFF FAIL**: 23 checks
+passed, routing failed, and antenna, drc, slack, clocks and electrical were open.
 
 | Check | Result |
 |---|---|
@@ -93,10 +94,10 @@ Every check but LVS had ended when this was written:
 | clocks | open: clock-pin slew 313 ps at the typical corner on 389 pins of the jitter-buffer request registers |
 | drc | open: fill strips merged wider than 5 um on Metal2 and Metal3 (M2Fil.a2 2,356, M3Fil.a2 3,895), TopVia1 width and space at the east stack (TV1.a 68, TV1.b 190), M5.b 4, NW.b1 2 |
 | routing | fail: the 72 signal ports are the bond pads' pins on TopMetal2, above the Metal5 limit for signal nets; not listed as pending when the run began |
-| lvs | running; an earlier run of the same database passed, 25 of 25 items, in 86 minutes |
+| lvs | pass: 25 of 25 items |
 
-The verdict of this run is therefore SIGNOFF FAIL on the routing item, which signoff/pending
-now lists. The fill's strips are cut in 4.5 um bands since (no fill wider than 5 um on run 6's
+The routing item was the only miss that signoff/pending did not list when the run began; it is
+listed now. The fill's strips are cut in 4.5 um bands since (no fill wider than 5 um on run 6's
 GDS, checked with a KLayout script). Each miss stands in signoff/pending.
 
 ## Sign-off
