@@ -139,10 +139,21 @@ antenna repair left out). It converged in 27.7 minutes on four threads:
 The rows by iteration sum the congestion reports' overflow; the final row is the route's own
 total over all layers, which counts differently.
 
-The flow now sets these adjustments in flow/global_route_pre.tcl. The detailed route of this
-variant was started from it, with decap and 12 threads as in the flow.
+The flow now sets these adjustments in flow/global_route_pre.tcl.
+
+Detailed route
+--------------
+
+The detailed route of this variant ran with decap in the free sites (199,441 cells,
+2.47 mm2) and 12 threads, as in the flow, while the sign-off of run 6 shared the machine. It
+took 83.5 minutes and ended clean: 27,965 violations after the first pass, then 7,453, 6,536,
+119, 5, 5 and 0. The route holds 6,118,783 um of wire (Metal2 1,416,299, Metal3 2,500,372,
+Metal4 1,412,272, Metal5 789,839 um) and 585,054 vias. With no antenna repair in this variant,
+the flow's check finds 310 nets over the ratio (381 pins). The flow's IR report at its own
+feed points shows a worst drop of 2.28%; the sign-off's figure, fed at the pads, is the one
+held to 1.6%.
 
 Not run
 -------
 
-The ECO, the GDS fill and the sign-off of this run.
+Antenna repair, the ECO, the GDS fill and the sign-off of this run.
