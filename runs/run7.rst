@@ -153,6 +153,8 @@ the flow's check finds 310 nets over the ratio (381 pins). The flow's IR report 
 feed points shows a worst drop of 2.28%; the sign-off's figure, fed at the pads, is the one
 held to 1.6%.
 
+runs/run7_routed.png is the flow's routing view of this database.
+
 Not run
 -------
 
