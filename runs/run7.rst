@@ -153,6 +153,13 @@ the flow's check finds 310 nets over the ratio (381 pins). The flow's IR report 
 feed points shows a worst drop of 2.28%; the sign-off's figure, fed at the pads, is the one
 held to 1.6%.
 
+Timing of the routed database, from the flow's own extraction (the kit's OpenRCX rules, as the
+sign-off uses) at the slow corner under the flow's SDC: setup WNS -0.14 ns on one endpoint
+(``u_rxctx/mem_wdata_q[23]``), hold -0.27 ns worst; 55 pins over the slew limit (worst
+2.52 ns against 2.51) and 71 over capacitance, most of the latter the output pads' 10 pF board
+load, which the sign-off holds to the pads' tables instead. Run 6 read -4.59 ns at the
+sign-off. The fast corner and the sign-off's own timing were not run on it.
+
 runs/run7_routed.png is the flow's routing view of this database.
 
 Not run

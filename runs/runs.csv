@@ -20,3 +20,4 @@ run7_matched_estimates,ddaa7cc,clock tree and repair,55074,-0.48,,0.04,,,,
 run7_matched_estimates,f652974,global route,55074,,,,1092 tracks,,,
 run7_matched_estimates,81fbbbf,global route again (route's own layer adjustments),55074,,,,2 tracks,,,
 run7_matched_estimates,81fbbbf,detailed route (variant grtexp; no antenna repair),55074,,,,,0,,
+run7_matched_estimates,81fbbbf,routed timing (flow's extraction; slow corner),55074,-0.14,-0.14,-0.27,,0,,

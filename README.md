@@ -19,8 +19,10 @@ The design is **not signed off**. Run 6 took the whole chip from RTL to a filled
 ring, and its routed database is the one judged by the sign-off below. Run 7 (runs/run7.rst)
 starts again from RTL with the outline sized for 52% and the flow's wire estimates matched to
 the sign-off's extraction. Its first global route did not converge; run again from the same
-clock tree with more of Metal3 to Metal5 given to the route, it converged, and that variant's
-detailed route was running at this writing. RTL is frozen (see below).
+clock tree with more of Metal3 to Metal5 given to the route, it converged, and that variant
+routed clean (0 violations, 83.5 minutes). At the flow's own extraction it reads -0.14 ns of
+setup on one endpoint and -0.27 ns of hold at the slow corner, against run 6's -4.59 ns. It
+has no antenna repair, ECO, fill or sign-off yet (runs/run7.rst). RTL is frozen (see below).
 
 Open:
 
@@ -31,8 +33,8 @@ Open:
 * Routing. Run 7's global route ended with 1,092 tracks of overflow at the mouths of the SRAM
   channels, where the repair under the new estimates placed more buffers (180 against 82 at the
   worst mouth). Run again with more of Metal3 to Metal5 given to the route, it ended at 2
-  tracks; its detailed route had not ended at this writing. Antenna repair after the
-  congested route ran for an hour without an end and was stopped.
+  tracks and routed clean. Antenna repair after the congested route ran for an hour without an
+  end and was stopped; the clean route has 310 nets over the antenna ratio.
 * Routed utilization is 54.5% in run 6 against the 52% target. The core is now 2,469.60 um (die
   3,255.84 um), 51.95% at run 6's area; run 7 placed at 49.2%.
 * Antennas: 391 nets over the ratio in run 6, which had no repair. The flow repairs at global
