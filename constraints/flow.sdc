@@ -39,4 +39,14 @@ set test_outside [list -clock [get_clocks scan_clk]]
 set_input_delay {*}$test_outside -max 20.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$test_outside -min 0.0 [get_ports {test_mode scan_en}]
 
+# The tester's input budgets in scan shift (constraints/scan.sdc), on scan_clk beside the
+# functional budgets, so that the flow repairs hold from the chain inputs at the tester's
+# earliest change. Run 7 had none here, and shift mode's sign-off found hold -3.03 ns at the
+# slow corner from line_rx_data[0] and the other line inputs. The shift outputs' budgets
+# stay out: irq_n's bound of 17 ns (constraints/spi.sdc) would count the 20 ns of output
+# delay against it.
+set scan_inputs [get_ports {utp_in_data[*] utp_in_soc utp_in_enb_n utp_out_enb_n spi_cs_n spi_mosi line_rx_clk[*] line_rx_data[*] line_rx_sync[*]}]
+set_input_delay {*}$test_outside -add_delay -max 20.0 $scan_inputs
+set_input_delay {*}$test_outside -add_delay -min 0.0 $scan_inputs
+
 source constraints/derate.sdc

@@ -11,8 +11,10 @@ set_max_delay -ignore_clock_latency 8.5734 -from $line_inputs -to [get_clocks co
 # That path carries data only while scan shifts; it is bounded here too, so that no
 # endpoint goes untimed.
 set_max_delay -ignore_clock_latency 8.5734 -from [get_ports {line_rx_data[7]}] -to [get_clocks utopia_clk]
-# Line inputs: no hold check, because a synchronizer accepts an arrival at any time
-set_false_path -hold -from $line_inputs
+# Line inputs: no hold check on the functional clocks, because a synchronizer accepts an
+# arrival at any time. On the scan clock (the layout flow's merged mode) a line input is a
+# chain's scan input, whose hold is timed.
+set_false_path -hold -from $line_inputs -to [get_clocks {core_clk utopia_clk}]
 
 set_output_delay {*}$core_outside -max 4.0 $line_outputs
 set_output_delay {*}$core_outside -min 0.0 $line_outputs
