@@ -2,24 +2,32 @@
 #
 # Runs in the flow's environment (make run RUN_SCRIPT=flow/eco.tcl FLOW_VARIANT=...) on a
 # copy of the routed and filled database, and writes 6_1_fill.odb for the flow's final report
-# and GDS steps. Repair reads the parasitics that flow/eco_extract.tcl extracted from the
-# routes, at both corners; the final report extracts the result again.
+# and GDS steps. Repair reads the sign-off's parasitics of the routed database at each
+# corner; the final report extracts the result again.
 # Decap and fill come out for the repair and go back before the incremental detailed route,
-# so that the router sees the decap's Metal1.
+# so that the router sees the decap's Metal1. Antenna diodes go in first, into the sites that
+# the decap leaves free.
 
+# 6_eco_in.sdc sources the committed constraints/flow.sdc (flow/run_full.sh), not the
+# routed database's copy, so that a constraint added since the database was built is
+# repaired too.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 
-proc read_parasitics {spef} {
-  if {[env_var_exists_and_non_empty CORNERS]} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $spef
+# The sign-off's own parasitics of the routed database, one SPEF for each corner
+# (ECO_PARASITICS: its parasitics folder, with files named CORNER_*.spef). The flow's own
+# extraction read run 7's worst setup path 0.8 ns better than the sign-off did.
+proc read_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    set found [glob -nocomplain -directory $::env(ECO_PARASITICS) ${corner}_*.spef]
+    if {[llength $found] != 1} {
+      error "eco: expected one ${corner}_*.spef in $::env(ECO_PARASITICS), found [llength $found]"
     }
-  } else {
-    read_spef $spef
+    puts "eco: corner $corner from [lindex $found 0]"
+    read_spef -corner $corner [lindex $found 0]
   }
 }
 
@@ -34,7 +42,7 @@ proc report_slack {title} {
 # timing before. The repair has no estimate for the nets that it changes (EST-0027), and
 # mixing estimates with the SPEF stops it (EST-0104), so it works with margins.
 set_propagated_clock [all_clocks]
-read_parasitics $results/6_eco_in.spef
+read_parasitics
 report_slack "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_before.rpt
 report_checks -path_delay max -group_path_count 20 -format end > $reports/eco_setup_before.rpt
@@ -59,6 +67,12 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 remove_fillers
+
+# antenna repair on the detailed wires, as the flow does after detailed routing: a diode
+# beside each gate that check_antennas names, in the sites that the decap left free. The
+# diodes' nets count as touched below, so they are routed again with the repaired ones.
+check_antennas -report_file $reports/eco_antennas_before.log
+repair_antennas
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -123,6 +137,13 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Two edits for a database floorplanned before them, which change no signal route and
+# nothing on a database that has them: signal port pins onto Metal5 (flow/port_pins.tcl),
+# and no overlapping TopVia1 arrays where the core grid meets an SRAM grid
+# (flow/pdn_topvia1.tcl; the floorplan makes the same edit from run 8 on).
+source $::env(PROJECT_DIR)/flow/port_pins.tcl
+source $::env(PROJECT_DIR)/flow/pdn_topvia1.tcl
 
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc

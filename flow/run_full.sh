@@ -36,9 +36,13 @@ eco=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work
      FLOW_VARIANT="$eco_variant" NUM_CORES="${NUM_CORES:-8}")
 mkdir -p "$eco_results"
 cp "$results/6_final.odb" "$eco_results/6_eco_in.odb"
-cp "$results/6_final.sdc" "$eco_results/6_eco_in.sdc"
-"${eco[@]}" run RUN_SCRIPT="$project/flow/eco_extract.tcl" RUN_LOG_NAME_STEM=6_0_extract
-"${eco[@]}" run RUN_SCRIPT="$project/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
+# the committed constraints, read afresh (flow/eco.tcl)
+echo "source $project/constraints/flow.sdc" > "$eco_results/6_eco_in.sdc"
+# the sign-off's own parasitics of the routed database, one SPEF for each corner
+signoff run signoff/brodnica_ces.toml -D stage="$variant" --only parasitics \
+  --out "$work/signoff-parasitics-$variant" || echo "the parasitics check failed; its SPEFs serve the ECO"
+ECO_PARASITICS="$work/signoff-parasitics-$variant/parasitics" \
+  "${eco[@]}" run RUN_SCRIPT="$project/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
 "${eco[@]}" do-6_report do-gds
 cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
 
