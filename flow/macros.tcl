@@ -120,3 +120,63 @@ foreach stack [list $west_stack $east_stack] {
     odb::dbBlockage_create $block [$bottom xMax] [$bottom yMin] [$core xMax] [$top yMax]
   }
 }
+
+# An SRAM's NWell reaches its edge, and a row whose NWell half faces that edge leaves less
+# than NW.b1's 1.8 um of PWell between the two (run 6: the rows above the receive-context
+# SRAM and the timeslot map, filled with cells, decap and fill along the whole SRAM). Such
+# a row is cut along the SRAM and its halo, so that nothing is placed there. Rows are
+# upright (R0) with their NWell in the upper half, or mirrored (MX) with it in the lower.
+set nwell_reach [expr {round(2.5 * $dbu)}]
+array set row_cuts {}
+foreach inst [concat $west_stack $east_stack [list $tsmap]] {
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] <= [$box xMin] - $halo || [$row_box xMin] >= [$box xMax] + $halo} {
+      continue
+    }
+    set above [expr {[$row_box yMin] >= [$box yMax] && [$row_box yMin] - [$box yMax] < $nwell_reach}]
+    set below [expr {[$row_box yMax] <= [$box yMin] && [$box yMin] - [$row_box yMax] < $nwell_reach}]
+    set orient [$row getOrient]
+    if {($above && $orient in {MX FS}) || ($below && $orient in {R0 N})} {
+      lappend row_cuts([$row getName]) [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+      puts "macros: row [$row getName] cut along [$inst getName] ([expr {$above ? "above" : "below"}])"
+    }
+  }
+}
+set nwell_rows 0
+foreach row [$block getRows] {
+  set name [$row getName]
+  if {![info exists row_cuts($name)]} {
+    continue
+  }
+  set site [$row getSite]
+  set width [$site getWidth]
+  lassign [$row getOrigin] x0 y0
+  set orient [$row getOrient]
+  set x_end [expr {$x0 + [$row getSiteCount] * $width}]
+  set segments {}
+  set x $x0
+  foreach cut [lsort -integer -index 0 $row_cuts($name)] {
+    lassign $cut cut_low cut_high
+    # the last whole site before the cut, and the first whole site after it
+    set stop [expr {$x0 + (($cut_low - $x0) / $width) * $width}]
+    if {$stop > $x} {
+      lappend segments [list $x [expr {($stop - $x) / $width}]]
+    }
+    set x [expr {max($x, $x0 + (($cut_high - $x0 + $width - 1) / $width) * $width)}]
+  }
+  if {$x < $x_end} {
+    lappend segments [list $x [expr {($x_end - $x) / $width}]]
+  }
+  odb::dbRow_destroy $row
+  set part 0
+  foreach segment $segments {
+    lassign $segment start count
+    odb::dbRow_create $block ${name}_nw[incr part] $site $start $y0 $orient HORIZONTAL \
+      $count $width
+  }
+  incr nwell_rows
+}
+array unset row_cuts
+puts "macros: $nwell_rows rows cut along SRAM edges for NW.b1"

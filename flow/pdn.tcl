@@ -109,11 +109,21 @@ add_pdn_stripe -grid core_grid -layer TopMetal2 -width $border_width -spacing $b
   -pitch 1000.0 -number_of_straps 1 -extend_to_core_ring
 
 # Mesh: VDD and VSS pairs at a fixed pitch, centred in each stretch between the spines,
-# the keep-out border and the core edges
+# the keep-out border and the core edges. The rails meet the mesh at the TopMetal1
+# stripes, so the TopMetal1 pitch sets how much current a rail carries into its via stack:
+# at 75.6 um (10 um stripes) run 6's worst rail reached 74.8% of the Metal1 limit at the
+# workload's power, so TopMetal1 runs at half that pitch with stripes of half the width
+# (the same share of the layer). TopMetal2 keeps 10 um stripes at 75.6 um.
 proc mesh_stripes {layer origin low high} {
-  set width 10.0
-  set spacing 10.0
-  set pitch 75.6
+  if {$layer eq "TopMetal1"} {
+    set width 5.0
+    set spacing 5.0
+    set pitch 37.8
+  } else {
+    set width 10.0
+    set spacing 10.0
+    set pitch 75.6
+  }
   set pair [expr {2 * $width + $spacing}]
   set count [expr {int(floor(($high - $low - $pair) / $pitch)) + 1}]
   if {$count < 1} {
@@ -165,4 +175,5 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 # are then cleared, and the flow's own pdngen call after this script adds nothing.
 pdngen
 source [file join [file dirname [info script]] pad_straps.tcl]
+source [file join [file dirname [info script]] pdn_topvia1.tcl]
 pdngen -reset
