@@ -6,6 +6,8 @@
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 repair_clock_fanout 8
+source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+move_far_clock_leaves 60
 detailed_placement
 
 set ::clock_tree_built 1

@@ -1,0 +1,77 @@
+# Clock leaf buffers beside their registers
+#
+# The tree builder put some leaf buffers far from the registers that they drive: in run 7 a
+# leaf at the east end of the receive-context SRAM's channel drove four request registers
+# 370 um to the west, and 358 register clock pins had slews up to 438 ps at the typical
+# corner, against 150 ps. Each clock buffer whose loads are all register clock pins and
+# whose distance to their centre exceeds the limit is moved to that centre; the next
+# legalisation puts it in the nearest free site. The longer wire moves to the buffer's input,
+# where no register sees it.
+
+proc clock_leaf_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc move_far_clock_leaves {limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [clock_leaf_loads $net]
+    if {$loads eq {}} {
+      continue
+    }
+    set registers 1
+    set sx 0
+    set sy 0
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      # a register's clock pin, or the tree builder's dummy load beside the buffer
+      if {[$iterm getMTerm] ne [$master findMTerm CLK] && ![string match clkload* [$load getName]]} {
+        set registers 0
+        break
+      }
+      set box [$load getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {!$registers} {
+      continue
+    }
+    set cx [expr {$sx / [llength $loads]}]
+    set cy [expr {$sy / [llength $loads]}]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {$distance <= $limit} {
+      continue
+    }
+    $inst setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] \
+      [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts [format "clock_leaves: %s moved %.0f um to its %d loads" [$inst getName] \
+      [ord::dbu_to_microns $distance] [llength $loads]]
+  }
+  utl::info FLW 65 "$moved clock leaf buffers moved beside their registers"
+  return $moved
+}
