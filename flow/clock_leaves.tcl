@@ -38,26 +38,33 @@ proc move_far_clock_leaves {limit_um} {
     if {$loads eq {}} {
       continue
     }
-    set registers 1
-    set sx 0
-    set sy 0
+    set registers {}
+    set dummies {}
+    set other 0
     foreach iterm $loads {
       set load [$iterm getInst]
       set master [$load getMaster]
-      # a register's clock pin, or the tree builder's dummy load beside the buffer
-      if {[$iterm getMTerm] ne [$master findMTerm CLK] && ![string match clkload* [$load getName]]} {
-        set registers 0
-        break
+      if {[$iterm getMTerm] eq [$master findMTerm CLK]} {
+        lappend registers $load
+      } elseif {[string match clkload* [$load getName]]} {
+        # the tree builder's dummy load, which goes with the buffer
+        lappend dummies $load
+      } else {
+        set other 1
       }
+    }
+    if {$other || $registers eq {}} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach load $registers {
       set box [$load getBBox]
       set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2}]
       set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2}]
     }
-    if {!$registers} {
-      continue
-    }
-    set cx [expr {$sx / [llength $loads]}]
-    set cy [expr {$sy / [llength $loads]}]
+    set cx [expr {$sx / [llength $registers]}]
+    set cy [expr {$sy / [llength $registers]}]
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -65,12 +72,15 @@ proc move_far_clock_leaves {limit_um} {
     if {$distance <= $limit} {
       continue
     }
-    $inst setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] \
-      [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
-    $inst setPlacementStatus PLACED
+    foreach cell [concat [list $inst] $dummies] {
+      set cell_box [$cell getBBox]
+      $cell setLocation [expr {$cx - ([$cell_box xMax] - [$cell_box xMin]) / 2}] \
+        [expr {$cy - ([$cell_box yMax] - [$cell_box yMin]) / 2}]
+      $cell setPlacementStatus PLACED
+    }
     incr moved
-    puts [format "clock_leaves: %s moved %.0f um to its %d loads" [$inst getName] \
-      [ord::dbu_to_microns $distance] [llength $loads]]
+    puts [format "clock_leaves: %s moved %.0f um to its %d registers" [$inst getName] \
+      [ord::dbu_to_microns $distance] [llength $registers]]
   }
   utl::info FLW 65 "$moved clock leaf buffers moved beside their registers"
   return $moved
