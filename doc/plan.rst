@@ -235,6 +235,15 @@ high, and their backs abut with a 20 um halo. The capture flops and the playout 
 jitter buffer sit in its channel. Each stack keeps a band of about 250 um clear at the south and
 north core edges, where pad signals run east-west to the centre column.
 
+An SRAM's NWell reaches its edge. A row whose NWell half faces that edge within 2.5 um would
+leave less than the 1.8 um of PWell that rule NW.b1 asks between the two (run 6: the rows above
+the receive-context SRAM and the timeslot map), so such a row is cut along the SRAM and its halo
+and takes no cells there (flow/macros.tcl; ten rows in run 8's floorplan, where 22 TopVia1 rows also came out).
+
+The signal ports' pins lie on Metal5 over their bond pads, which are one piece of metal from
+Metal2 to TopMetal2; the pad flow draws them on TopMetal2, and the ECO stage moves them down
+(flow/port_pins.tcl), so that no signal shape stands above the signal layers.
+
 Core size
 ~~~~~~~~~
 
@@ -284,8 +293,8 @@ Timing plan
      - 55 ns in, 60 ns out
      - rising-edge launch of MISO
    * - scan shift
-     - 50 ns
-     - hold repair on every chain
+     - 50 ns; the tester's inputs change at the scan clock's edge at the pin
+     - hold repair on every chain and from every chain input
 
 The SRAM read budget is the 8.573 ns period less 0.25 ns of uncertainty, 6.4 to 6.7 ns of access
 at the slow corner and about 0.3 ns for the capture flop's setup and the 5% derate, which leaves
@@ -301,6 +310,13 @@ leaves 22 ns for the input pad, the wire and the port flop's setup. UTOPIA outpu
 into 10 pF. The SPI output leaves a whole 100 ns period less its 40 ns budget because ``spi_miso``
 is launched on the rising edge, where a falling-edge launch would leave 10 ns.
 
+In scan shift the tester's inputs may change at the scan clock's edge at the pin, while the
+registers' clock arrives some 3.6 ns later at the slow corner, through the pad and the tree.
+Every path from a chain input, or from another input that shift mode times, therefore needs
+about that much delay. The flow's merged SDC carries the shift input budgets on scan_clk, beside
+the functional ones, so that the flow's hold repair adds it; run 7, built without them, missed
+hold in shift by up to 3.03 ns at the slow corner from ``line_rx_data[0]``.
+
 The line outputs are timed as a three-cycle multicycle with a 4.0 ns output delay. A line clock
 toggles at most every 28 core cycles, and ``line_tx_data`` changes only in the cycle after
 ``line_tx_clk`` falls, never within three cycles of its rise. An assertion in line_port and a
@@ -311,7 +327,12 @@ Power grid
 
 Metal1 rails run under every row and reach the mesh through via stacks four cuts wide, which
 keeps the grid's share of Metal2 to Metal4 over the logic to the stacks themselves. A
-TopMetal1/TopMetal2 mesh of 10 um stripes at a 75.6 um pitch covers the core, and a 30 um ring of
+TopMetal1/TopMetal2 mesh covers the core: TopMetal2 in 10 um stripes at a 75.6 um pitch, and
+TopMetal1, where the rails meet the mesh, in 5 um stripes at 37.8 um. A rail carries into its
+stack the current of the cells within half a pitch on each side, and at 75.6 um run 6's worst
+rail reached 74.8% of the Metal1 limit at the workload's power, against the 56% bar; half the
+pitch halves that current, and the stripes of half the width keep the same share of TopMetal1.
+A 30 um ring of
 each net fills the room between the pad row and the core. Each side's core supply pads sit at
 mid-edge, facing the pads on the opposite side, so a spine of each net runs straight across the
 core between them, TopMetal1 from south to north and TopMetal2 from west to east. A spine is two
@@ -320,7 +341,11 @@ No supply wire is wider than 30 um, the widest metal that the kit allows without
 keep-out's west and south edges a 20 um pair joins the stripes that end at the keep-out to the
 ring, since that quadrant is fed from the north and east pads alone. Metal5 stripes of 3 um every
 20 um cross each SRAM's Metal4 VDD!, VDDARRAY! and VSS! pins, which leaves 63% of the Metal5
-tracks over an SRAM to signals.
+tracks over an SRAM to signals. Where a TopMetal1 stripe straddles an SRAM's edge, a rail of the
+same net that ends at the halo can lie across the SRAM grid's TopVia1 array with a TopVia1 row on
+another cut grid; the two overlap and break the TopVia1 width and space rules (run 6: TV1.a 68,
+TV1.b 190). Of two TopVia1 arrays of one net whose outlines touch, the smaller is removed
+(flow/pdn_topvia1.tcl): the rail's lower stack still lands on the same net's Metal5 stripe.
 
 The grid is sized for 1.25 times the peak workload's power. Static drop is linear in current, so
 the 2% per rail at that power is 1.6% at the workload's own power, which is where the sign-off
@@ -350,10 +375,16 @@ capacitance limits.
 
 The tree builder can leave the root buffer of a small gated tree with 16 loads, twice the kit's
 fanout limit. After the tree, each such buffer is cloned on the same input net and the loads are
-shared between the two by position (flow/clock_fanout.tcl).
+shared between the two by position (flow/clock_fanout.tcl). It also leaves leaf buffers far
+from their registers: in run 7, 344 leaves lay more than 60 um from the centre of their
+registers, one 370 um, and 358 register clock pins had slews up to 438 ps at the typical corner
+against 150 ps. Each such leaf, with the tree builder's dummy load, is moved to the centre of
+its registers before legalisation (flow/clock_leaves.tcl); the longer wire is then on the
+buffer's input, which no register sees.
 
 Antenna diodes need room in the rows, so they are placed at global route, before the decap
-fill described below. The SRAMs' LEF gives their pins no antenna figures, so the flow's repair
+fill described below, and again by the ECO stage on the detailed wires, with the decap taken
+out (818 diodes on run 7's route). The SRAMs' LEF gives their pins no antenna figures, so the flow's repair
 can't see a long wire into an SRAM input. A diode beside every SRAM input and every gate that an
 SRAM output drives (3,908 diodes) was tried in run 7, where global routing stalled at about 320
 tracks of overflow at the mouth of the channel between the receive-context SRAM and the first
@@ -369,10 +400,12 @@ router routes around their Metal1. What is left after routing takes sg13g2_fill_
 sg13g2_fill_2. The decap also adds some 2 mm2 of local decoupling.
 
 The last timing misses are closed by an ECO on the routed database (flow/eco.tcl). It reads
-the parasitics extracted from the routes at both corners, repairs design rules, setup and hold,
-reroutes only the nets whose pins changed, puts decap back into the free sites before the
-incremental detailed route, and writes a flow variant of its own, from which the final report,
-the GDS and the hand-off views are made. The seal ring and the density fill are added to that
+the sign-off's own parasitics of the routed database at each corner (``signoff run --only
+parasitics`` on the flow's variant), since the flow's extraction read run 7's worst setup path
+0.8 ns better than the sign-off did, and the committed SDC afresh. It repairs antennas on the
+detailed wires, then design rules, setup and hold, reroutes only the nets whose pins changed,
+puts decap back into the free sites before the incremental detailed route, and writes a flow
+variant of its own, from which the final report, the GDS and the hand-off views are made. The seal ring and the density fill are added to that
 GDS by scripts/finish_gds.py.
 
 Test
