@@ -238,7 +238,7 @@ north core edges, where pad signals run east-west to the centre column.
 An SRAM's NWell reaches its edge. A row whose NWell half faces that edge within 2.5 um would
 leave less than the 1.8 um of PWell that rule NW.b1 asks between the two (run 6: the rows above
 the receive-context SRAM and the timeslot map), so such a row is cut along the SRAM and its halo
-and takes no cells there (flow/macros.tcl; ten rows in run 8's floorplan, where 22 TopVia1 rows also came out).
+and takes no cells there (flow/macros.tcl; ten rows in run 8's floorplan).
 
 The signal ports' pins lie on Metal5 over their bond pads, which are one piece of metal from
 Metal2 to TopMetal2; the pad flow draws them on TopMetal2, and the ECO stage moves them down
@@ -344,8 +344,11 @@ ring, since that quadrant is fed from the north and east pads alone. Metal5 stri
 tracks over an SRAM to signals. Where a TopMetal1 stripe straddles an SRAM's edge, a rail of the
 same net that ends at the halo can lie across the SRAM grid's TopVia1 array with a TopVia1 row on
 another cut grid; the two overlap and break the TopVia1 width and space rules (run 6: TV1.a 68,
-TV1.b 190). Of two TopVia1 arrays of one net whose outlines touch, the smaller is removed
-(flow/pdn_topvia1.tcl): the rail's lower stack still lands on the same net's Metal5 stripe.
+TV1.b 190). Of two TopVia1 arrays of one net whose outlines touch, the SRAM grid's (the larger)
+is removed (flow/pdn_topvia1.tcl): its Metal5 stripe keeps its arrays under every other
+TopMetal1 stripe across the macro, and the rail keeps its stack. Removing the rail's row instead
+cut two VSS rails east of the east stack off the grid in run 8's floorplan, where the rail's
+Metal5 landing did not reach the SRAM stripe; the flow's supply check found them.
 
 The grid is sized for 1.25 times the peak workload's power. Static drop is linear in current, so
 the 2% per rail at that power is 1.6% at the workload's own power, which is where the sign-off

@@ -3,11 +3,14 @@
 # Where a core TopMetal1 stripe straddles an SRAM's edge, the SRAM grid's Metal5 stripe
 # runs on under it with a TopVia1 array of its own, and a rail of the same net that ends
 # at the macro's halo can lie across that array with its own TopVia1 row on another cut
-# grid. The two arrays then overlap, which breaks TopVia1's width and space rules. The
-# rail's row comes out: its Metal1 to Metal5 stack still lands on the same net's Metal5,
-# and the rail meets the mesh at its other stacks.
+# grid. The two arrays then overlap or come too close, which breaks TopVia1's width and
+# space rules (run 6: TV1.a 68, TV1.b 190).
 #
-# Of two TopVia1 arrays of one net whose outlines touch, the smaller is removed.
+# Of two TopVia1 arrays of one net whose outlines touch, the larger comes out: that is the
+# SRAM grid's array on the edge stripe, and the SRAM stripe keeps its arrays under every
+# other TopMetal1 stripe across the macro, while the rail keeps its own stack. Taking the
+# rail's row out instead cut two VSS rails off the grid in run 8's floorplan, where the
+# rail's Metal5 landing did not reach the SRAM stripe.
 
 proc topvia1_boxes {net cut_layer} {
   set found {}
@@ -65,14 +68,14 @@ proc remove_overlapping_topvia1 {} {
             if {$u0 > $x1 || $u1 < $x0 || $v0 > $y1 || $v1 < $y0} {
               continue
             }
-            dict set doomed [expr {$area($i) < $area($j) ? $i : $j}] 1
+            dict set doomed [expr {$area($i) < $area($j) ? $j : $i}] 1
           }
         }
       }
     }
     foreach i [dict keys $doomed] {
       lassign $outline($i) x0 y0 x1 y1
-      puts [format "pdn_topvia1: %s row at (%.2f %.2f) - (%.2f %.2f) removed" $net_name \
+      puts [format "pdn_topvia1: %s array at (%.2f %.2f) - (%.2f %.2f) removed" $net_name \
         [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
         [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
       odb::dbSBox_destroy [lindex $boxes $i]
@@ -81,7 +84,7 @@ proc remove_overlapping_topvia1 {} {
     array unset outline
     array unset area
   }
-  puts "pdn_topvia1: $removed TopVia1 rows removed where they met an SRAM grid's arrays"
+  puts "pdn_topvia1: $removed SRAM grid TopVia1 arrays removed where they met a rail's row"
   return $removed
 }
 
