@@ -360,10 +360,12 @@ def fill_tile(index):
 
 
 def strip_fill(region, spacing):
-    # The parts of the region at least a strip wide, in horizontal bands no taller than the
-    # widest fill allowed (MFil.a2: 5 um), so that no strip can grow wider than that.
-    # Pieces that come closer than the fill space, or that make a narrow joint with a
-    # neighbour, are dropped.
+    # The parts of the region at least a strip wide, cut into cells no larger than 4.5 um
+    # each way: the kit's MFil.a2 holds a fill shape's bounding box to 5 um in both
+    # directions (with_bbox_max), so a strip of any length breaks it. Run 7's GDS, with
+    # strips cut only into horizontal bands, had 2,830 such strips on Metal3 and 70 on
+    # Metal2. Pieces that come closer than the fill space, or that make a narrow joint
+    # with a neighbour, are dropped.
     half = um(STRIP_WIDTH) // 2
     band = um(STRIP_MAX_WIDTH)
     pitch = band + um(spacing)
@@ -375,6 +377,10 @@ def strip_fill(region, spacing):
     while y < box.top:
         cuts.insert(db.Box(box.left, y, box.right, y + um(spacing)))
         y += pitch
+    x = box.left - box.left % pitch + band
+    while x < box.right:
+        cuts.insert(db.Box(x, box.bottom, x + um(spacing), box.top))
+        x += pitch
     wide = (region - cuts).sized(-half).sized(half)
     boxes = []
     for polygon in wide.each_merged():
@@ -431,7 +437,9 @@ for name, number, clearance, spacing, sizes, strips in METALS:
         raw.merged_semantics = False
         merged = db.Region(target)
         errors = merged.space_check(um(FILL_SPACE_RULE)).edges() + merged.width_check(um(STRIP_WIDTH)).edges()
-        too_wide = merged.sized(-um(FILL_MAX_WIDTH_RULE) // 2)
+        # MFil.a2 as the kit's deck reads it: a merged fill shape's bounding box over 5 um
+        # either way
+        too_wide = merged.with_bbox_max(um(FILL_MAX_WIDTH_RULE) + 1, None, False)
         bad = raw.interacting(errors) + raw.interacting(too_wide)
         if bad.is_empty():
             break
