@@ -162,7 +162,79 @@ sign-off. The fast corner and the sign-off's own timing were not run on it.
 
 runs/run7_routed.png is the flow's routing view of this database.
 
-Not run
--------
+Sign-off of the routed variant
+------------------------------
 
-Antenna repair, the ECO, the GDS fill and the sign-off of this run.
+``signoff run`` on variant grtexp's routed database and its GDS (``scripts/finish_gds.py`` at
+commit 137ba4c), seven jobs, out build/signoff-r7-whole, from a copy of
+signoff/brodnica_ces.toml with this run's paths, started at 09:50 and done in about two hours.
+The verdict was SIGNOFF FAIL on the record check alone (the figures differ from run 6's in
+runs/signoff.csv, since the run was not recorded); every other miss was on the pending list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lvs, grid, ir (VDD 0.65%, 7.83 mV), power (110.2 mW), placement (52.21% over the whole
+       core), sdc, constrained, exceptions, corners, parasitics, macros, gatesim, mutants, rtl
+       and the rest
+     - pass
+   * - slack
+     - setup -0.940 ns on ``u_rxctx/mem_wdata_q[23]`` (an o21ai_1 driving 493 fF, 7.29 ns of
+       slew) and -0.109 ns on one more, func and bist at the slow corner; hold -0.279 ns
+       (func, slow, at SRAM mask inputs), -3.027 ns in shift (slow, from ``line_rx_data[0]``
+       and the other line inputs; 50 endpoints slow, 130 fast)
+   * - electrical
+     - slew over on 40 pins and capacitance on 58 at the slow corner
+   * - clocks
+     - register clock-pin slew 438 ps at the typical corner on 358 pins, against 150 ps
+   * - antenna
+     - 310 nets
+   * - routing
+     - top_layer: the 72 signal ports on TopMetal2
+   * - drc
+     - 3,024 markers: M3Fil.a2 2,830 and M2Fil.a2 70 (fill strips longer than 5 um), TV1.a 36
+       and TV1.b 86 at the timeslot map's west edge, NW.b1 2
+
+The flow's extraction had read the worst setup path at -0.14 ns, 0.8 ns better than the
+sign-off's own parasitics, and the flow never timed hold from the chain inputs in shift:
+constraints/lines.sdc cut hold from the line inputs on every clock, and the flow's SDC had no
+shift input budgets. The kit's MFil.a2 holds a fill shape's bounding box to 5 um in both
+directions, so the fill's strips, cut only into 4.5 um bands, broke it along their length.
+
+Diagnosis of the clock slew: the tree builder left 344 leaf buffers more than 60 um from the
+centre of their registers. The pin at 438 ps hangs on a leaf at the east end of the
+receive-context SRAM's channel that drives four request registers 370 um to the west, over
+0.38 pF of wire. The channel was 60% full, so legalisation did not push the buffer there.
+
+ECO of the routed variant
+-------------------------
+
+``flow/eco.tcl`` at commit 213f120 with the sign-off's per-corner SPEFs of the routed database
+(ECO_PARASITICS) and the committed SDC with the shift input budgets, variant grtexp_eco, eight
+threads for the detailed route, from 10:22 to 11:50 while the sign-off above and run 8 shared the
+machine:
+
+* antennas on the detailed wires: 310 nets, 818 diodes;
+* repair_design: 26 cells resized, 87 buffers in 99 nets;
+* setup from -0.940 ns to +0.055 ns and hold from -3.027 ns to +0.030 ns (376 hold buffers for
+  333 endpoints), both with the changed nets estimated;
+* 80,157 cells locked in legalisation, 2,834 nets touched, 2,061 wires removed; decap back in
+  the free sites (198,500 cells);
+* detailed route 82.4 minutes: 12,460 violations after the first pass, then 2,106, 1,832, 5
+  and 0; 6,105,204 um of wire and 591,261 vias;
+* the 72 signal port pins moved to Metal5 and 25 SRAM grid TopVia1 arrays removed where they
+  met a rail's row.
+
+The GDS was finished with the fill that cuts strips both ways (commit 13a98a1): Metal2 40.7%,
+Metal3 48.6%. On the ECO's database the project's own checks gave: scan shift PASS through all
+eight chains (1,751 shift clocks), the four-state reset check PASS, and the floorplan check PASS
+with 53.47% utilization by the project's definition (52.39% over the whole core).
+
+A first sign-off pass on it (``--only slack,electrical,clocks,antenna,routing,grid``, out
+build/so-r7e-quick) found no negative slack in any mode at any corner: setup +0.628 ns (func,
+slow), hold +0.026 ns (func, slow) and +0.005 ns (shift, fast). Open there: 39 antenna nets (nets
+that the ECO routed again), slew on 29 pins and capacitance on 31 at the slow corner (most at
+the new diodes' nets), and the clock slew above; the grid passed.
+

@@ -21,3 +21,9 @@ run7_matched_estimates,f652974,global route,55074,,,,1092 tracks,,,
 run7_matched_estimates,81fbbbf,global route again (route's own layer adjustments),55074,,,,2 tracks,,,
 run7_matched_estimates,81fbbbf,detailed route (variant grtexp; no antenna repair),55074,,,,,0,,
 run7_matched_estimates,81fbbbf,routed timing (flow's extraction; slow corner),55074,-0.14,-0.14,-0.27,,0,,
+run7_matched_estimates,137ba4c,sign-off of variant grtexp (no antenna repair or ECO; every mode and corner),55074,-0.940,-1.049,-3.027,,3024,1560183,52.21
+run7_matched_estimates,213f120,ECO on the sign-off's parasitics (variant grtexp_eco; estimated after repair),55074,0.055,0,0.030,,0,,
+run7_matched_estimates,13a98a1,sign-off timing of the ECO's database (every mode and corner),55074,0.628,0,0.005,,0,,53.47
+run8_new_grid,3248cb8,detailed placement,55074,-4.688,-2692.3,-0.709,,,,49.21
+run8_new_grid,3248cb8,clock tree and repair (leaves moved beside their registers),55074,-0.17,,-0.05,,,,
+run8_new_grid,3248cb8,global route with antenna repair,55074,,,,0 tracks,,,
