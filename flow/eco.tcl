@@ -71,15 +71,20 @@ remove_fillers
 # antenna repair on the detailed wires, as the flow does after detailed routing: a diode
 # beside each gate that check_antennas names, in the sites that the decap left free. The
 # diodes' nets count as touched below, so they are routed again with the repaired ones.
+# With a ratio margin of 30%, nets near the limit take a diode too: run 7's ECO repaired
+# 310 nets at the limit itself, and 39 broke it again once routed anew.
 check_antennas -report_file $reports/eco_antennas_before.log
-repair_antennas
+repair_antennas -ratio_margin 30
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# repair, with the route's parasitics
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+# repair, with the route's parasitics. The design-rule margins are wider than the flow's
+# (10%): nets that take diodes or lose their wires here are routed anew after the repair,
+# and run 7's ECO left 29 slews up to 19% over the limit (2.98 ns against 2.51), most on
+# nets with new diodes, and 31 capacitances over it.
+repair_design -slew_margin 40 -cap_margin 30 -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 report_slack "repaired, changed nets estimated"
