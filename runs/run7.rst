@@ -238,3 +238,12 @@ slow), hold +0.026 ns (func, slow) and +0.005 ns (shift, fast). Open there: 39 a
 that the ECO routed again), slew on 29 pins and capacitance on 31 at the slow corner (most at
 the new diodes' nets), and the clock slew above; the grid passed.
 
+
+A whole sign-off of the ECO's database (``signoff run --record``, seven jobs, out
+build/signoff-r7e-whole) was started and the machine was shut down before it ended, about 70
+minutes in. By then it had printed lock, design, size, structure, placement, crossings, equiv,
+bench, coverage, grid, parasitics, slack (60 of 60), corners, power, exceptions, constrained and
+sdc as passed, and antenna, electrical and clocks (433.5 ps on 349 pins) as open; routing, lvs,
+drc, ir, macros, gatesim, mutants, rtl and the record had not run. Its report and the databases
+were lost with the machine, and the current-density check was not run on the ECO's database.
+Run 8 carries the next attempt.

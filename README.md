@@ -6,101 +6,101 @@ a UTOPIA Level 1 port in each direction, and plays received cells back onto the 
 their clocks recovered by a per-line NCO. Software configures it over SPI. The chip is built flat
 in IHP SG13G2 at 116.64 MHz, with 12 SRAMs and 88 pads.
 
-![Layout](runs/routed_layout.png)
+![Layout](runs/run7_routed.png)
 
-The picture is the routed database of run 6 (runs/run6_routed.rst): the two SRAM stacks standing
-40 um in from the west and east core edges, the logic in the centre column, the keep-out at the
-northeast corner, the TopMetal1/TopMetal2 mesh with its spines between facing supply pads, and
-the pad ring.
+The picture is the flow's routing view of run 7's routed database (variant grtexp, before its
+ECO; runs/run7.rst): the two SRAM stacks 40 um in from the west and east core edges, the logic
+in the centre column and in the channels between the SRAMs, and the keep-out at the northeast
+corner.
 
 ## Status
 
-The design is **not signed off**. Run 6 took the whole chip from RTL to a filled GDS with seal
-ring, and its routed database is the one judged by the sign-off below. Run 7 (runs/run7.rst)
-starts again from RTL with the outline sized for 52% and the flow's wire estimates matched to
-the sign-off's extraction. Its first global route did not converge; run again from the same
-clock tree with more of Metal3 to Metal5 given to the route, it converged, and that variant
-routed clean (0 violations, 83.5 minutes). At the flow's own extraction it reads -0.14 ns of
-setup on one endpoint and -0.27 ns of hold at the slow corner, against run 6's -4.59 ns. It
-has no antenna repair, ECO, fill or sign-off yet (runs/run7.rst). RTL is frozen (see below).
+The design is **not signed off**. Run 7 (runs/run7.rst) took the chip from RTL to a routed
+database with the core sized for 52% and the flow's wire estimates matched to the sign-off's
+extraction. Its whole sign-off ended in SIGNOFF FAIL on the record check alone, every other
+miss listed as pending: setup -0.940 ns, hold -3.027 ns in shift, 310 antenna nets, fill
+strips. The timing ECO on the sign-off's own parasitics then brought every mode and corner to
+positive slack (setup +0.628 ns, hold +0.005 ns, out build/so-r7e-quick). A whole sign-off of the
+ECO's database was cut off when the machine was shut down, with slack, grid, power, sdc and the
+other checks it had reached passed, and antenna, electrical and clocks open. Run 8
+(runs/run8.rst) carries the floorplan and clock changes for the remaining misses and runs from
+a clean checkout. RTL is frozen (see below).
 
-Open:
+Open, from run 7 after its ECO:
 
-* Timing. Run 6's flow estimated wires at half their extracted capacitance, so it saw +0.01 ns
-  where the sign-off found -4.59 ns. With matched estimates run 7 reads -5.3 ns after placement
-  and -0.48 ns after the tree and its repair, before routing. The timing ECO stage
-  (`flow/eco.tcl`) has run only on the flow's small example design.
-* Routing. Run 7's global route ended with 1,092 tracks of overflow at the mouths of the SRAM
-  channels, where the repair under the new estimates placed more buffers (180 against 82 at the
-  worst mouth). Run again with more of Metal3 to Metal5 given to the route, it ended at 2
-  tracks and routed clean. Antenna repair after the congested route ran for an hour without an
-  end and was stopped; the clean route has 310 nets over the antenna ratio.
-* Routed utilization is 54.5% in run 6 against the 52% target. The core is now 2,469.60 um (die
-  3,255.84 um), 51.95% at run 6's area; run 7 placed at 49.2%.
-* Antennas: 391 nets over the ratio in run 6, which had no repair. The flow repairs at global
-  route from run 7.
-* Current density: 74.8% of the LEF limit on a Metal1 rail next to its via stack (VSS, run 6),
-  against the 56% bar; 15 items over. Rails meet the mesh every 75.6 um; more via stacks, at a
-  closer TopMetal1 pitch, are needed.
-* The SRAM clock lead fell to 0.45 to 1.04 ns at the slow corner in run 7, since the tap
-  search allowed 0.3 ns/mm for the wire to the SRAM; run 7's tree took 0.6 ns/mm on average,
-  which the flow now uses.
+* Antennas: 39 nets over the ratio, nets that the ECO routed anew. The ECO now gives diodes to
+  nets within 30% of the limit (commit 705ba34, first used by run 8).
+* Electrical: slew over the limit on 29 pins and capacitance on 31 at the slow corner, most on
+  nets that took diodes in the ECO. The ECO's design-rule repair now works to margins of 40% on
+  slew and 30% on capacitance.
+* Clock slew: 433.5 ps at the typical corner on 349 register clock pins, against 150 ps, under
+  leaf buffers up to 370 um from their registers. From run 8 the flow moves each leaf more than
+  60 um from its registers beside them (`flow/clock_leaves.tcl`; 350 leaves in run 8).
+* Current density: 73.0% of the LEF limit on a VDD Metal1 rail beside its via stack (run 7
+  before its ECO), against the 56% bar; 10 items over. Run 8 has the TopMetal1 mesh at half the
+  pitch (37.8 um).
+* DRC: NW.b1 2 where a row's NWell half faces an SRAM edge (rows cut there from run 8), TopVia1
+  at the timeslot map's west edge (the SRAM grid's arrays are taken out there from run 8), and
+  the fill strips (cut both ways since; clean on run 7's GDS by a KLayout check).
+* The SRAM-pin antennas that the sign-off's antenna check does not see have not been checked
+  with a stricter copy of the kit's deck on a GDS of the present flow.
 * The scan capture cycle is not simulated; only shift is (`tests/scan`).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 * The reset value of CR_GAIN (0x0084) does not give stable loops in the reference model;
   software writes about 0x001A before it sets LOOP_ENABLE.
 * The bench's runs take 37 to 46 s together on this machine depending on its load, against the
   40 s aim; mutants 27 of 30 and 16 of 20 (bars 26 and 14).
-* CI takes over an hour: repair after global placement runs 34 minutes with the matched wire
-  estimates.
+* CI takes over an hour: repair after global placement runs about half an hour with the matched
+  wire estimates.
 
 ## Targets and measured figures
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns); placed worst slack no worse than -0.43 ns | placed WNS -5.326 ns (func, matched estimates); after the tree and repair -0.48 ns setup, +0.04 ns hold (flow's estimate) | run 7 |
-| routed timing, every mode and corner | no negative slack | setup -4.594 ns (func, bist, slow; 875 endpoints), hold -3.121 ns (shift, slow, at a port) under the present port budgets | run 6, sign-off |
-| cells (logic, buffers and ties apart) | about 32,000 | 55,074 (12,350 flops) at CELL_FIFO_DEPTH 2 | runs 6 and 7 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 54.52% routed (53.37% over the whole core); run 7 placed 49.22% in the larger core | run 6, run 7 |
-| core outline | square; fixed at 52% of the routed area | 2,469.60 um core, 3,255.84 um die from run 7 (run 6: 2,412.48 um in 3,198.72 um) | run 7 |
-| SRAM clock lead (R10) | about 1 ns | 0.448 to 1.043 ns slow, 0.050 to 0.501 ns fast (run 6: 1.005 to 1.196, 0.379 to 0.594) | run 7 |
+| core clock, slow corner | 116.64 MHz (8.5734 ns); placed worst slack no worse than -0.43 ns | placed WNS -4.688 ns (func, matched estimates); after the tree and repair -0.17 ns setup, -0.05 ns hold (flow's estimate) | run 8 (earlier start) |
+| routed timing, every mode and corner | no negative slack | setup +0.628 ns (func, slow), hold +0.026 ns (func, slow), +0.005 ns (shift, fast) after the ECO; -0.940 ns setup and -3.027 ns shift hold before it | run 7, sign-off slack |
+| cells (logic, buffers and ties apart) | about 32,000 | 55,074 (12,350 flops) at CELL_FIFO_DEPTH 2 | runs 6 to 8 |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 53.47% after the ECO (52.39% over the whole core; 52.21% by the sign-off's placement check before it) | run 7, `scripts/check_floorplan.py` |
+| core outline | square; fixed at 52% of the routed area | 2,469.60 um core, 3,255.84 um die | run 7 |
+| SRAM clock lead (R10) | about 1 ns | 0.938 to 1.252 ns slow, 0.352 to 0.571 ns fast after the tree | run 8 (earlier start) |
 | rx cell cycles | at most 64 | 57 | bench workload run |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
 | coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | `signoff run --only coverage`, commit a38ec13 |
-| static IR drop | 1.6% per rail at the workload's power | VDD 0.58% (7.02 mV), VSS 0.60% (7.19 mV), fed at the core supply pads | run 6, sign-off ir |
-| current density | 56% of the LEF DC limit at the workload's power | 74.8% on a VSS Metal1 rail beside its via stack; 15 items over | run 6, `scripts/check_current_density.py` |
-| detailed-route violations | none | 0 | run 6 |
-| global-route overflow | none | 1 track (run 6); 1,092 tracks (run 7), 2 with the route's own layer adjustments | runs 6, 7 |
-| DRC, LVS | clean | LVS clean (25 of 25 items); main deck: 6,515 markers, most of them fill strips over 5 um wide (fixed in the fill since), then TopVia1 at the east stack (258), M5.b 4, NW.b1 2; density deck clean (Metal2 40.3%) | run 6, sign-off |
-| antennas | clean | 391 nets over the ratio (no repair in that flow) | run 6, sign-off |
-| scan shift, all eight chains | pass | pass on the routed netlist, 1,751 shift clocks | run 6, `tests/scan` |
-| no unknown control output after reset | pass | pass on the routed netlist | run 6, `tests/xcheck` |
+| static IR drop | 1.6% per rail at the workload's power | VDD 0.65% (7.83 mV), fed at the core supply pads | run 7, sign-off ir |
+| power | (workload's peak window, typical corner) | 110.2 mW | run 7, sign-off power |
+| current density | 56% of the LEF DC limit at the workload's power | 73.0% on a VDD Metal1 rail beside its via stack; 10 items over | run 7 before its ECO, `scripts/check_current_density.py` |
+| detailed-route violations | none | 0 (ECO's route: 82.4 min, 12,460 after the first pass) | run 7 |
+| global-route overflow | none | 2 tracks (run 7, with the route's own layer adjustments); 0 (run 8, earlier start) | runs 7, 8 |
+| DRC, LVS | clean | LVS clean (26 of 26 items); main deck 3,024 markers before the ECO: fill strips 2,900 (cut both ways since), TopVia1 122, NW.b1 2 | run 7, sign-off |
+| antennas | clean | 39 nets after the ECO (310 before) | run 7, sign-off antenna |
+| clock-pin slew | 150 ps (typical corner) | 433.5 ps on 349 pins after the ECO | run 7, sign-off clocks |
+| scan shift, all eight chains | pass | pass on the ECO's netlist, 1,751 shift clocks | run 7, `tests/scan` |
+| no unknown control output after reset | pass | pass on the ECO's netlist | run 7, `tests/xcheck` |
 
-## Sign-off of run 6
+## Sign-off of run 7
 
-`signoff run` on run 6's routed database and its GDS with the fill of that day
-(`scripts/finish_gds.py` at commit 125c9e0), under the present constraints and configuration: a
-copy of signoff/brodnica_ces.toml with the run's paths, seven jobs, 2 h 2 min, out
-build/signoff-r6-whole, figures in runs/signoff.csv. The verdict was **SIGNOFF FAIL**: 23 checks
-passed, routing failed, and antenna, drc, slack, clocks and electrical were open.
+`signoff run` on run 7's routed database (variant grtexp) and its GDS, with a copy of
+signoff/brodnica_ces.toml naming the run's paths, seven jobs, about two hours, out
+build/signoff-r7-whole. The verdict was **SIGNOFF FAIL** on the record check alone, which fails
+on any run not recorded; every other miss was on the pending list of the day.
 
 | Check | Result |
 |---|---|
-| lock, design, size, structure, placement, crossings, equiv, parasitics, corners, bench, grid, exceptions, constrained, sdc (31 of 31), coverage, gatesim (8 of 8), macros, mutants, rtl | pass |
-| power | pass: 108.2 mW in the workload's peak window at the typical corner (earlier run of the same database) |
-| ir | pass: VDD 0.58%, VSS 0.60% at the workload's power, fed at the pads |
-| antenna | open: 391 nets |
-| slack | open: setup -4.594 ns (func and bist, slow corner, 875 endpoints); hold -3.121 ns (shift, slow corner, port inputs), 58 to 232 endpoints by mode and corner |
-| electrical | open: slew on 1,314 pins and capacitance on 379 at the slow corner; fanout 16 on 8 clock root buffers |
-| clocks | open: clock-pin slew 313 ps at the typical corner on 389 pins of the jitter-buffer request registers |
-| drc | open: fill strips merged wider than 5 um on Metal2 and Metal3 (M2Fil.a2 2,356, M3Fil.a2 3,895), TopVia1 width and space at the east stack (TV1.a 68, TV1.b 190), M5.b 4, NW.b1 2 |
-| routing | fail: the 72 signal ports are the bond pads' pins on TopMetal2, above the Metal5 limit for signal nets; not listed as pending when the run began |
-| lvs | pass: 25 of 25 items |
+| lock, design, size, structure, placement, crossings, equiv, parasitics, corners, bench, grid, exceptions, constrained, sdc, coverage, gatesim, macros, mutants, rtl, lvs (26 of 26) | pass |
+| power | pass: 110.2 mW |
+| ir | pass: VDD 0.65% (7.83 mV) at the workload's power, fed at the pads |
+| slack | open: setup -0.940 ns (func and bist, slow, 2 endpoints); hold -0.279 ns (func, slow, SRAM mask inputs), -3.027 ns in shift (slow, from the line inputs) |
+| antenna | open: 310 nets (no repair on the detailed wires in that variant) |
+| electrical | open: slew on 40 pins and capacitance on 58 at the slow corner |
+| clocks | open: clock-pin slew 438 ps at the typical corner on 358 pins |
+| routing | open: the 72 signal ports on the bond pads' TopMetal2 pins (moved to Metal5 since) |
+| drc | open: 3,024 markers (M3Fil.a2 2,830, M2Fil.a2 70, TV1.a 36, TV1.b 86, NW.b1 2) |
 
-The routing item was the only miss that signoff/pending did not list when the run began; it is
-listed now. The fill's strips are cut in 4.5 um bands since (no fill wider than 5 um on run 6's
-GDS, checked with a KLayout script). Each miss stands in signoff/pending.
+On the ECO's database, `signoff run --only slack,electrical,clocks,antenna,routing,grid` (out
+build/so-r7e-quick) passed slack and grid and left antenna (39 nets), electrical (slew 29,
+capacitance 31) and clocks (433.5 ps) open. Run 6's whole sign-off, before the matched
+estimates and the ECO, is in runs/run6_routed.rst. Each miss stands in signoff/pending.
 
 ## Sign-off
 
