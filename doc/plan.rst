@@ -406,10 +406,13 @@ The last timing misses are closed by an ECO on the routed database (flow/eco.tcl
 the sign-off's own parasitics of the routed database at each corner (``signoff run --only
 parasitics`` on the flow's variant), since the flow's extraction read run 7's worst setup path
 0.8 ns better than the sign-off did, and the committed SDC afresh. It repairs antennas on the
-detailed wires, then design rules, setup and hold, reroutes only the nets whose pins changed,
+detailed wires (a diode for every net within 30% of the ratio, since run 7's ECO left 39 of its
+rerouted nets over it), then design rules (at 40% slew and 30% capacitance margins, since the
+rerouted and diode-loaded nets come out longer than the repair saw), setup and hold, reroutes
+only the nets whose pins changed,
 puts decap back into the free sites before the incremental detailed route, and writes a flow
-variant of its own, from which the final report, the GDS and the hand-off views are made. The seal ring and the density fill are added to that
-GDS by scripts/finish_gds.py.
+variant of its own, from which the final report, the GDS and the hand-off views are made. The
+seal ring and the density fill are added to that GDS by scripts/finish_gds.py.
 
 Test
 ----
