@@ -23,6 +23,7 @@ set ::env(MATCH_CELL_FOOTPRINT) 0
 
 # nets that placement left long, read with the tree's wires
 repair_design_helper
+buffer_far_clock_registers 200
 detailed_placement
 estimate_parasitics -placement
 repair_timing_helper

@@ -68,6 +68,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 remove_fillers
 
+# registers far from their clock net's driver get a clock buffer of their own
+# (flow/clock_leaves.tcl); the nets that change are routed again below
+source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
+buffer_far_clock_registers 200
+
 # antenna repair on the detailed wires, as the flow does after detailed routing: a diode
 # beside each gate that check_antennas names, in the sites that the decap left free. The
 # diodes' nets count as touched below, so they are routed again with the repaired ones.
