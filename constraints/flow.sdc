@@ -49,4 +49,13 @@ set scan_inputs [get_ports {utp_in_data[*] utp_in_soc utp_in_enb_n utp_out_enb_n
 set_input_delay {*}$test_outside -add_delay -max 20.0 $scan_inputs
 set_input_delay {*}$test_outside -add_delay -min 0.0 $scan_inputs
 
+# The line inputs' functional bound (constraints/lines.sdc: 8.5734 ns to the core clock) is
+# written for unclocked inputs. With only the scan clock's budgets above, the line inputs are
+# launched by scan_clk, which is exclusive of core_clk, and the bound times nothing here:
+# hold repair for shift then padded them past it (run 8: 13 delay cells from line_rx_clk[5],
+# 9.77 ns against 8.21 in the functional mode). Launched by the core clock as well, at no
+# delay, they are held to the bound here too; their hold on the core clock stays false.
+set_input_delay -clock [get_clocks core_clk] -add_delay 0.0 \
+  [get_ports {line_rx_clk[*] line_rx_data[*] line_rx_sync[*]}]
+
 source constraints/derate.sdc
