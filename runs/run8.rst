@@ -3,7 +3,8 @@ Run 8: the committed flow with the new grid, row cuts and clock leaves
 
 Run 8 goes from RTL to the finished GDS with the committed flow, from a clean checkout into an
 empty build folder (``NUM_CORES=8 flow/run_full.sh`` in a worktree, started 14:16 at commit
-6cd2006; the ECO stage at commit 705ba34, whose only change is the ECO's margins below). What differs from run 7:
+6cd2006; the ECO stage read flow/eco.tcl of commit 705ba34, whose only change is the ECO's
+margins below). What differs from run 7:
 
 * TopMetal1 mesh of 5 um stripes at 37.8 um, for the rails' current into their stacks;
 * SRAM grid TopVia1 arrays removed where they meet a rail's row at an SRAM edge (22);
@@ -43,10 +44,89 @@ lost. Its figures:
        repair setup -0.17 ns, hold -0.05 ns (flow's estimate)
    * - global route (to 12:43)
      - no overflow on any layer; antenna repair 22 violations, then 12 jumpers on 10 nets and 35
-       diodes in three rounds, 0 left
+       diodes in three rounds, 0 left (the restart's log below counts 307 in the first round
+       and 22 in the second)
    * - detailed route
      - started 12:52 with decap in the free sites and 12 threads
 
 The restart
 -----------
 
+
+From 14:16 to 16:48, all stages on the same machine, eight threads for the flow and twelve for
+detailed routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - synthesis to detailed placement (to 14:50)
+     - the same figures as the earlier start: placement checks all pass, func WNS -4.688 ns,
+       TNS -2,692 ns, hold -0.709 ns, floorplan 49.21% (48.22% over the whole core), longest
+       scan chain 1,623 flops; repair after global placement 15.7 min
+   * - ``signoff run --early`` on the placed database (build/signoff-early)
+     - SIGNOFF PARTIAL: lock, exceptions, sdc (31 of 31) and constrained (26 of 26) passed,
+       as CI's early run reads them
+   * - clock tree (7.5 min)
+     - 350 leaves moved beside their registers, 5 buffers over a fanout of 8 split; SRAM
+       clock lead 0.938 to 1.252 ns slow, 0.352 to 0.571 ns fast; the repair after the tree
+       put in 110 buffers and 1,270 hold buffers; setup -0.17 ns, hold -0.05 ns (flow's
+       estimate)
+   * - global route (8.5 min)
+     - no overflow on any layer (14.59% of the resources used); antenna repair 307
+       violations, then 238 jumpers on 202 nets and 248 diodes, 12 jumpers on 10 nets and
+       31 diodes, 4 diodes; 0 left
+   * - detailed route (43.6 min, 12 threads, decap in the free sites)
+     - 0 violations: 31,297 after the first pass, then 8,269, 7,139, 206, 19, 9, 9 and 0;
+       5,909,011 um of wire and 578,451 vias; 64 nets over the antenna ratio (72 pins) by
+       the flow's check
+   * - the sign-off's parasitics of the routed database, then the ECO (15:58 to 16:30)
+     - routed: setup -0.763 ns, hold -0.305 ns (TNS -4.248 ns) under the flow's SDC;
+       116 diodes for 64 antenna nets at the 30% margin; repair_design 72 cells resized and
+       99 buffers in 96 nets (117 slew, 20 fanout and 31 capacitance misses at its margins);
+       99 hold buffers for 111 endpoints; +0.119 ns setup and +0.030 ns hold with the
+       changed nets estimated; 80,271 cells locked, 4,227 nets touched, 3,965 wires removed;
+       decap back in (199,002 cells); detailed route 21.3 min: 9,792, 1,971, 1,873, 10 and 0
+       violations; 5,906,174 um of wire and 581,336 vias
+   * - GDS (to 16:48)
+     - seal ring and fill; densities after fill: Activ 43.6%, GatPoly 23.1%, Metal1 42.5%,
+       Metal2 40.3%, Metal3 48.5%, Metal4 50.8%, Metal5 49.0%, TopMetal1 49.1%, TopMetal2
+       46.7%
+
+The flow took 94 minutes to the routed database. runs/run8_routed.png is the flow's routing
+view of the ECO's database, runs/run8_congestion.png its congestion view and
+runs/run8_ir_vdd_flow.png the flow's own VDD drop view (fed at the flow's points; the
+sign-off's figure below is fed at the pads).
+
+Checks on the routed database before the ECO
+--------------------------------------------
+
+``signoff run -D stage=base --only clocks,ir,antenna`` (two jobs, out build/so-r8-base):
+
+* ir: pass, 0.335% (4.02 mV) worst, fed at the pads (run 7: 0.65%);
+* clocks: open, register clock-pin slew 217.7 ps at the typical corner on 6 of 12,351 pins
+  against 150 ps (run 7: 438 ps on 358 pins); clock skew 1.806 ns, port skew 0.584 ns;
+* antenna: open, 64 nets.
+
+``scripts/check_current_density.py`` on those IR results: pass, 29.0% of the LEF DC limit at
+the workload's power on a VSS Metal1 rail at (2590.39, 1625.40), 36.3% at 1.25 times the power,
+against the 56% bar (run 7: 73.0%). The ECO changes no part of the grid.
+
+The six clock pins: the worst two are jitter-buffer read-data registers hung with two leaf
+buffers on one branch, driven by a wire buffer that the repair after the tree had put into the
+branch, 490 um away over 1,215 um of wire. The others hang 700 to 800 um from their branch
+buffers. Commit af37e9c gives every register clock pin more than 200 um from its net's driver,
+on a net that also drives other cells, a buffer of its own, after the repair that follows the
+tree and in the ECO (flow/clock_leaves.tcl); on this database it would add 49 buffers at a
+100 um limit.
+
+Timing by the flow's extraction of the ECO's database under constraints/func.sdc at the slow
+corner (an openroad session with the slow Liberty views) finds 11 endpoints over the line
+inputs' functional bound, up to -1.56 ns, at the first stages of the line synchronizers and at
+two chains' first flops: the path from ``line_rx_clk[5]`` passes 13 delay cells. The routed
+database before the ECO has the same 11 (-1.58 ns), so the repair after the tree padded them
+for hold. The flow's SDC gives the line inputs the scan clock's budgets, and since the scan
+clock is exclusive of the core clock the bound, written for unclocked inputs, timed nothing in
+the flow. Commit d134fdf launches the line inputs by the core clock as well, which the flow's
+timing then reads as the functional mode does (the same -1.56 ns on the same database).
