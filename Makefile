@@ -49,15 +49,15 @@ model:
 # project's own checks. Every part runs even when an earlier one fails.
 # hand-off views of the finished chip, in build/handoff
 HANDOFF_DIR := $(CURDIR)/build/handoff
-ECO_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base_eco
+ECO_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base_eco2
 handoff:
 	test -f $(ECO_RESULTS)/6_final.odb || { echo "no finished database: run make signoff first"; exit 1; }
 	for corner in slow fast; do \
 	  HANDOFF_DIR=$(HANDOFF_DIR) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	    WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base_eco run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
+	    WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base_eco2 run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
 	    CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
 	done
-	cp build/final/brodnica_ces.gds $(HANDOFF_DIR)/
+	cp build/final_base_eco2/brodnica_ces.gds $(HANDOFF_DIR)/
 
 signoff:
 	status=0; \

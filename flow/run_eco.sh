@@ -4,8 +4,8 @@
 # Usage: flow/run_eco.sh FROM TO [GDS_OUT]
 # Reads variant FROM's 6_final.odb and the sign-off's parasitics of it, writes variant TO
 # through the flow's final report and GDS, and the finished GDS (seal ring and density
-# fill, scripts/finish_gds.py) to GDS_OUT (default build/final_TO/brodnica_ces.gds).
-# flow/run_full.sh makes the first round (FROM base, TO base_eco).
+# fill, scripts/finish_gds.py) to GDS_OUT (default build/final_TO/brodnica_ces.gds; none
+# for no GDS). flow/run_full.sh runs two rounds: base to base_eco, base_eco to base_eco2.
 #
 # Environment: WORK_HOME (default build/flow), NUM_CORES (default 8), and
 # DETAILED_ROUTE_THREADS to route on fewer threads than the configuration's while other
@@ -34,6 +34,11 @@ signoff run signoff/brodnica_ces.toml -D stage="$from" --only parasitics \
   --out "$work/signoff-parasitics-$from" || echo "the parasitics check failed; its SPEFs serve the ECO"
 ECO_PARASITICS="$work/signoff-parasitics-$from/parasitics" \
   "${eco[@]}" run RUN_SCRIPT="$project/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
+if [ "$gds_out" = none ]; then
+  "${eco[@]}" do-6_report
+  cp "$to_results/6_1_fill.sdc" "$to_results/6_final.sdc"
+  exit 0
+fi
 "${eco[@]}" do-6_report do-gds
 cp "$to_results/6_1_fill.sdc" "$to_results/6_final.sdc"
 

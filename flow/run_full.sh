@@ -2,8 +2,8 @@
 # Brodnica-CES from RTL to the finished GDS
 #
 # Placement and its checks (flow/run_to_place.sh), then the clock tree, routing, fill and
-# the final database, the timing ECO (flow/eco.tcl, variant base_eco), then the seal ring and
-# density fill (scripts/finish_gds.py).
+# the final database, two rounds of the timing ECO (flow/run_eco.sh: variants base_eco and
+# base_eco2), then the seal ring and density fill (scripts/finish_gds.py).
 # A failed placement check is reported and the run goes on, so that the sign-off sees
 # every miss; a failed flow step stops it.
 #
@@ -29,27 +29,14 @@ fi
 set -e
 "${orfs[@]}" finish
 
-# timing ECO on the routed database, as a variant of its own
-eco_variant=${variant}_eco
-eco_results=$work/results/ihp-sg13g2/brodnica_ces/$eco_variant
-eco=(make -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk WORK_HOME="$work"
-     FLOW_VARIANT="$eco_variant" NUM_CORES="${NUM_CORES:-8}")
-mkdir -p "$eco_results"
-cp "$results/6_final.odb" "$eco_results/6_eco_in.odb"
-# the committed constraints, read afresh (flow/eco.tcl)
-echo "source $project/constraints/flow.sdc" > "$eco_results/6_eco_in.sdc"
-# the sign-off's own parasitics of the routed database, one SPEF for each corner
-signoff run signoff/brodnica_ces.toml -D stage="$variant" --only parasitics \
-  --out "$work/signoff-parasitics-$variant" || echo "the parasitics check failed; its SPEFs serve the ECO"
-ECO_PARASITICS="$work/signoff-parasitics-$variant/parasitics" \
-  "${eco[@]}" run RUN_SCRIPT="$project/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco
-"${eco[@]}" do-6_report do-gds
-cp "$eco_results/6_1_fill.sdc" "$eco_results/6_final.sdc"
-
-mkdir -p build/final
-PDK=ihp-sg13g2 KLAYOUT_PATH=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout \
-  klayout -n sg13g2 -zz -r scripts/finish_gds.py \
-  -rd input="$eco_results/6_final.gds" -rd output=build/final/brodnica_ces.gds
+# Two rounds of the timing ECO (flow/eco.tcl) on the routed database, each a variant of its
+# own: the first repairs from the routed database's parasitics, the second from the first's,
+# where the nets that the first changed had only estimates (run 8: after one round 21
+# antenna nets, slew over the limit on 10 pins and 3 capacitances; after two, no slack,
+# slew or capacitance miss and 4 antenna nets). The finished GDS of the second round is
+# build/final_${variant}_eco2/brodnica_ces.gds.
+flow/run_eco.sh "$variant" "${variant}_eco" none
+flow/run_eco.sh "${variant}_eco" "${variant}_eco2"
 
 if [ "$place_status" -ne 0 ]; then
   echo "placement checks failed (see above); the flow went on to GDS"
