@@ -315,7 +315,12 @@ registers' clock arrives some 3.6 ns later at the slow corner, through the pad a
 Every path from a chain input, or from another input that shift mode times, therefore needs
 about that much delay. The flow's merged SDC carries the shift input budgets on scan_clk, beside
 the functional ones, so that the flow's hold repair adds it; run 7, built without them, missed
-hold in shift by up to 3.03 ns at the slow corner from ``line_rx_data[0]``.
+hold in shift by up to 3.03 ns at the slow corner from ``line_rx_data[0]``. With only the scan
+clock's budgets, though, the line inputs are launched by scan_clk, which is exclusive of the
+core clock, and their functional bound of 8.5734 ns (written for unclocked inputs) times
+nothing in the flow: run 8's hold repair padded 11 line-input paths past it, up to -1.64 ns at
+the sign-off. The flow's SDC therefore also launches the line inputs by the core clock at no
+delay, so that the bound holds the hold repair back, and hold on the core clock stays false.
 
 The line outputs are timed as a three-cycle multicycle with a 4.0 ns output delay. A line clock
 toggles at most every 28 core cycles, and ``line_tx_data`` changes only in the cycle after
@@ -383,7 +388,11 @@ from their registers: in run 7, 344 leaves lay more than 60 um from the centre o
 registers, one 370 um, and 358 register clock pins had slews up to 438 ps at the typical corner
 against 150 ps. Each such leaf, with the tree builder's dummy load, is moved to the centre of
 its registers before legalisation (flow/clock_leaves.tcl); the longer wire is then on the
-buffer's input, which no register sees.
+buffer's input, which no register sees. Some registers also hang on a branch beside the next
+level's buffers, far from its driver; in run 8 six such clock pins, 490 to 800 um from their
+drivers, had up to 218 ps. After the repair that follows the tree, and again in the ECO, every
+register clock pin more than 200 um from its driver, on a net that also drives other cells,
+gets a buffer of its own at its place (flow/clock_leaves.tcl).
 
 Antenna diodes need room in the rows, so they are placed at global route, before the decap
 fill described below, and again by the ECO stage on the detailed wires, with the decap taken
@@ -411,8 +420,13 @@ rerouted nets over it), then design rules (at 40% slew and 30% capacitance margi
 rerouted and diode-loaded nets come out longer than the repair saw), setup and hold, reroutes
 only the nets whose pins changed,
 puts decap back into the free sites before the incremental detailed route, and writes a flow
-variant of its own, from which the final report, the GDS and the hand-off views are made. The
-seal ring and the density fill are added to that GDS by scripts/finish_gds.py.
+variant of its own. It runs twice (flow/run_eco.sh): the nets that a round changes have no
+wire parasitics in that round (a wire buffer of the first round in run 8, a sg13g2_buf_1, drove
+1,254 um into an SRAM address pin at 1.79 ns of slew), and rerouted nets can break the antenna
+rule again, so the second round repairs from the sign-off's parasitics of the first. The
+second round's database is the final one, from which the final report, the GDS and the
+hand-off views are made. The seal ring and the density fill are added to that GDS by
+scripts/finish_gds.py.
 
 Test
 ----
