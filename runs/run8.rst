@@ -130,3 +130,49 @@ for hold. The flow's SDC gives the line inputs the scan clock's budgets, and sin
 clock is exclusive of the core clock the bound, written for unclocked inputs, timed nothing in
 the flow. Commit d134fdf launches the line inputs by the core clock as well, which the flow's
 timing then reads as the functional mode does (the same -1.56 ns on the same database).
+
+Whole sign-off of the first ECO round
+-------------------------------------
+
+``signoff run --record`` on variant base_eco and build/final/brodnica_ces.gds (six jobs, out
+build/signoff, started 16:48 with the pending rows of commit eb95139), while the second round
+below shared the machine. By 18:05: lock, design, size, structure, placement, bench, equiv,
+crossings, parasitics, corners, constrained, sdc, coverage, grid, gatesim, routing (6 of 6: the
+port pins on Metal5), macros, power and mutants passed; slack (setup -1.635 ns on the line
+inputs' bound, func and bist at the slow corner, 13 endpoints), electrical (slew on 10 pins,
+the worst a jitter-buffer SRAM's A_ADDR[4] at 1.792 ns against 0.595, and capacitance on 3)
+and antenna (21 nets) were open under their rows; drc failed on an item with no row: the main
+deck was clean (no NW.b1, TopVia1 or fill-strip markers), and the density deck found Metal2
+under 25% in two 800 um windows (M2Fil.h at (1600, 1200) and (1600, 1600)).
+
+The SRAM address pin hangs on a sg13g2_buf_1 that the first round's repair_design put in as a
+wire buffer, 1,254 um from the pin: the round had no parasitics for the nets that it made.
+
+Second ECO round
+----------------
+
+``flow/run_eco.sh base_eco base_eco2`` at commit 9bf1f40's flow (flow/eco.tcl with the buffers
+for far clock registers, constraints/flow.sdc with the line inputs launched by the core clock),
+eight threads for its detailed route, 16:48 to 17:46:
+
+* the sign-off's parasitics of base_eco: setup -1.635 ns (TNS -10.33 ns) on the line inputs'
+  bound, now timed by the flow's SDC; hold +0.008 ns;
+* 26 register clock pins more than 200 um from their drivers, 19 buffers added;
+* 21 antenna nets, 46 diodes;
+* repair_design: 15 cells resized and 22 buffers in 25 nets (28 slew, 4 fanout and 8
+  capacitance misses at its margins);
+* setup repaired to +0.001 ns by 25 cells sized up on the padded paths; 8 hold buffers for 9
+  endpoints (+0.032 ns);
+* 80,627 cells locked, 1,592 nets touched, 1,504 wires removed; detailed route 30.6 minutes:
+  4,167, 994, 934, 11, 2, 2 and 0 violations; 5,906,957 um of wire and 581,917 vias.
+
+``signoff run -D stage=base_eco2 --only slack,electrical,clocks,antenna,routing`` (five jobs,
+out build/so-eco2-quick): slack passed in every mode and corner, worst setup +0.021 ns (func and
+bist, slow), worst hold +0.028 ns (fast); electrical and clocks passed every item (their
+pending rows of the first round were then stale); antenna 4 nets, up to a ratio of 242.7.
+
+The project's own checks on base_eco2 (``scripts/own_checks.sh``): scan shift and the
+four-state reset check pass, the floorplan check passes at 53.33% (52.26% over the whole
+core), longest chain 1,623 flops. The current-density check, given the IR results of the
+routed database before the ECO, failed as it should: 4,882 VDD and 6,010 VSS segments did not
+match the second round's grid of cells; it is run again on the whole sign-off's IR results.
