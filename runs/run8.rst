@@ -135,15 +135,23 @@ Whole sign-off of the first ECO round
 -------------------------------------
 
 ``signoff run --record`` on variant base_eco and build/final/brodnica_ces.gds (six jobs, out
-build/signoff, started 16:48 with the pending rows of commit eb95139), while the second round
-below shared the machine. By 18:05: lock, design, size, structure, placement, bench, equiv,
-crossings, parasitics, corners, constrained, sdc, coverage, grid, gatesim, routing (6 of 6: the
-port pins on Metal5), macros, power and mutants passed; slack (setup -1.635 ns on the line
+build/signoff, 16:48 to 18:13 with the pending rows of commit eb95139), while the second round
+below shared the machine. The verdict was SIGNOFF FAIL: 24 checks passed, among them lock,
+design, size, structure, placement, bench, equiv, crossings, parasitics, corners, exceptions,
+constrained, sdc (31 of 31), coverage, grid, lvs (26 of 26), gatesim, routing (6 of 6: the port
+pins on Metal5), macros, power (105.5 mW), mutants, rtl, ir (0.335%, 4.02 mV) and goals; slack (setup -1.635 ns on the line
 inputs' bound, func and bist at the slow corner, 13 endpoints), electrical (slew on 10 pins,
 the worst a jitter-buffer SRAM's A_ADDR[4] at 1.792 ns against 0.595, and capacitance on 3)
 and antenna (21 nets) were open under their rows; drc failed on an item with no row: the main
 deck was clean (no NW.b1, TopVia1 or fill-strip markers), and the density deck found Metal2
-under 25% in two 800 um windows (M2Fil.h at (1600, 1200) and (1600, 1600)).
+under 25% in two 800 um windows (M2Fil.h at (1600, 1200) and (1600, 1600)). Measured with
+KLayout over the deck's windows centred there (800 um, stepped by 400 um), Metal2 covers 24.0%
+and 24.2% (13.3% and 13.2% drawn, 10.7% and 11.0% fill) in the crowded centre column. Run 7's
+GDS, whose fill laid uncut Metal2 strips, passed this rule. The record check wrote the run's
+figures to runs/signoff.csv (the second round's whole run below overwrites them).
+
+``scripts/check_current_density.py`` on this run's IR results and database: pass, 28.8% of the
+limit on the VSS Metal1 rail at (2590.39, 1625.40), 36.0% at 1.25 times the power.
 
 The SRAM address pin hangs on a sg13g2_buf_1 that the first round's repair_design put in as a
 wire buffer, 1,254 um from the pin: the round had no parasitics for the nets that it made.

@@ -27,3 +27,7 @@ run7_matched_estimates,13a98a1,sign-off timing of the ECO's database (every mode
 run8_new_grid,3248cb8,detailed placement,55074,-4.688,-2692.3,-0.709,,,,49.21
 run8_new_grid,3248cb8,clock tree and repair (leaves moved beside their registers),55074,-0.17,,-0.05,,,,
 run8_new_grid,3248cb8,global route with antenna repair,55074,,,,0 tracks,,,
+run8_new_grid,6cd2006,detailed placement (restart from a clean checkout),55074,-4.688,-2692.3,-0.709,,,,49.21
+run8_new_grid,6cd2006,detailed route,55074,,,,0 tracks,0,,
+run8_new_grid,eb95139,sign-off of the first ECO round (every mode and corner),55074,-1.635,-10.33,0.008,,M2Fil.h 2,1562227,
+run8_new_grid,9bf1f40,sign-off timing of the second ECO round (every mode and corner),55074,0.021,0,0.028,,,,53.33
