@@ -184,3 +184,24 @@ four-state reset check pass, the floorplan check passes at 53.33% (52.26% over t
 core), longest chain 1,623 flops. The current-density check, given the IR results of the
 routed database before the ECO, failed as it should: 4,882 VDD and 6,010 VSS segments did not
 match the second round's grid of cells; it is run again on the whole sign-off's IR results.
+
+Antennas at the SRAMs
+---------------------
+
+The sign-off's antenna check does not see a gate whose driver only a higher metal joins, as at
+an SRAM output. A copy of the kit's antenna deck without that allowance (made with ``sed`` from
+the kit's antenna.drc, as 'signoff help closing' gives it; not part of the project) was run with
+KLayout on two GDS files of this run:
+
+* the flow's GDS of the routed database before the ECO: 152 gate markers on Metal2 to
+  TopMetal2, ratios 201 to 715, 114 over 220;
+* the second round's finished GDS: 12 gate markers, 8 over 220 (the most 455.5), 6 of them
+  within 60 um of an SRAM.
+
+Whole sign-off of the second round
+----------------------------------
+
+``signoff run --record`` on variant base_eco2 and build/final_base_eco2/brodnica_ces.gds, six
+jobs, out build/signoff-eco2, started 18:02 with the pending rows of commit b75200f (the
+antenna and Metal2 density rows). By 18:40 clocks (27 of 27), sdc, constrained, crossings, equiv,
+bench and grid had passed.
