@@ -18,13 +18,15 @@ and the pad ring.
 The design is **not signed off**. Run 8 (runs/run8.rst) took the chip from a clean checkout to
 the finished GDS in 2 h 32 min with one ECO round; a second round on that database, with the
 fixes that the first one's results called for, left the database that the sign-off judges
-now (variant base_eco2). The whole sign-off of the first round's database, the release run's own (`signoff run
---record`, out build/signoff), ended in **SIGNOFF FAIL**: 24 checks passed, LVS (26 of 26), IR,
-power, routing, grid and gatesim among them; drc failed on Metal2 density in two 800 um windows
-of the centre column, which had no pending row when the run began; slack (-1.635 ns on the line
-inputs' bound), electrical, clocks (202 ps) and antenna (21 nets) were open under their rows.
-On the second round's database the sign-off's slack, electrical, clocks and routing checks
-pass, and antenna is open at 4 nets. A whole sign-off of the second round's database started at 18:02 (out build/signoff-eco2);
+now (variant base_eco2). The whole sign-off of the first round's database, the release run's
+(`signoff run --record`, out build/signoff), ended in **SIGNOFF FAIL**: 24 checks passed, LVS
+(26 of 26), IR, power, routing, grid and gatesim among them; drc failed on Metal2 density in
+two 800 um windows of the centre column, which had no pending row when the run began; slack
+(-1.635 ns on the line inputs' bound), electrical, clocks (202 ps) and antenna (21 nets) were
+open under their rows. On the second round's database the sign-off's slack, electrical, clocks
+and routing checks pass, and antenna is open at 4 nets (out build/so-eco2-quick, where the
+first round's rows for slack, electrical and clocks, then still listed, failed as stale). A
+whole sign-off of the second round's database started at 18:02 (out build/signoff-eco2);
 runs/run8.rst gives its state.
 
 The flow as committed now runs both ECO rounds (`flow/run_full.sh`, `flow/run_eco.sh`), gives
@@ -51,8 +53,8 @@ Open:
   software writes about 0x001A before it sets LOOP_ENABLE.
 * The bench's runs take 37 to 46 s together on this machine depending on its load, against the
   40 s aim; mutants 27 of 30 and 16 of 20 (bars 26 and 14).
-* CI takes about an hour: repair after global placement runs 16 minutes with the matched wire
-  estimates, at four threads.
+* CI takes about an hour, most of it the flow to placement; repair after global placement
+  runs about 16 minutes with the matched wire estimates.
 
 ## Targets and measured figures
 
