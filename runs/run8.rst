@@ -198,6 +198,21 @@ KLayout on two GDS files of this run:
 * the second round's finished GDS: 12 gate markers, 8 over 220 (the most 455.5), 6 of them
   within 60 um of an SRAM.
 
+The clock tree at commit 5c5efb9
+--------------------------------
+
+The tree step of the committed flow (flow/cts_post.tcl with the buffers for far clock registers
+and the flow's SDC with the line inputs launched by the core clock) was run on a placement of
+the same netlist (CI's placement at commit d134fdf, four threads, 18:47 to 18:56): 350 leaves
+moved, 19 buffers added for far clock registers (the same 19 places as in the second ECO
+round), setup -0.17 ns as before, but hold -0.82 ns, where run 8's tree reached -0.05 ns. The
+hold repair stopped with RSZ-0064 at -0.768 ns on ``line_rx_clk[5]``'s synchronizer (43
+endpoints, TNS -8.38 ns): with the line inputs' bound now timed, it no longer pads those paths
+without limit, and it did not find the delay that both windows allow at the placement's
+estimate. On the routed database the second ECO round found it (+0.032 ns hold and +0.001 ns
+setup estimated; +0.028 ns and +0.021 ns at the sign-off). Whether the first ECO round of a
+fresh run closes it is not yet known.
+
 Whole sign-off of the second round
 ----------------------------------
 

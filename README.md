@@ -47,6 +47,10 @@ Open:
   antenna.drc at run time, not part of the project), run on the second round's GDS, marks 12
   gates, 8 over a ratio of 220 (the most 455.5) and 6 of them within 60 um of an SRAM. The flow
   puts no diodes at SRAM pins; run 7's attempt with one at each is in runs/run7.rst.
+* The tree step of the committed flow leaves the line inputs' hold in shift at -0.77 ns (43
+  endpoints, placement estimate): with their functional bound now timed in the flow, the repair
+  after the tree no longer pads them without limit and stops short. Run 8's second ECO round
+  closed both on the routed database; a fresh run's first round is untried.
 * The scan capture cycle is not simulated; only shift is (`tests/scan`).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 * The reset value of CR_GAIN (0x0084) does not give stable loops in the reference model;
