@@ -217,6 +217,40 @@ Whole sign-off of the second round
 ----------------------------------
 
 ``signoff run --record`` on variant base_eco2 and build/final_base_eco2/brodnica_ces.gds, six
-jobs, out build/signoff-eco2, started 18:02 with the pending rows of commit b75200f (the
-antenna and Metal2 density rows). By 18:40 clocks (27 of 27), sdc, constrained, crossings, equiv,
-bench and grid had passed.
+jobs, out build/signoff-eco2, 18:02 to 19:22 with the pending rows of commit b75200f (the
+antenna and Metal2 density rows). Verdict SIGNOFF OPEN, nothing unlisted: 27 checks passed;
+open antenna and drc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, structure, placement, crossings, equiv, bench, grid, parasitics,
+       coverage, corners, exceptions, constrained, sdc (31 of 31), gatesim (8 of 8), lvs (26
+       of 26), routing (6 of 6), macros, mutants, rtl, goals
+     - pass
+   * - slack
+     - pass, 60 of 60: setup +0.021 ns (func and bist, slow), hold +0.028 ns (fast)
+   * - electrical
+     - pass, 28 of 28
+   * - clocks
+     - pass, 27 of 27: register clock-pin slew 76.1 ps at the typical corner, clock skew
+       1.799 ns, port skew 0.595 ns
+   * - power
+     - pass: 105.7 mW
+   * - ir
+     - pass: 0.335% (4.02 mV), fed at the pads
+   * - antenna
+     - open: 4 nets (net13362, net20427, net20423 and one more; ratios up to 242.7)
+   * - drc
+     - open: M2Fil.h at (1600, 1200) and (1600, 1600); the main deck is clean
+
+Figures of the run (runs/signoff.csv): die 10.600 mm2, core 6.096 mm2, cell area 1.563 mm2,
+wire 5,906,957 um, 103,790 timed endpoints.
+
+``scripts/check_current_density.py`` on this run's IR results and base_eco2: pass, 28.7% of the
+limit on the VSS Metal1 rail at (2590.39, 1625.40), 35.9% at 1.25 times the power.
+
+Pending list by class after this run: antenna 1 row (4 nets), drc 1 row (M2Fil.h, 2 windows);
+no slack, electrical, clocks, routing or own-check rows.

@@ -31,3 +31,4 @@ run8_new_grid,6cd2006,detailed placement (restart from a clean checkout),55074,-
 run8_new_grid,6cd2006,detailed route,55074,,,,0 tracks,0,,
 run8_new_grid,eb95139,sign-off of the first ECO round (every mode and corner),55074,-1.635,-10.33,0.008,,M2Fil.h 2,1562227,
 run8_new_grid,9bf1f40,sign-off timing of the second ECO round (every mode and corner),55074,0.021,0,0.028,,,,53.33
+run8_new_grid,b75200f,whole sign-off of the second ECO round (SIGNOFF OPEN: antenna 4 nets and M2Fil.h 2 windows),55074,0.021,0,0.028,,M2Fil.h 2,1563102,53.33

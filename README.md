@@ -17,17 +17,15 @@ and the pad ring.
 
 The design is **not signed off**. Run 8 (runs/run8.rst) took the chip from a clean checkout to
 the finished GDS in 2 h 32 min with one ECO round; a second round on that database, with the
-fixes that the first one's results called for, left the database that the sign-off judges
-now (variant base_eco2). The whole sign-off of the first round's database, the release run's
-(`signoff run --record`, out build/signoff), ended in **SIGNOFF FAIL**: 24 checks passed, LVS
-(26 of 26), IR, power, routing, grid and gatesim among them; drc failed on Metal2 density in
-two 800 um windows of the centre column, which had no pending row when the run began; slack
-(-1.635 ns on the line inputs' bound), electrical, clocks (202 ps) and antenna (21 nets) were
-open under their rows. On the second round's database the sign-off's slack, electrical, clocks
-and routing checks pass, and antenna is open at 4 nets (out build/so-eco2-quick, where the
-first round's rows for slack, electrical and clocks, then still listed, failed as stale). A
-whole sign-off of the second round's database started at 18:02 (out build/signoff-eco2);
-runs/run8.rst gives its state.
+fixes that the first one's results called for, made the database that the sign-off judges now
+(variant base_eco2). Its whole sign-off (`signoff run --record`, out build/signoff-eco2, 1 h 20
+min) says **SIGNOFF OPEN** with nothing unlisted: 27 checks pass, slack in every mode and corner
+(setup +0.021 ns, hold +0.028 ns), electrical, clocks (76 ps), LVS (26 of 26), routing, IR, power
+and grid among them; open are antenna (4 nets) and drc (Metal2 density in two 800 um windows of
+the centre column, 24.0% and 24.2% against 25%; the main deck is clean). The whole sign-off of
+the first round's database, the release run's own (out build/signoff), had ended in SIGNOFF
+FAIL on that density item, which had no pending row then, with slack (-1.635 ns on the line
+inputs' bound), electrical, clocks and antenna open.
 
 The flow as committed now runs both ECO rounds (`flow/run_full.sh`, `flow/run_eco.sh`), gives
 far clock registers a buffer of their own after the tree, and times the line inputs' bound in
@@ -74,39 +72,39 @@ Open:
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
 | coverage, lines / branches | 90% / 90% | 98.5% / 96.9% | `signoff run --only coverage`, commit a38ec13 |
-| static IR drop | 1.6% per rail at the workload's power | VDD 0.335% (4.02 mV), fed at the core supply pads | run 8 (first ECO round), sign-off ir |
-| power | (workload's peak window, typical corner) | 105.5 mW | run 8 (first ECO round), sign-off power |
-| current density | 56% of the LEF DC limit at the workload's power | 28.8% on a VSS Metal1 rail beside its via stack (36.0% at 1.25 times the power); run 7: 73.0% | run 8 (first ECO round), `scripts/check_current_density.py` on the sign-off's IR results |
+| static IR drop | 1.6% per rail at the workload's power | 0.335% (4.02 mV) worst rail, fed at the core supply pads | run 8 (second ECO round), sign-off ir |
+| power | (workload's peak window, typical corner) | 105.7 mW | run 8 (second ECO round), sign-off power |
+| current density | 56% of the LEF DC limit at the workload's power | 28.7% on a VSS Metal1 rail beside its via stack (35.9% at 1.25 times the power); run 7: 73.0% | run 8 (second ECO round), `scripts/check_current_density.py` on the sign-off's IR results |
 | detailed-route violations | none | 0 after the route and after each ECO round | run 8 |
 | global-route overflow | none | 0 | run 8 |
-| DRC, LVS | clean | LVS clean (26 of 26 items); main deck clean; density deck: M2Fil.h in two windows (24.0%, 24.2% against 25%) | run 8 (first ECO round), sign-off |
+| DRC, LVS | clean | LVS clean (26 of 26 items); main deck clean; density deck: M2Fil.h in two windows (24.0%, 24.2% against 25%) | run 8 (both ECO rounds), sign-off |
 | antennas | clean | 4 nets after the second ECO round (21 after the first, 64 before) | run 8, sign-off antenna |
-| clock-pin slew | 150 ps (typical corner) | within the limit on every register clock pin after the second round; 217.7 ps on 6 pins before it (run 7: 438 ps on 358) | run 8, sign-off clocks |
+| clock-pin slew | 150 ps (typical corner) | 76 ps after the second round; 202 ps after the first and 217.7 ps on 6 pins before the ECO (run 7: 438 ps on 358) | run 8, sign-off clocks |
 | scan shift, all eight chains | pass | pass on base_eco2's netlist | run 8, `tests/scan` |
 | no unknown control output after reset | pass | pass on base_eco2's netlist | run 8, `tests/xcheck` |
 
 ## Sign-off of run 8
 
-`signoff run --record` on run 8's first ECO round (variant base_eco) and its finished GDS, six
-jobs, 1 h 25 min, out build/signoff, with the pending rows of commit eb95139. Figures in
-runs/run8.rst.
+`signoff run --record` on run 8's second ECO round (variant base_eco2) and its finished GDS,
+six jobs, 1 h 20 min, out build/signoff-eco2, with the pending rows of commit b75200f; its
+figures are in runs/signoff.csv. Verdict **SIGNOFF OPEN**: 27 passed; open antenna and drc.
 
 | Check | Result |
 |---|---|
-| lock, design, size, structure, placement, bench, equiv, crossings, parasitics, corners, exceptions, constrained, sdc (31 of 31), coverage, grid, lvs (26 of 26), gatesim, routing (6 of 6), macros, mutants, rtl, goals | pass |
-| power | pass: 105.5 mW in the workload's peak window at the typical corner |
+| lock, design, size, structure, placement, crossings, equiv, bench, grid, parasitics, coverage, corners, exceptions, constrained, sdc (31 of 31), gatesim (8 of 8), lvs (26 of 26), routing (6 of 6), macros, mutants, rtl, goals | pass |
+| slack | pass, 60 of 60: setup +0.021 ns (func and bist, slow), hold +0.028 ns (fast) |
+| electrical | pass, 28 of 28 |
+| clocks | pass, 27 of 27: register clock-pin slew 76 ps at the typical corner |
+| power | pass: 105.7 mW in the workload's peak window at the typical corner |
 | ir | pass: 0.335% (4.02 mV) at the workload's power, fed at the pads |
-| slack | open: setup -1.635 ns on the line inputs' bound (func and bist, slow corner, 13 endpoints); hold +0.008 ns |
-| electrical | open: slew on 10 pins at the slow corner, the worst an SRAM address pin (1.792 ns against 0.595), capacitance on 3 |
-| clocks | open: register clock-pin slew 202 ps at the typical corner |
-| antenna | open: 21 nets |
-| drc | fail: M2Fil.h in two windows, with no pending row at the run's start; main deck clean |
+| antenna | open: 4 nets (ratios up to 242.7 against 200) |
+| drc | open: M2Fil.h in two 800 um windows of the density deck; the main deck is clean |
 
-On the second round's database (variant base_eco2), `signoff run -D stage=base_eco2 --only
-slack,electrical,clocks,antenna,routing` (out build/so-eco2-quick) passed slack (setup +0.021
-ns, hold +0.028 ns), electrical, clocks and routing, and left antenna open at 4 nets.
-Runs 6 and 7 are in runs/run6_routed.rst and runs/run7.rst. Each miss stands in
-signoff/pending.
+The first round's database (variant base_eco; out build/signoff, pending rows of eb95139)
+had: SIGNOFF FAIL, 24 passed; drc failed on the same density item, unlisted then; slack -1.635
+ns on the line inputs' bound (func and bist, slow, 13 endpoints), electrical (10 slews, 3
+capacitances), clocks (202 ps) and antenna (21 nets) open. Runs 6 and 7 are in
+runs/run6_routed.rst and runs/run7.rst. Each miss stands in signoff/pending.
 
 ## Sign-off
 
