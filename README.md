@@ -40,9 +40,10 @@ Open:
   against 25%, where dense wiring leaves narrow gaps; run 7's fill of uncut strips passed, and
   the fill now cuts strips into 4.5 um cells for MFil.a2. The fill needs about one point more
   there. The main DRC deck is clean.
-* SRAM-pin antennas, which the sign-off's antenna check does not see: a copy of the kit's antenna deck
-  that does not count a driver joined only by a higher metal (made by `sed` from the kit's
-  antenna.drc at run time, not part of the project), run on the second round's GDS, marks 12
+* SRAM-pin antennas, which the sign-off's antenna check does not see: a copy of the kit's
+  antenna deck that does not count a driver joined only by a higher metal (made by `sed` from
+  the kit's antenna.drc at run time, not part of the project), run on the second round's GDS,
+  marks 12
   gates, 8 over a ratio of 220 (the most 455.5) and 6 of them within 60 um of an SRAM. The flow
   puts no diodes at SRAM pins; run 7's attempt with one at each is in runs/run7.rst.
 * The tree step of the committed flow leaves the line inputs' hold in shift at -0.77 ns (43
