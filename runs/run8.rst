@@ -151,7 +151,11 @@ GDS, whose fill laid uncut Metal2 strips, passed this rule. The record check wro
 figures to runs/signoff.csv (the second round's whole run below overwrites them).
 
 ``scripts/check_current_density.py`` on this run's IR results and database: pass, 28.8% of the
-limit on the VSS Metal1 rail at (2590.39, 1625.40), 36.0% at 1.25 times the power.
+limit on the VSS Metal1 rail at (2590.39, 1625.40), 36.0% at 1.25 times the power. The other
+own checks on base_eco (``scripts/own_checks.sh``, 16:48): scan shift through all eight chains
+and the four-state reset check pass, the floorplan check passes at 53.31% (52.24% over the
+whole core); its current-density step, given the IR results of the database before the ECO,
+failed on unmatched segments, as it should.
 
 The SRAM address pin hangs on a sg13g2_buf_1 that the first round's repair_design put in as a
 wire buffer, 1,254 um from the pin: the round had no parasitics for the nets that it made.
