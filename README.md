@@ -67,7 +67,7 @@ Open:
 | routed timing, every mode and corner | no negative slack | setup +0.021 ns (func and bist, slow), hold +0.028 ns (fast) after the second ECO round; -1.635 ns setup after the first | run 8, sign-off slack |
 | cells (logic, buffers and ties apart) | about 32,000 | 55,074 (12,350 flops) at CELL_FIFO_DEPTH 2 | runs 6 to 8 |
 | utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 53.33% (52.26% over the whole core) | run 8, `scripts/check_floorplan.py` on base_eco2 |
-| core outline | square; fixed at 52% of the routed area | 2,469.60 um core, 3,255.84 um die | runs 7, 8 |
+| core outline | square; fixed at 52% of the routed area | 2,469.60 um core, 3,255.84 um die; at run 8's routed area (3.187 mm2 by the project's definition) 52% needs a 2,500.4 um core | runs 7, 8 |
 | SRAM clock lead (R10) | about 1 ns | 0.938 to 1.252 ns slow, 0.352 to 0.571 ns fast after the tree | run 8 |
 | rx cell cycles | at most 64 | 57 | bench workload run |
 | tx cell cycles | at most 64 | 18 | bench workload run |
