@@ -6,13 +6,15 @@ patience = 4
 # The final database is the second ECO round's (variant base_eco2), and its finished GDS
 # lies in build/final_base_eco2. flow/run_eco.sh runs the parasitics check on the database
 # before each round (-D stage=base, then base_eco), for the ECO to repair with.
+# -D work=FOLDER judges the databases of a build folder other than build/.
 [vars]
 stage = "base_eco2"
+work = "build"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/brodnica_ces/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/brodnica_ces/$stage/6_final.odb"
-gds = "build/final_$stage/brodnica_ces.gds"
+synth = "$work/flow/results/ihp-sg13g2/brodnica_ces/base/1_2_yosys.v"
+odb = "$work/flow/results/ihp-sg13g2/brodnica_ces/$stage/6_final.odb"
+gds = "$work/final_$stage/brodnica_ces.gds"
 
 # The kit's extra DRC rules took over two hours of one core each on run 6's GDS. A release of
 # a design over 10,000 cells leaves them out, and so does every run here.
