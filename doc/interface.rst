@@ -395,7 +395,7 @@ and write, RO read only, W write only (reads 0), RW1C write 1 to clear, RC clear
    * - 0x38
      - CR_GAIN
      - RW
-     - 0x0084
+     - 0x001A
      - [3:0] KP_SHIFT, [7:4] KI_SHIFT
    * - 0x40
      - CNT_RX_CELLS

@@ -157,7 +157,7 @@ module spi_regs (
       core_reset_q <= 1'b1;
       utopia_reset_q <= 1'b1;
       irq_enable_q <= '0;
-      cr_gain_q <= 8'h84;
+      cr_gain_q <= 8'h1A;
     end else begin
       if (write_to(ADDR_CTRL)) begin
         core_reset_q <= wdata[0];

@@ -385,11 +385,13 @@ lock, err moves between neighbouring values, so the transmit clock carries that 
 The adaptive err is in whole frames and also sees the cell delay variation, so it swings by up to
 three frames and its wander is three times larger.
 
-CR_GAIN is one register for all lines. The setting 0x001A serves both loop types on both line
-rates. The reset value 0x0084 does not lock in these runs. SRTS on E1 rings, with peaks of 60 ppm
-after 5 s, and never settles within 1 ppm in 10 s. SRTS on DS1 slips (err reaches -8) and runs
-away by thousands of ppm, and the adaptive loops swing by about 430 ppm (E1) and 780 ppm (DS1). Software must therefore write
-CR_GAIN before it sets LOOP_ENABLE.
+CR_GAIN is one register for all lines, and 0x001A serves both loop types on both line rates, so
+it is the reset value. The earlier reset value 0x0084 (KP_SHIFT 4, KI_SHIFT 8) does not lock in
+these runs. SRTS on E1 rings, with peaks of 60 ppm after 5 s, and never settles within 1 ppm in
+10 s. SRTS on DS1 slips (err reaches -8) and runs away by thousands of ppm, and the adaptive loops
+swing by about 430 ppm (E1) and 780 ppm (DS1). We changed the reset value after RTL freeze for
+that reason. Software may still write CR_GAIN before it sets LOOP_ENABLE, for instance to trade
+lock time against wander.
 
 What the model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -309,8 +309,9 @@ bits. Which way a residue rounds depends on where the sampling edges fall
 against the 48-cycle network clock enable, so a shift of a single core cycle
 in a line's start can change the error sequence of a run from some update on.
 
-The reset value of CR_GAIN (KP_SHIFT 4, KI_SHIFT 8) gives a damping below
-0.01 for every loop type, so software sets CR_GAIN before it enables a loop.
+The reset value of CR_GAIN (0x001A: KP_SHIFT 10, KI_SHIFT 1) locks every loop
+type on both line rates in the model (the lock table in the AAL1 chapter). The
+earlier reset value (KP_SHIFT 4, KI_SHIFT 8) gave a damping below 0.01.
 
 Cycle budgets
 -------------

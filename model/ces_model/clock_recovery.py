@@ -87,6 +87,10 @@ class PiLoop:
         return self.correction
 
 
+# CR_GAIN after reset: KP_SHIFT 10, KI_SHIFT 1, which locks both loop types on both line rates
+CR_GAIN_RESET = 0x001A
+
+
 def gains_from_register(cr_gain):
     return cr_gain & 0xF, cr_gain >> 4 & 0xF
 

@@ -1,17 +1,17 @@
 import pytest
 
-from ces_model.clock_recovery import (ADAPTIVE_DIRECTION, DS1_FREQ, E1_FREQ, SRTS_DIRECTION,
-                                      Nco, PiLoop, gains_from_register, nco_hz, simulate_adaptive,
-                                      simulate_srts)
+from ces_model.clock_recovery import (ADAPTIVE_DIRECTION, CR_GAIN_RESET, DS1_FREQ, E1_FREQ,
+                                      SRTS_DIRECTION, Nco, PiLoop, gains_from_register, nco_hz,
+                                      simulate_adaptive, simulate_srts)
 
-# CR_GAIN = 0x1A: KP_SHIFT 10, KI_SHIFT 1
-KP_SHIFT = 10
-KI_SHIFT = 1
+# the lock tests run at the reset value of CR_GAIN
+KP_SHIFT, KI_SHIFT = gains_from_register(CR_GAIN_RESET)
 
 
 def test_gain_register_fields():
     assert gains_from_register(0x0084) == (4, 8)
-    assert gains_from_register(0x001A) == (KP_SHIFT, KI_SHIFT)
+    assert gains_from_register(0x001A) == (10, 1)
+    assert CR_GAIN_RESET == 0x001A
 
 
 def test_pi_update_by_hand():
