@@ -258,8 +258,15 @@ points lower. The outline is fixed at RTL freeze from the measured area (review 
 
 The first routed chip (run 6) held 1.483 mm2 of standard cells, 1.5 times the plan, so the core
 less the keep-out must be (1.622 + 1.483) / 0.52 = 5.971 mm2 and the core's side 2,468.5 um.
-We round it up to 2,469.60 um, a multiple of the 0.48 um and 0.42 um track pitches, which gives
-51.95% at run 6's area. The pads stay 73 um outside the core, so the die is 3,255.84 um.
+We rounded it up to 2,469.60 um, a multiple of the 0.48 um and 0.42 um track pitches, which gave
+51.95% at run 6's area and a 3,255.84 um die.
+
+Run 8 routed 1.565 mm2 of standard cells at that outline, 3.187 mm2 with the SRAMs, which is
+53.33% of the core less the keep-out. So the core less the keep-out must be 3.187 / 0.52 =
+6.129 mm2, the core is 6.129 + 0.1225 = 6.251 mm2, and its side is 2,500.4 um. The next multiple
+of 3.36 um is 2,503.20 um (745 times 3.36), which gives 51.88% at run 8's area. The pads stay
+73 um outside the core, so the die is 3,289.44 um square (10.82 mm2). The routed floorplan check
+allows one point either side of 52%, since the outline now comes from a routed area.
 
 Timing plan
 -----------

@@ -52,14 +52,13 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_DIR)/flow/synth_keep.tcl
 export DONT_USE_CELLS += sg13g2_IOPad*
 
-# Floorplan: a 2,469.60 um core in a 3,255.84 um die, pads 73 um outside the core.
-# Run 6 routed 1,482,673 um2 of standard cells (no fill or decap) and 1,622,332 um2 of SRAM,
-# 54.52% of its 2,412.48 um core less the keep-out; 52% needs 2,468.5 um. The core is the
-# next multiple of 3.36 um (the 0.48 and 0.42 um track pitches) above that, 51.95% at run 6's
-# cell area (runs/run6_routed.rst).
+# Floorplan: a 2,503.20 um core in a 3,289.44 um die, pads 73 um outside the core.
+# Run 8 routed 3.187 mm2 of standard cells (no fill or decap) and SRAM; 52% of the core less
+# the keep-out needs a 2,500.4 um core, and the core is the next multiple of 3.36 um (the 0.48
+# and 0.42 um track pitches) above that (doc/plan.rst, Floorplan).
 
-export DIE_AREA = 0 0 3255.84 3255.84
-export CORE_AREA = 393.12 393.12 2862.72 2862.72
+export DIE_AREA = 0 0 3289.44 3289.44
+export CORE_AREA = 393.12 393.12 2896.32 2896.32
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pads.tcl
 export DONT_BUFFER_PORTS = 1
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl

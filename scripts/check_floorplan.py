@@ -1,6 +1,6 @@
 """Holds a placed or routed Brodnica-CES database to the floorplan and scan targets.
 
-Run inside OpenROAD: openroad -python scripts/check_floorplan.py DATABASE [--stage placed|routed]
+Run inside OpenROAD: openroad -python scripts/check_floorplan.py DATABASE [--stage global|placed|routed]
 """
 
 import argparse
@@ -10,13 +10,14 @@ import sys
 from pathlib import Path
 
 import odb
+from openroad import Design, Tech
 
 PROJECT = Path(__file__).resolve().parent.parent
 
 # utilization target, with the spread allowed at each stage. Before the clock tree
 # and repair a placed design may read up to 6 points under the routed figure.
 TARGET_PCT = 52.0
-TOLERANCE_PCT = {"placed": (6.0, 2.0), "routed": (1.5, 1.5)}
+TOLERANCE_PCT = {"global": (6.0, 2.0), "placed": (6.0, 2.0), "routed": (1.0, 1.0)}
 
 KEEPOUT_UM = 350.0
 CORRIDOR_UM = 40.0
@@ -270,8 +271,14 @@ def main():
     parser.add_argument("--stage", choices=TOLERANCE_PCT, default="placed")
     args = parser.parse_args()
 
-    db = odb.dbDatabase.create()
-    odb.read_db(db, args.database)
+    if args.stage == "global":
+        tech = Tech()
+        design = Design(tech)
+        design.readDb(args.database)
+        db = design.getDb()
+    else:
+        db = odb.dbDatabase.create()
+        odb.read_db(db, args.database)
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
@@ -293,10 +300,20 @@ def main():
     obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
                   if obstruction.getBBox().getTechLayer() and inside(keepout, rect(obstruction.getBBox()))}
     check(obstructed == routing_layers, "keepout_layers", f"routing blocked on {len(obstructed)} of {len(routing_layers)} layers")
-    intruders = [inst.getName() for inst in block.getInsts()
-                 if inst.isPlaced() and overlap(rect(inst.getBBox()), keepout) and not inst.getMaster().isPad()
-                 and not inst.getMaster().getType().startswith("PAD")]
-    check(not intruders, "keepout_cells", f"{len(intruders)} instances inside" + (f", e.g. {intruders[0]}" if intruders else ""))
+    def intruders():
+        return [inst.getName() for inst in block.getInsts()
+                if inst.isPlaced() and overlap(rect(inst.getBBox()), keepout) and not inst.getMaster().isPad()
+                and not inst.getMaster().getType().startswith("PAD")]
+
+    unlegalized = ""
+    if args.stage == "global":
+        # Global placement leaves cells overlapping, now and then one over the keep-out's
+        # edge. We legalize in memory first, as detailed placement will, and judge the legal places.
+        unlegalized = f" after legalization ({len(intruders())} at global placement)"
+        if design.evalTclString("catch {detailed_placement} message") != "0":
+            check(False, "legalization", design.evalTclString("set message"))
+    found = intruders()
+    check(not found, "keepout_cells", f"{len(found)} instances inside{unlegalized}" + (f", e.g. {found[0]}" if found else ""))
     supply_shapes = 0
     for net in block.getNets():
         for swire in net.getSWires():
