@@ -18,7 +18,7 @@ set back_gap [expr {round(20.0 * $dbu)}]
 
 # Each stack stands 40 um in from its core edge. No signal crosses an SRAM north to south,
 # so nets between the channels of one stack otherwise detoured outside the core, across
-# the ring's via stacks (global route of this morning: 291 tracks of overflow).
+# the ring's via stacks (run 3b's global route: 291 tracks of overflow).
 set corridor [expr {round(40.0 * $dbu)}]
 
 # Each SRAM is found by its cell and by the name of its wrapper (jb[3], rxctx), in

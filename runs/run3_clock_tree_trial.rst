@@ -3,7 +3,7 @@ Run 3: scan chains, clock trees and a first global route
 
 Two trials on the way to the first full pass, both at eight threads in ``build/flow``.
 
-Run 3a took this morning's placed database of commit 5cc4fcf (unstitched) through the new
+Run 3a took the placed database of commit 5cc4fcf (unstitched) through the new
 clock-tree stage. Run 3b went from RTL at commit 203b22c (scan chains stitched, reset
 synchronizers held in test mode, rate-scan lanes with their own chunk count, all 88 bond
 pads) through global routing, which was stopped once its overflow was clear.
