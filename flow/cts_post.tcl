@@ -1,9 +1,11 @@
-# After the tree: the SRAM clock tree, then timing repair against the committed SDC
+# After the tree: the SRAM and line synchronizer clock taps, then timing repair against the
+# committed SDC
 #
 # The SDC is read again with the tree built, so that repair sees the propagated clocks and the
 # port budgets from the pins. SDC_FILE is unset at this stage.
 
 source $::env(PROJECT_DIR)/flow/sram_clock.tcl
+source $::env(PROJECT_DIR)/flow/line_sync_clock.tcl
 source $::env(PROJECT_DIR)/flow/clock_fanout.tcl
 repair_clock_fanout 8
 source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
@@ -32,6 +34,8 @@ repair_timing_helper
 # more. In run 7 the second setup call took -0.44 ns to -0.30 ns.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+source $::env(PROJECT_DIR)/flow/hold_mend.tcl
+mend_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) 6
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -24,50 +24,8 @@ estimate_parasitics -placement
 set register_mean [mean_clock_arrival core_clk slow]
 set target [expr {$register_mean - $lead - $leaf_delay}]
 
-proc slow_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise] core_clk slow]]
-}
-
-proc load_count {net} {
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      incr count
-    }
-  }
-  return $count
-}
-
-# buffer outputs of the ungated tree: {net x y arrival}
-set taps {}
-set frontier [list $root_net]
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || ![$master isCore] || [[$iterm getMTerm] getName] ne "A"} {
-        continue
-      }
-      if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_dlygate* [$master getName]]} {
-        continue
-      }
-      set output [$inst findITerm X]
-      set output_net [$output getNet]
-      if {$output_net eq "NULL"} {
-        continue
-      }
-      set box [$inst getBBox]
-      set pin [get_pins [$inst getName]/X]
-      lappend taps [list $output_net [expr {([$box xMin] + [$box xMax]) / 2}] \
-        [expr {([$box yMin] + [$box yMax]) / 2}] [slow_arrival $pin]]
-      lappend next $output_net
-    }
-  }
-  set frontier $next
-}
+source $::env(PROJECT_DIR)/flow/clock_taps.tcl
+set taps [free_clock_taps $root_net]
 utl::info FLW 47 "[llength $taps] buffer outputs in the free-running core clock tree, target [format %.3f $target] ns"
 
 # one leaf buffer for each SRAM
@@ -82,21 +40,7 @@ foreach entry $::sram_clock_pins {
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  # nearest in arrival, with the wire's share
-  set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap net x y arrival
-    if {[load_count $net] >= $fanout_limit} {
-      continue
-    }
-    set distance_mm [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) / 1000.0}]
-    set cost [expr {abs($arrival + $wire_delay_per_mm * $distance_mm - $target) + 0.05 * $distance_mm}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
-  }
+  set best [nearest_clock_tap $taps $pin_x $pin_y $target $wire_delay_per_mm $fanout_limit]
   if {$best eq ""} {
     utl::error FLW 48 "No tap for $inst_name"
   }

@@ -1,0 +1,115 @@
+# Line synchronizer clocks, about 2 ns ahead of the register tree
+#
+# The line inputs must reach their first synchronizer stage within the 8.5734 ns bound at the
+# slow corner, and in scan capture they must arrive after that stage's clock at the fast
+# corner, with the tester changing them at the clock edge. At the end of the register tree
+# those flops were clocked 5.9 ns (slow) and 3.4 ns (fast) after the pad, and the delay cells
+# that fast-corner hold needs took the slow path 1.9 ns past the bound (run 8's tree step on
+# the placement of CI, RSZ-0064 at -0.77 ns). Both stages of every line synchronizer, one
+# leaf buffer for each line, are fed from a tap of the free-running tree about 2 ns ahead of
+# their present arrival; the paths out of the second stage take the hold repair instead.
+
+source $::env(PROJECT_DIR)/flow/clock_taps.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set lead 2.0
+set wire_delay_per_mm 0.6
+set fanout_limit 8
+
+# both stages of each line's three synchronizers (stage1_q and q)
+array unset line_flops
+foreach inst [$block getInsts] {
+  if {[regexp {u_lines\.g_line\\?\[(\d+)\\?\]\.u_port\.u_sync_\w+\.(stage1_)?q\$} [$inst getName] -> line]} {
+    lappend line_flops($line) $inst
+  }
+}
+if {[array size line_flops] != 8} {
+  utl::error FLW 80 "Expected synchronizer flops on 8 lines, found [array size line_flops]"
+}
+
+# arrivals need timing brought up to date
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+worst_slack -max
+
+# the tree's root net, from the first flop's clock pin up through buffers
+set first [lindex $line_flops(0) 0]
+set root_net [[$first findITerm CLK] getNet]
+while {1} {
+  set driver [$root_net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    break
+  }
+  set root_net [[[$driver getInst] findITerm A] getNet]
+}
+set taps {}
+foreach tap [free_clock_taps $root_net] {
+  if {![string match sram_clk_leaf_* [[[[lindex $tap 0] getFirstOutput] getInst] getName]]} {
+    lappend taps $tap
+  }
+}
+utl::info FLW 81 "[llength $taps] taps in the free-running tree below [$root_net getName]"
+
+set moved_nets {}
+foreach line [lsort -integer [array names line_flops]] {
+  set flops $line_flops($line)
+  if {[llength $flops] > $fanout_limit} {
+    utl::error FLW 82 "Line $line has [llength $flops] synchronizer flops, over the fanout limit"
+  }
+
+  # centre and mean arrival of the line's flops
+  set sum_x 0
+  set sum_y 0
+  set sum_arrival 0.0
+  foreach flop $flops {
+    set box [$flop getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set sum_arrival [expr {$sum_arrival + [slow_arrival [get_pins [$flop getName]/CLK]]}]
+  }
+  set count [llength $flops]
+  set centre_x [expr {$sum_x / $count}]
+  set centre_y [expr {$sum_y / $count}]
+  set arrival [expr {$sum_arrival / $count}]
+  set target [expr {$arrival - $lead}]
+
+  set best [nearest_clock_tap $taps $centre_x $centre_y $target $wire_delay_per_mm $fanout_limit]
+  if {$best eq ""} {
+    utl::error FLW 83 "No tap for line $line"
+  }
+
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_leaf_$line]
+  set leaf_net [odb::dbNet_create $block line_sync_clk_leaf_${line}_clk]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm A] connect [lindex $best 0]
+  [$leaf findITerm X] connect $leaf_net
+  foreach flop $flops {
+    set clock_pin [$flop findITerm CLK]
+    dict set moved_nets [[$clock_pin getNet] getName] 1
+    $clock_pin disconnect
+    $clock_pin connect $leaf_net
+  }
+  $leaf setLocation $centre_x $centre_y
+  $leaf setPlacementStatus PLACED
+  utl::info FLW 84 [format "line %d: %d flops at %.3f ns slow, tap %s at %.3f ns, %.0f um away" \
+    $line $count $arrival [[lindex $best 0] getName] [lindex $best 3] \
+    [expr {(abs([lindex $best 1] - $centre_x) + abs([lindex $best 2] - $centre_y)) / double($dbu)}]]
+}
+
+# leaf buffers that lost every load go
+foreach name [dict keys $moved_nets] {
+  set net [$block findNet $name]
+  if {[load_count $net] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    utl::info FLW 85 "[$driver getName] drives nothing now and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+global_connect
