@@ -144,6 +144,26 @@ global_route -end_incremental -allow_congestion
 source $::env(PROJECT_DIR)/flow/decap.tcl
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+
+# The reroute can break the antenna rule again on nets that the repair above never saw
+# (run 8's second round: 4 nets, up to a ratio of 242.7). Those take diodes and are routed
+# once more, up to ECO_ANTENNA_ROUNDS times (flow/run_full.sh sets 0 for its first round,
+# whose leftovers the second round repairs).
+set antenna_rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+  set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  set antenna_nets [check_antennas -report_file $reports/eco_antennas_routed_$round.log]
+  puts "eco: $antenna_nets antenna nets after detailed route, check $round"
+  if {$antenna_nets == 0} {
+    break
+  }
+  repair_antennas -ratio_margin 30
+  check_placement -verbose
+  detailed_route -output_drc $reports/eco_route_drc_antenna_$round.rpt -verbose 1
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

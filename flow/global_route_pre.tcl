@@ -23,3 +23,5 @@ set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4 0.1
 set_global_routing_layer_adjustment Metal5 0.1
 
+
+source $::env(PROJECT_DIR)/flow/sram_antenna.tcl

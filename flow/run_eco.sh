@@ -7,7 +7,8 @@
 # fill, scripts/finish_gds.py) to GDS_OUT (default build/final_TO/brodnica_ces.gds; none
 # for no GDS). flow/run_full.sh runs two rounds: base to base_eco, base_eco to base_eco2.
 #
-# Environment: WORK_HOME (default build/flow), NUM_CORES (default 8), and
+# Environment: WORK_HOME (default build/flow), NUM_CORES (default 8), ECO_ANTENNA_ROUNDS
+# (default 3: checks for antenna nets after the reroute, each followed by a repair), and
 # DETAILED_ROUTE_THREADS to route on fewer threads than the configuration's while other
 # runs share the machine.
 set -euo pipefail
@@ -30,7 +31,7 @@ test -f "$from_results/6_final.odb" || { echo "no $from_results/6_final.odb"; ex
 mkdir -p "$to_results"
 cp "$from_results/6_final.odb" "$to_results/6_eco_in.odb"
 echo "source $project/constraints/flow.sdc" > "$to_results/6_eco_in.sdc"
-signoff run signoff/brodnica_ces.toml -D stage="$from" --only parasitics \
+signoff run signoff/brodnica_ces.toml -D stage="$from" -D work="$(dirname "$work")" --only parasitics \
   --out "$work/signoff-parasitics-$from" || echo "the parasitics check failed; its SPEFs serve the ECO"
 ECO_PARASITICS="$work/signoff-parasitics-$from/parasitics" \
   "${eco[@]}" run RUN_SCRIPT="$project/flow/eco.tcl" RUN_LOG_NAME_STEM=6_0_eco

@@ -35,7 +35,7 @@ set -e
 # antenna nets, slew over the limit on 10 pins and 3 capacitances; after two, no slack,
 # slew or capacitance miss and 4 antenna nets). The finished GDS of the second round is
 # build/final_${variant}_eco2/brodnica_ces.gds.
-flow/run_eco.sh "$variant" "${variant}_eco" none
+ECO_ANTENNA_ROUNDS=0 flow/run_eco.sh "$variant" "${variant}_eco" none
 flow/run_eco.sh "${variant}_eco" "${variant}_eco2"
 
 if [ "$place_status" -ne 0 ]; then
