@@ -4,8 +4,7 @@ Brodnica-CES design review
 The plan was reviewed before design work by reviewers who had only the requirements and the
 plan, and a second time later from the plan and requirements. Each finding below gives the
 failing case, its severity, the fix that was made or the reason for none, and the test or run
-that covers it. Bench runs are named by their plusargs (``test=NAME``); all three pass at
-commit d9c3c57.
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -23,8 +22,15 @@ commit d9c3c57.
        cell is overwritten about every 5.9 ms.
      - high
      - Ready circuits are served in rate order (slot count), round robin among equals.
-     - bench ``test=lines`` (zero transmit overruns with a 29-slot circuit against 28
-       four-slot circuits; the full 90-circuit mix is not run)
+     - bench ``test=workload``, which runs this mix: line 1 carries one 31-slot circuit and
+       lines 2 to 4 carry 90 one-slot circuits, all enabled in the same frame, beside 37
+       circuits on lines 5 to 8. Cell-out is read at full rate through four completion bursts
+       (frames 47, 94, 141 and 188). It checks that CNT_TX_OVERRUN stays 0, that no circuit
+       skips a sequence count on cell-out, that the 31-slot circuit sends at least 124 cells in
+       the 200 frames (one every 47 / 31 frames) and that each one-slot circuit sends its four
+       cells. The order within a burst
+       (rate order, round robin among equals) is not recorded, only its outcome. ``test=lines``
+       also runs a 29-slot circuit against 28 four-slot circuits.
    * - R2
      - A structured cell after one lost cell took 103 cycles with an inline filler, and five
        lost cells 291 cycles, longer than the cell period.
@@ -70,7 +76,11 @@ commit d9c3c57.
      - The project's current-density check uses 56% of the LEF limit at the workload's power.
      - ``scripts/check_current_density.py`` on the sign-off's current files (seen to fail on
        currents times three); at a 250 mW stand-in the present grid uses at most 20.6% of a
-       limit (runs/run5_power_grid.rst); not yet run on a routed database
+       limit (runs/run5_power_grid.rst); not yet run on a routed database. The workload's
+       peak window, from which the power figure comes, holds the first update of all eight
+       clock-recovery loops (frame 128 after the release), a delay-variation burst, cell-in
+       back to back and a completion burst of 123 one-slot circuits on cell-out, and the bench
+       fails if a loop's update is not seen there.
    * - R9
      - A 2,250 um core less the keep-out gives 52.7%, not 52%.
      - low
@@ -107,9 +117,15 @@ commit d9c3c57.
      - high
      - The filler job is clipped when it runs to the frames between the playout position and
        the start of the new payload.
-     - bench ``test=lines`` (two and three lost cells on a one-slot circuit, which end in an
-       overflow and restart under the specification's rules, so the filler never reaches the
-       new payload); a real-time form of the case is not run
+     - bench ``test=workload`` runs the case in real time. Two one-slot circuits on line 8
+       (LINE_DELAY 10) get their cells when the far end fills them, and cells 1 and 2 of one
+       and 1 to 3 of the other never reach cell-in. Each circuit runs dry once (0xFF played
+       from the gap on, CNT_UNDERRUN), and the next cell, 141 or 188 frames after the last,
+       restarts it: its first byte plays LINE_DELAY after it arrives and every byte played from
+       then on is compared, with CNT_LOST and CNT_OVERFLOW at 0. Since no filler is
+       queued in this order of events, the clip itself is not exercised here.
+       ``test=lines`` keeps the burst form, in which the cell after the gap overflows and
+       restarts the circuit.
    * - S2
      - The ATM master is reset after 20 of 53 bytes of a cell-out cell and software pulses
        CORE_RESET; with both ClAv low the master never drains the 33 bytes and the link stays
@@ -157,3 +173,27 @@ commit d9c3c57.
      - A directed harness, 100 random pin sequences (3,779 raises in that state) and an Icarus
        run of the synthesized netlist all settled; the non-convergence did not reproduce. The
        bench raises ``test_mode`` only while ``rst_n`` is low.
+
+Checks beside the findings
+--------------------------
+
+The review also raised, without confirming it, that an SRTS residue latched at the SC = 7 cell
+could reach the wrong cell if the cell is built late. ``test=lines`` compares every CSI bit of
+the unstructured E1 and DS1 circuits on cell-out with the network-clock counter sampled at the
+line's 3,008th received edge. The counter's start is known from the CTRL write only to within
+about 17 core cycles, so the bench keeps the set of starts that the residues seen so far allow,
+and each complete residue narrows it. Once it is narrow enough, all four bits of the next
+residue, bits 1 and 0 included, are compared with a single value. The bench fails unless
+bits 1 and 0 of the DS1 circuit's residue were compared that way. In the run this also
+happened for bits 1 and 0 of one E1 residue. Only the first sampled residue of each line is
+seen whole before the run moves on to CORE_RESET.
+
+The adaptive loops are checked in ``test=workload``. Before frame 128 each line's word must be
+exactly LINE_FREQ. Just before the update the bench holds back the reference circuit's cells on
+lines 1, 7 and 8 and sends two cells early on lines 5 and 6, and reads LINE_FILL before and
+after the update. The word must then move by e x (2^KP_SHIFT + 2^KI_SHIFT) at the reset value
+of CR_GAIN, with e = LINE_FILL - LINE_DELAY, so it rises when the buffer is above LINE_DELAY
+and falls below it. LINE_FILL is also compared with the fill that the bench has written ahead
+of playout, within two frames. Later updates, and lock, are not simulated: one update period
+is 16 ms, and the model's lock tests cover lock.
+

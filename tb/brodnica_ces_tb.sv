@@ -253,6 +253,7 @@ module brodnica_ces_tb;
     if (leaving) begin
       release_early = spi.last_rise;
       release_late = spi.last_rise + 14.0 * core_period_ns;
+      rts_offsets_reset();
       /* verilator unroll_disable */
       for (int line = 0; line < 8; line++) begin
         line_restart(line);
@@ -502,7 +503,7 @@ module brodnica_ces_tb;
       end
       reg_write(REG_LINE_CFG + 7'(line), line_cfg(line));
     end
-    if (gain != 16'h0084) reg_write(REG_CR_GAIN, gain);
+    if (gain != CR_GAIN_RESET) reg_write(REG_CR_GAIN, gain);
   endtask
 
   // counters
@@ -624,28 +625,195 @@ module brodnica_ces_tb;
     return 4294967296.0 * core_period_ns * (rises - 1) / (last - first);
   endfunction
 
-  // workload: eight E1 structured lines with 128 circuits, cell-in back to back
+  // workload: eight E1 structured lines with 128 circuits. Line 0 carries one 31-slot circuit
+  // and lines 1 to 3 ninety 1-slot circuits, the mix of review finding R1, all enabled in the
+  // same frame; lines 4 to 7 carry a 16-slot circuit and eight or nine 1-slot circuits each.
+  // Each circuit's cells arrive when its far end would have filled them. The peak window
+  // holds the first update of every adaptive loop, a delay-variation burst, cell-in back to
+  // back and a completion burst of the 1-slot circuits on cell-out.
+
+  localparam int  WL_DELAY = 10;           // LINE_DELAY, frames
+  localparam int  WL_BIG = 0;              // line 0, slots 1 to 31
+  localparam int  WL_LOSE_TWO = 119;       // line 7, slot 17
+  localparam int  WL_LOSE_THREE = 120;     // line 7, slot 18
+  localparam real WL_PEAK_FRAME = 120.0;
+  localparam real WL_END_FRAME = 206.0;
+
+  real wl_released = 0.0;
+  bit  wl_pacing = 0;
+  bit  wl_held [128];
+  real wl_lead [128];
+  int  wl_lose_at [128];
+  int  wl_lose_count [128];
+  bit  wl_restart_due [128];
+  int  wl_ref_sign [8];
+  int  wl_fill_before [8];
+  int  wl_fill_after [8];
+  int  wl_fill_estimate [8];
+  longint wl_rises [8][4];
+  real    wl_rise_at [8][4];
+
+  function automatic real wl_frame(real frame);
+    return wl_released + (9.0 + 256.0 * frame) * nco_period(0);
+  endfunction
+
+  // When the far end fills cell m of a circuit, if it filled the first cell at the release.
+  function automatic real wl_due(int circuit, longint m);
+    return wl_released + real'(rx_pos(circuit, m) + rx_len(circuit, m) - rx_len(circuit, 0)) /
+                         real'(circ_slots[circuit]) * FRAME_NS;
+  endfunction
+
+  task automatic wl_pace();
+    longint m;
+    while (wl_pacing) begin
+      /* verilator unroll_disable */
+      for (int circuit = 0; circuit < 128; circuit++) begin
+        if (!circ_used[circuit] || wl_held[circuit]) continue;
+        m = rx_next_m[circuit];
+        if (wl_due(circuit, m) > $realtime + wl_lead[circuit]) continue;
+        if (m == wl_lose_at[circuit]) begin
+          /* verilator unroll_disable */
+          for (int gap = 0; gap < wl_lose_count[circuit]; gap++) begin
+            rx_ref_fill(circuit, rx_next_m[circuit], 16'h0000);
+            rx_next_m[circuit]++;
+          end
+          wl_restart_due[circuit] = 1;
+        end else if (wl_restart_due[circuit]) begin
+          queue_flagged(build_user_cell(circuit, m), circuit, m, KIND_USER, 0, 1);
+          rx_next_m[circuit]++;
+          wl_restart_due[circuit] = 0;
+        end else begin
+          void'(next_user_cell(circuit, 0, 1));
+        end
+      end
+      wait_us(20.0);
+    end
+  endtask
+
+  function automatic void wl_snapshot(int index);
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      wl_rises[line][index] = tx_rises[line];
+      wl_rise_at[line][index] = tx_rise_time[line][(tx_rises[line] - 1) % 4096];
+    end
+  endfunction
+
+  function automatic real wl_word(int line, int from, int to);
+    return 4294967296.0 * core_period_ns * real'(wl_rises[line][to] - wl_rises[line][from]) /
+           (wl_rise_at[line][to] - wl_rise_at[line][from]);
+  endfunction
+
+  task automatic wl_read_fills(output int fills [8]);
+    bit [15:0] value;
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      reg_read(REG_LINE_FILL + 7'(line), value);
+      fills[line] = int'(value[11:0]);
+    end
+  endtask
+
+  task automatic wait_frame(input real frame);
+    if (wl_frame(frame) > $realtime) #(wl_frame(frame) - $realtime);
+  endtask
+
+  // The first update of each adaptive loop, 128 frames after the release, against the
+  // fill read just before and after it: the word must move by e x (2^KP_SHIFT + 2^KI_SHIFT)
+  // with e = fill - LINE_DELAY, up when the buffer is above LINE_DELAY and down below it.
+  task automatic wl_loop_checks(input real peak_start, input real peak_end);
+    real nominal;
+    real step;
+    real word_before;
+    real word_after;
+    real seen;
+    int error_value;
+    int error_low;
+    int error_high;
+    nominal = real'(FREQ_E1);
+    step = 2.0 ** real'(CR_GAIN_RESET[3:0]) + 2.0 ** real'(CR_GAIN_RESET[7:4]);
+    check(peak_start < wl_frame(126.0) && peak_end > wl_frame(130.0),
+          $sformatf("testbench timing: the loop updates at frames 126 to 130 lie outside the peak window %0.0f to %0.0f ns",
+                    peak_start, peak_end));
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      word_before = wl_word(line, 0, 1);
+      word_after = wl_word(line, 2, 3);
+      seen = (word_after - nominal) / step;
+      error_value = int'(seen);
+      error_low = wl_fill_after[line] - WL_DELAY;
+      error_high = wl_fill_before[line] - WL_DELAY;
+      note($sformatf("line %0d loop: LINE_FILL %0d before and %0d after its first update (bench estimate %0d), word %0.0f before, %0.0f after, e %0.2f",
+                     line, wl_fill_before[line], wl_fill_after[line], wl_fill_estimate[line], word_before, word_after,
+                     seen));
+      check(magnitude(word_before - nominal) < 0.3 * step,
+            $sformatf("line %0d NCO word %0.0f over frames 16 to 122 of its loop, expected %0.0f before the first update",
+                      line, word_before, nominal));
+      check(wl_fill_before[line] >= wl_fill_estimate[line] - 2 && wl_fill_before[line] <= wl_fill_estimate[line] + 1,
+            $sformatf("line %0d LINE_FILL %0d, but the bench has written %0d frames ahead of the byte being played",
+                      line, wl_fill_before[line], wl_fill_estimate[line]));
+      check(wl_ref_sign[line] * error_low > 0 && wl_ref_sign[line] * error_high > 0,
+            $sformatf("testbench timing: line %0d fill %0d to %0d at its first update, meant to be %s LINE_DELAY %0d", line,
+                      wl_fill_after[line], wl_fill_before[line], (wl_ref_sign[line] > 0) ? "above" : "below", WL_DELAY));
+      check(error_value != 0, $sformatf("line %0d: no loop update seen in the peak window", line));
+      check(magnitude(seen - real'(error_value)) < 0.3 && error_value >= error_low && error_value <= error_high,
+            $sformatf("line %0d NCO word %0.0f after the first update, %0.2f steps of %0.0f from nominal; fill less LINE_DELAY was %0d to %0d",
+                      line, word_after, seen, step, error_low, error_high));
+    end
+  endtask
 
   task automatic test_workload();
     real released;
+    real peak_start;
+    real peak_end;
     real deadline;
     bit [15:0] rx_cycles;
     bit [15:0] tx_cycles;
     bit [15:0] value;
     int cells_before;
     int cells_after;
-    int waiting;
+    int ones;
 
-    // each line: a 16-slot circuit on slots 1-16 and fifteen 1-slot circuits on slots 17-31
     /* verilator unroll_disable */
     for (int line = 0; line < 8; line++) begin
-      line_setup(line, 1, 1, 1, 0.0);
+      line_setup(line, 1, 1, WL_DELAY, 0.0);
       line_loop[line] = 1;
-      line_ref[line] = 16 * line;
-      circuit_setup(16 * line, line, 32'h0001_FFFE, 1, 1);
-      /* verilator unroll_disable */
-      for (int index = 0; index < 15; index++) circuit_setup(16 * line + 1 + index, line, 32'h1 << (17 + index), 1, 1);
     end
+    circuit_setup(WL_BIG, 0, 32'hFFFF_FFFE, 1, 1);
+    /* verilator unroll_disable */
+    for (int line = 1; line < 4; line++) begin
+      /* verilator unroll_disable */
+      for (int slot = 1; slot <= 30; slot++) circuit_setup(1 + 30 * (line - 1) + slot - 1, line, 32'h1 << slot, 1, 1);
+    end
+    /* verilator unroll_disable */
+    for (int line = 4; line < 8; line++) begin
+      circuit_setup(91 + 9 * (line - 4), line, 32'h0001_FFFE, 1, 1);
+      ones = (line == 7) ? 9 : 8;
+      /* verilator unroll_disable */
+      for (int index = 0; index < ones; index++) circuit_setup(92 + 9 * (line - 4) + index, line, 32'h1 << (17 + index), 1, 1);
+    end
+
+    // reference circuits, and the side of LINE_DELAY on which each one's fill is steered
+    // for the first update: lines 1 to 3 are there by their cell phase, lines 4 and 5 get
+    // two cells early, lines 0, 6 and 7 none for seven frames
+    line_ref[0] = WL_BIG;
+    /* verilator unroll_disable */
+    for (int line = 1; line < 4; line++) line_ref[line] = 1 + 30 * (line - 1);
+    /* verilator unroll_disable */
+    for (int line = 4; line < 8; line++) line_ref[line] = 91 + 9 * (line - 4);
+    wl_ref_sign = '{-1, 1, 1, 1, 1, 1, -1, -1};
+
+    // review finding S1 in real time: two 1-slot circuits lose two and three cells
+    /* verilator unroll_disable */
+    foreach (wl_lose_at[c]) begin
+      wl_lose_at[c] = -1;
+      wl_lose_count[c] = 0;
+      wl_held[c] = 0;
+      wl_lead[c] = 0.0;
+      wl_restart_due[c] = 0;
+    end
+    wl_lose_at[WL_LOSE_TWO] = 1;
+    wl_lose_count[WL_LOSE_TWO] = 2;
+    wl_lose_at[WL_LOSE_THREE] = 1;
+    wl_lose_count[WL_LOSE_THREE] = 3;
 
     // the jitter buffers of lines 5 to 8 are tested while the other SRAMs are configured;
     // the lines run tests the other four
@@ -659,40 +827,78 @@ module brodnica_ces_tb;
     check(bist_passed == 4, $sformatf("only %0d of 4 jitter buffer BIST runs passed", bist_passed));
     clocks_nominal();
 
-    // the 1-slot circuits' cells go first, since they take longest to play
+    // the first cell of every circuit, 1-slot circuits first since they take longest to play
     /* verilator unroll_disable */
     foreach (circ_used[c]) expect_restart(c);
     /* verilator unroll_disable */
-    for (int circuit = 0; circuit < 128; circuit++) if (circuit % 16 != 0) void'(next_user_cell(circuit, 0, 1));
+    for (int circuit = 0; circuit < 128; circuit++) if (circ_slots[circuit] == 1) void'(next_user_cell(circuit, 0, 1));
     /* verilator unroll_disable */
-    for (int circuit = 0; circuit < 128; circuit += 16) void'(next_user_cell(circuit, 0, 1));
-    /* verilator unroll_disable */
-    for (int circuit = 0; circuit < 128; circuit += 16) void'(next_user_cell(circuit, 0, 1));
-    topup_on = 1;
+    for (int circuit = 0; circuit < 128; circuit++) if (circ_slots[circuit] > 1) void'(next_user_cell(circuit, 0, 1));
+    pc_underrun_ok[WL_LOSE_TWO] = 1;
+    pc_underrun_ok[WL_LOSE_THREE] = 1;
+    expected_count[CNT_UNDERRUN] = 2;
     start_traffic(8'hFF);
     ctrl_write(16'h0000);
     released = $realtime;
-    $display("FIGURE peak_start_ns %0d", longint'(released));
-    source.clear_measure();
-    sink.clear_measure();
+    wl_released = released;
+    wl_pacing = 1;
 
-    // the eight 16-slot circuits complete their first cells in the same frame
-    deadline = released + 1.5e6;
-    while (sink.cells < 8 && $realtime < deadline) wait_us(1.0);
-    sink.measure = 0;
-    check(sink.cells >= 8, $sformatf("only %0d cells on cell-out by %0.0f us after the release", sink.cells,
-                                     (deadline - released) / 1000.0));
+    fork
+      wl_pace();
+      begin
+        wait_frame(16.0);
+        wl_snapshot(0);
+        wait_frame(WL_PEAK_FRAME);
+        peak_start = $realtime;
+        $display("FIGURE peak_start_ns %0d", longint'(peak_start));
+        topup_on = 1;
+        source.clear_measure();
+        wait_frame(122.0);
+        wl_snapshot(1);
 
-    // every circuit plays its cells
-    waiting = 128;
-    while (waiting > 0 && $realtime < deadline) begin
-      wait_us(5.0);
-      waiting = 0;
-      /* verilator unroll_disable */
-      for (int circuit = 0; circuit < 128; circuit++) if (pc_checked[circuit] < pc_window(circuit)) waiting++;
-    end
-    source.measure = 0;
-    $display("FIGURE peak_end_ns %0d", longint'($realtime));
+        // delay-variation burst: fills pushed away from LINE_DELAY for the first update
+        wait_frame(123.0);
+        wl_held[line_ref[0]] = 1;
+        wl_held[line_ref[6]] = 1;
+        wl_held[line_ref[7]] = 1;
+        wait_frame(125.0);
+        wl_lead[line_ref[4]] = wl_frame(131.5) - $realtime;
+        wl_lead[line_ref[5]] = wl_frame(131.5) - $realtime;
+        wait_frame(126.0);
+        wl_lead[line_ref[4]] = 0.0;
+        wl_lead[line_ref[5]] = 0.0;
+        /* verilator unroll_disable */
+        for (int line = 0; line < 8; line++)
+          wl_fill_estimate[line] = int'(rx_pos(line_ref[line], rx_next_m[line_ref[line]]) / circ_slots[line_ref[line]]) -
+                                   int'(pc_next[line_ref[line]] / circ_slots[line_ref[line]]);
+        wl_read_fills(wl_fill_before);
+        wait_frame(129.5);
+        wl_read_fills(wl_fill_after);
+        wl_held[line_ref[0]] = 0;
+        wl_held[line_ref[6]] = 0;
+        wl_held[line_ref[7]] = 0;
+        wait_frame(131.0);
+        wl_snapshot(2);
+
+        // completion burst of the 1-slot circuits' third cells
+        deadline = wl_frame(150.0);
+        while (sink.circuit_cells[1] < 3 && $realtime < deadline) wait_us(2.0);
+        sink.clear_measure();
+        while (sink.gap_count < 60 && $realtime < deadline) wait_us(2.0);
+        sink.measure = 0;
+        source.measure = 0;
+        topup_on = 0;
+        peak_end = $realtime;
+        $display("FIGURE peak_end_ns %0d", longint'(peak_end));
+
+        // the S1 circuits restart and play after their lost cells
+        while ((pc_delay_checked[WL_LOSE_TWO] < 2 || pc_delay_checked[WL_LOSE_THREE] < 2 ||
+                pc_checked[WL_LOSE_THREE] < pc_window(WL_LOSE_THREE) + 4) && $realtime < wl_frame(WL_END_FRAME))
+          wait_us(20.0);
+        wl_snapshot(3);
+        wl_pacing = 0;
+      end
+    join
 
     // throughput figures
     reg_read(REG_STAT_RX, rx_cycles);
@@ -705,12 +911,12 @@ module brodnica_ces_tb;
     check(tx_cycles > 0 && tx_cycles <= 64, $sformatf("STAT_TX_CELL_CYCLES_MAX is %0d, limit 64", tx_cycles));
     check(source.gap_count >= 200 && source.gap_max <= 53,
           $sformatf("cell-in took %0d clocks for a cell (over %0d cells), limit 53", source.gap_max, source.gap_count));
-    check(sink.gap_count >= 7 && sink.gap_max <= 53,
+    check(sink.gap_count >= 60 && sink.gap_max <= 53,
           $sformatf("cell-out took %0d clocks for a cell in the completion burst (%0d cells), limit 53",
                     sink.gap_max, sink.gap_count));
+    wl_loop_checks(peak_start, peak_end);
 
     // counters, after the cell-in queue has drained, read with both domains held
-    topup_on = 0;
     wait_queue_empty();
     ctrl_write(16'h0003);
     clocks_slow(8.0);
@@ -726,15 +932,36 @@ module brodnica_ces_tb;
     check(value + 2 >= cells_before && value <= cells_after + 2,
           $sformatf("CNT_TX_CELLS reads %0d, cell-out delivered %0d to %0d", value, cells_before, cells_after));
 
+    // R1: the 31-slot circuit kept its pace through four completion bursts, which every
+    // 1-slot circuit of lines 1 to 3 joined; a lost cell would have shown as a missing SC
+    check(sink.circuit_cells[WL_BIG] >= 124,
+          $sformatf("31-slot circuit %0d sent %0d cells, expected a cell every 47 / 31 frames", WL_BIG,
+                    sink.circuit_cells[WL_BIG]));
+    /* verilator unroll_disable */
+    for (int circuit = 1; circuit <= 90; circuit++)
+      check(sink.circuit_cells[circuit] == 4, $sformatf("1-slot circuit %0d sent %0d cells in 200 frames, expected 4",
+                                                        circuit, sink.circuit_cells[circuit]));
+
+    // S1: each circuit ran dry once, and the cell after the gap restarted it at LINE_DELAY
+    /* verilator unroll_disable */
+    for (int circuit = WL_LOSE_TWO; circuit <= WL_LOSE_THREE; circuit++) begin
+      check(pc_underruns[circuit] == 1 && pc_delay_checked[circuit] == 2,
+            $sformatf("circuit %0d after %0d lost cells: %0d underruns and %0d restarts played, expected 1 and 2", circuit,
+                      wl_lose_count[circuit], pc_underruns[circuit], pc_delay_checked[circuit]));
+      require_playout(circuit, 4);
+    end
+
     /* verilator unroll_disable */
     for (int circuit = 0; circuit < 128; circuit++) begin
       require_playout(circuit, pc_window(circuit));
-      check(pc_delay_checked[circuit] == 1, $sformatf("circuit %0d start delay not measured", circuit));
-      if (circuit % 16 == 0)
-        check(sink.circuit_cells[circuit] >= 1, $sformatf("16-slot circuit %0d sent no cell", circuit));
+      if (circuit != WL_LOSE_TWO && circuit != WL_LOSE_THREE)
+        check(pc_delay_checked[circuit] == 1, $sformatf("circuit %0d start delay measured %0d times", circuit,
+                                                        pc_delay_checked[circuit]));
+      check(sink.circuit_cells[circuit] >= 4, $sformatf("circuit %0d sent %0d cells", circuit, sink.circuit_cells[circuit]));
     end
-    note($sformatf("cell-in %0d cells (%0d user, %0d misinserted, %0d OAM), cell-out %0d cells",
-                   in_cells_sent, in_sent_kind[KIND_USER], topup_misinserted, topup_oam, sink.cells));
+    note($sformatf("cell-in %0d cells (%0d user, %0d misinserted, %0d OAM), cell-out %0d cells, %0d of them from the 31-slot circuit",
+                   in_cells_sent, in_sent_kind[KIND_USER], topup_misinserted, topup_oam, sink.cells,
+                   sink.circuit_cells[WL_BIG]));
   endtask
 
   // lines: SRTS on unstructured DS1 and E1 lines, pointers and framing, the R1 mix, errors,
@@ -1028,7 +1255,8 @@ module brodnica_ces_tb;
 
   // The ATM layer leaves a cell-out cell after 20 bytes and CORE_RESET is set; the
   // restarted layer drains the cell. That cell is the one that brings the last residue bit
-  // still awaited, the DS1 circuit's first odd cell of its second cycle.
+  // still awaited, bit 0 of the DS1 circuit's first sampled residue (SC 7 of its second
+  // cycle), by which time the E1 circuit's first residue is complete.
   task automatic lines_core_reset_enter();
     int cells_before;
     int circuit;
@@ -1039,9 +1267,8 @@ module brodnica_ces_tb;
       while (sink.got < 6) @(posedge utopia_clk);
       circuit = int'(cell_vci(sink.buffer) % 128);
       sc = sink.buffer[5][6:4];
-    end while (!(sb_rts_bits[C_E1U] >= 2 &&
-                 (sb_rts_bits[C_DS1U] >= 1 || (circuit == C_DS1U && sc[0] && sb_m[C_DS1U] >= 8))) &&
-               $realtime < main_start + 2.6e6);
+    end while (!(sb_rts_checked[C_E1U] >= 1 && circuit == C_DS1U && sc == 3'd7 && sb_m[C_DS1U] >= 8) &&
+               $realtime < main_start + 4.4e6);
     note("ATM layer reset in a cell-out cell, then CORE_RESET");
     sink.stop_at = 20;
     while (sink.got < 20) @(posedge utopia_clk);
@@ -1077,7 +1304,7 @@ module brodnica_ces_tb;
     ctrl_write(16'h0000);
     reg_expect(REG_STATUS, 16'h0000, "first SPI frame after CORE_RESET");
     while ((pc_delay_checked[C_E1U] < 2 || sink.circuit_cells[C_E1U] == cells_sent || pc_checked[C_E1U] < 600) &&
-           $realtime < main_start + 3.6e6)
+           $realtime < main_start + 5.4e6)
       wait_us(5.0);
     check(pc_delay_checked[C_E1U] == 2, "circuit 0 did not play its first cell after CORE_RESET");
     check(sink.circuit_cells[C_E1U] > cells_sent, "circuit 0 sent no cell after CORE_RESET");
@@ -1605,8 +1832,13 @@ module brodnica_ces_tb;
     join
 
     // The second cycle of each SRTS circuit carries its first sampled residue, most
-    // significant bit first. The counters are read while CORE_RESET holds the datapath.
+    // significant bit first. Both circuits get more cells, so that neither runs dry while
+    // the residues go out. The counters are read while CORE_RESET holds the datapath.
     wait_queue_empty();
+    /* verilator unroll_disable */
+    for (int index = 0; index < 4; index++) void'(next_user_cell(C_E1U, 0, 1));
+    /* verilator unroll_disable */
+    for (int index = 0; index < 6; index++) void'(next_user_cell(C_DS1U, 0, 1));
     lines_core_reset_enter();
     expected_count[CNT_RX_CELLS] = in_sent_kind[KIND_USER] - user_discarded;
     expect_counters("lines", (1 << CNT_RX_CELLS) | (1 << CNT_LOST) | (1 << CNT_MISINSERTED) | (1 << CNT_OAM) |
@@ -1622,9 +1854,16 @@ module brodnica_ces_tb;
     expect_counters("after CORE_RESET", (1 << CNT_RX_CELLS) | (1 << CNT_MISINSERTED) | (1 << CNT_LOST) |
                     (1 << CNT_UNDERRUN) | (1 << CNT_OVERFLOW) | (1 << CNT_IN_DROP));
 
-    check(sb_rts_bits[C_E1U] >= 2 && sb_rts_bits[C_DS1U] >= 1 && sb_rts_zeros[C_E1U] >= 2 && sb_rts_zeros[C_DS1U] >= 2,
-          $sformatf("residue bits checked: E1 %0d, DS1 %0d, and %0d and %0d zeros of the first cycles", sb_rts_bits[C_E1U],
-                    sb_rts_bits[C_DS1U], sb_rts_zeros[C_E1U], sb_rts_zeros[C_DS1U]));
+    check(sb_rts_checked[C_E1U] >= 1 && sb_rts_checked[C_DS1U] >= 1 && sb_rts_zeros[C_E1U] >= 2 && sb_rts_zeros[C_DS1U] >= 2,
+          $sformatf("whole residues checked: E1 %0d, DS1 %0d, and %0d and %0d zeros of the first cycles", sb_rts_checked[C_E1U],
+                    sb_rts_checked[C_DS1U], sb_rts_zeros[C_E1U], sb_rts_zeros[C_DS1U]));
+    note($sformatf("residue bits 3 to 0 compared with a single predicted value: E1 %0d %0d %0d %0d, DS1 %0d %0d %0d %0d",
+                   rts_pinned_bits[C_E1U][3], rts_pinned_bits[C_E1U][2], rts_pinned_bits[C_E1U][1], rts_pinned_bits[C_E1U][0],
+                   rts_pinned_bits[C_DS1U][3], rts_pinned_bits[C_DS1U][2], rts_pinned_bits[C_DS1U][1],
+                   rts_pinned_bits[C_DS1U][0]));
+    check(rts_pinned_bits[C_E1U][1] + rts_pinned_bits[C_DS1U][1] >= 1 && rts_pinned_bits[C_E1U][0] + rts_pinned_bits[C_DS1U][0] >= 1 &&
+          rts_pinned_bits[C_DS1U][1] >= 1 && rts_pinned_bits[C_DS1U][0] >= 1,
+          "residue bits 1 and 0 were never compared with a single predicted value");
     check(sb_pointers[C_BIG] >= 2 && sb_pointers[C_DS1S] >= 2,
           $sformatf("pointers checked: %0d on the 29-slot circuit, %0d on the 24-slot circuit", sb_pointers[C_BIG],
                     sb_pointers[C_DS1S]));
@@ -1673,8 +1912,6 @@ module brodnica_ces_tb;
 
 
   // control: registers, SPI framing, indirect access, counters, interrupts and BIST
-
-  localparam bit [15:0] CR_GAIN_RESET = 16'h0084;
 
   function automatic bit [15:0] reset_value(int address);
     if (address == REG_ID) return CHIP_ID;
@@ -3140,6 +3377,7 @@ module brodnica_ces_tb;
     foreach (expected_count[i]) expected_count[i] = 0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "control";
     if (test_name == "sequence") watchdog_us = 3000.0;
+    if (test_name == "workload") watchdog_us = 40000.0;
     sb_trace = $test$plusargs("trace");
     if ($value$plusargs("watchdog_us=%f", watchdog_us)) note($sformatf("watchdog at %0.0f us", watchdog_us));
     note($sformatf("run %s, core clock %0.4f ns", test_name, core_period_ns));

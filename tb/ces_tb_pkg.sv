@@ -29,6 +29,7 @@ package ces_tb_pkg;
   localparam bit [6:0] REG_BIST_RESULT = 7'h61;
 
   localparam bit [15:0] CHIP_ID = 16'hCE51;
+  localparam bit [15:0] CR_GAIN_RESET = 16'h001A;
 
   // counters, in register order from 0x40
   localparam int CNT_RX_CELLS    = 0;
@@ -427,6 +428,17 @@ package ces_tb_pkg;
   real release_early = 0.0;
   real release_late = 0.0;
 
+  // Where the receive edges fall on core clock edges, the core cycles from the counter's
+  // start to a sample are the edge's cycle count from release_late plus one offset that is
+  // the same for every sample after a release. rts_offsets holds the offsets that the
+  // residues seen so far allow, so once a residue or two have pinned it, every bit of the
+  // next residue, bits 1 and 0 included, is compared with a single value.
+  localparam int RTS_OFFSETS = 24;
+
+  bit [RTS_OFFSETS-1:0] rts_offsets = '1;
+  real    sb_rts_edge [128];
+  int     rts_pinned_bits [128][4];    // residue bits compared while every allowed offset agreed on them
+
   function automatic bit [15:0] rts_candidates(real sample_early, real sample_late);
     longint low;
     longint high;
@@ -660,6 +672,8 @@ package ces_tb_pkg;
       sb_rts_checked[c] = 0;
       sb_rts_bits[c] = 0;
       sb_rts_zeros[c] = 0;
+      /* verilator unroll_disable */
+      for (int position = 0; position < 4; position++) rts_pinned_bits[c][position] = 0;
       sb_rebase_ok[c] = 0;
       sb_rebase_left[c] = 0;
       sb_pointers[c] = 0;
@@ -716,6 +730,28 @@ package ces_tb_pkg;
     return -1;
   endfunction
 
+  function automatic void rts_offsets_reset();
+    rts_offsets = '1;
+  endfunction
+
+  function automatic int rts_count(real edge_time, int offset);
+    longint cycles;
+    cycles = longint'($floor((edge_time - release_late) / core_period_ns + 1.0e-6)) + 2 + offset;
+    if (cycles < 0) cycles = 0;
+    return int'((cycles / 48) % 16);
+  endfunction
+
+  function automatic bit [15:0] rts_offset_values(real edge_time);
+    bit [15:0] values;
+    int span;
+    values = '0;
+    span = int'($ceil((release_late - release_early) / core_period_ns)) + 3;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < RTS_OFFSETS; offset++)
+      if (offset < span && rts_offsets[offset]) values[rts_count(edge_time, offset)] = 1;
+    return values;
+  endfunction
+
   // Residues that cycle `cycle` of an unstructured circuit may carry: the counter sampled
   // at the line's 3,008 x cycle-th received rising edge, counted from the circuit's first
   // bit, and seen two to three core cycles after the pin.
@@ -727,13 +763,28 @@ package ces_tb_pkg;
     index = sb_first_bit[circuit] + 3008 * cycle - 1;
     if (sb_first_bit[circuit] < 0 || index >= seg_nbits[line] || index < seg_nbits[line] - HIST) return '0;
     edge_time = seg_rise[line][index % HIST];
-    return rts_candidates(edge_time + 2.0 * core_period_ns, edge_time + 3.0 * core_period_ns);
+    sb_rts_edge[circuit] = edge_time;
+    if (!lines_on_core_edges) return rts_candidates(edge_time + 2.0 * core_period_ns, edge_time + 3.0 * core_period_ns);
+    return rts_offset_values(edge_time);
+  endfunction
+
+  // A residue whose last bit has arrived leaves only the offsets that give one of its values.
+  function automatic void rts_offsets_narrow(int circuit, bit [15:0] kept);
+    bit [RTS_OFFSETS-1:0] left;
+    left = '0;
+    /* verilator unroll_disable */
+    for (int offset = 0; offset < RTS_OFFSETS; offset++)
+      if (rts_offsets[offset] && kept[rts_count(sb_rts_edge[circuit], offset)]) left[offset] = 1;
+    check(left != 0, $sformatf("circuit %0d residue %s fits no counter start that the earlier residues allow", circuit,
+                               value_list(kept)));
+    if (left != 0) rts_offsets = left;
   endfunction
 
   // One odd cell of an unstructured circuit: its CSI bit against the residues still possible.
   function automatic void sb_check_csi(int circuit, longint m, int sc, bit csi);
     int position;
     bit [15:0] kept;
+    bit [15:0] with_one;
     position = 3 - sc / 2;
     if (m < 8) begin
       check(csi == 0, $sformatf("circuit %0d SC %0d of the first cycle carries CSI 1, but no residue has been sampled yet",
@@ -744,14 +795,22 @@ package ces_tb_pkg;
     if (sc == 1 || sb_rts_values[circuit] == 0) sb_rts_values[circuit] = sb_rts_expected(circuit, m / 8);
     if (sb_rts_values[circuit] == 0) return;
     kept = 0;
+    with_one = 0;
     /* verilator unroll_disable */
-    for (int value = 0; value < 16; value++)
-      if (sb_rts_values[circuit][value] && (4'(value) >> position) % 2 == csi) kept[value] = 1;
+    for (int value = 0; value < 16; value++) begin
+      if (!sb_rts_values[circuit][value]) continue;
+      if ((4'(value) >> position) % 2 == csi) kept[value] = 1;
+      if ((4'(value) >> position) % 2 == 1) with_one[value] = 1;
+    end
     check(kept != 0, $sformatf("circuit %0d cycle %0d SC %0d carries residue bit %0d = %0d; the residue can be only %s",
                                circuit, m / 8, sc, position, csi, value_list(sb_rts_values[circuit])));
+    if (lines_on_core_edges && (with_one == 0 || with_one == sb_rts_values[circuit])) rts_pinned_bits[circuit][position]++;
     sb_rts_values[circuit] = (kept != 0) ? kept : 16'hFFFF;
     sb_rts_bits[circuit]++;
-    if (sc == 7) sb_rts_checked[circuit]++;
+    if (sc == 7) begin
+      sb_rts_checked[circuit]++;
+      if (lines_on_core_edges && kept != 0) rts_offsets_narrow(circuit, kept);
+    end
   endfunction
 
   // Where the last 16 payload bytes of a cell lie in the line history, for a failure message.
