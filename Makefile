@@ -6,10 +6,68 @@ FLOW_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base
 NUM_CORES ?= 8
 SIGNOFF_JOBS ?= 8
 
-.PHONY: test model-test fifo-test bench coverage mutants place early trial-route model signoff handoff clean
+.PHONY: test model-test fifo-test bench coverage mutants place early global-place global-checks global-early \
+        trial-route model signoff handoff clean
 
-# what CI runs, in order of cost
-test: model-test fifo-test bench coverage mutants place early
+# CI: each part is a make job of its own with its log in build/ci, and a summary follows
+CI_LOG := build/ci
+CI_PARTS := model-test fifo-test bench coverage mutants global-place global-checks global-early
+
+# Cores of the 15 for the parts that use more than one. Synthesis and the floorplan run on
+# one core, so the flow's share goes to global placement, beside the mutants. The checks on
+# the placed database take one core each.
+CI_CORES_bench := 2
+CI_CORES_coverage := 2
+CI_CORES_mutants := 6
+CI_CORES_global-place := 5
+CI_CORES_global-early := 4
+
+test:
+	@rm -rf $(CI_LOG)
+	@mkdir -p $(CI_LOG)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(words $(CI_PARTS)) $(CI_PARTS:%=ci-%) 2> $(CI_LOG)/make.log; \
+	status=$$?; \
+	echo; \
+	echo "Summary (logs in $(CI_LOG))"; \
+	for part in $(CI_PARTS); do \
+	  if [ -f $(CI_LOG)/$$part.result ]; then \
+	    cat $(CI_LOG)/$$part.result; \
+	  else \
+	    printf '%-14s NOT RUN, a part it needs failed\n' $$part; \
+	    status=1; \
+	  fi; \
+	done; \
+	for part in $(CI_PARTS); do \
+	  if grep -q '^[^ ]* *FAIL' $(CI_LOG)/$$part.result 2>/dev/null; then \
+	    echo; \
+	    echo "$$part, last lines of $(CI_LOG)/$$part.log:"; \
+	    tail -n 25 $(CI_LOG)/$$part.log; \
+	  fi; \
+	done; \
+	echo; \
+	if [ $$status -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo "CI $$verdict in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+$(CI_PARTS:%=ci-%): ci-%:
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* NUM_CORES=$(or $(CI_CORES_$*),1) SIGNOFF_JOBS=$(or $(CI_CORES_$*),1) \
+	    > $(CI_LOG)/$*.log 2>&1; then \
+	  result=PASS; \
+	else \
+	  result=FAIL; \
+	fi; \
+	times > $(CI_LOG)/$*.times; \
+	cpu=$$(awk 'NR == 2 {gsub(/[ms]/, " "); print int($$1 * 60 + $$2 + $$3 * 60 + $$4)}' $(CI_LOG)/$*.times); \
+	last=$$(grep -v -E '^make\[[0-9]+\]: (\*\*\*|Entering|Leaving)' $(CI_LOG)/$*.log | tail -n 1); \
+	printf '%-14s %s %5d s %6d cpu-s  %s\n' $* $$result $$(( $$(date +%s) - start )) $$cpu "$$last" \
+	  | tee $(CI_LOG)/$*.result; \
+	[ $$result = PASS ]
+
+ci-global-checks ci-global-early: ci-global-place
+
+.PHONY: $(CI_PARTS:%=ci-%)
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -32,6 +90,17 @@ place:
 
 early:
 	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_5_place_dp.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
+
+# CI's flow: synthesis through global placement and scan stitching, the checks on that
+# database, and the early sign-off on it
+global-place:
+	NUM_CORES=$(NUM_CORES) flow/run_ci_place.sh flow
+
+global-checks:
+	flow/run_ci_place.sh checks
+
+global-early:
+	signoff run $(CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb -j $(SIGNOFF_JOBS) --out build/signoff-early-global
 
 # trial global route of the placed database, outside CI
 trial-route:

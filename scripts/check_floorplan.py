@@ -14,10 +14,11 @@ from openroad import Design, Tech
 
 PROJECT = Path(__file__).resolve().parent.parent
 
-# utilization target, with the spread allowed at each stage. Before the clock tree
-# and repair a placed design may read up to 6 points under the routed figure.
+# utilization target, with the spread allowed at each stage. Run 8 read 47.26% after
+# global placement, 49.21% after repair and detailed placement and 53.33% routed, so a
+# placed design may read up to 6 points under the routed figure, and one before repair 8.
 TARGET_PCT = 52.0
-TOLERANCE_PCT = {"global": (6.0, 2.0), "placed": (6.0, 2.0), "routed": (1.0, 1.0)}
+TOLERANCE_PCT = {"global": (8.0, 2.0), "placed": (6.0, 2.0), "routed": (1.0, 1.0)}
 
 KEEPOUT_UM = 350.0
 CORRIDOR_UM = 40.0
