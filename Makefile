@@ -116,17 +116,16 @@ model:
 
 # The whole chip from RTL to the finished GDS, the sign-off command on it, and the
 # project's own checks. Every part runs even when an earlier one fails.
-# hand-off views of the finished chip, in build/handoff
+# Hand-off views of the finished chip in build/handoff (flow/handoff.sh: GDS, LEF, Liberty for
+# each corner, netlists, SPEF, SDC for each mode, read back into OpenSTA), and the pin list
+# generated from the same database. RUN names the run in the pin list's header.
 HANDOFF_DIR := $(CURDIR)/build/handoff
 ECO_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base_eco2
+RUN ?= the latest run
 handoff:
 	test -f $(ECO_RESULTS)/6_final.odb || { echo "no finished database: run make signoff first"; exit 1; }
-	for corner in slow fast; do \
-	  HANDOFF_DIR=$(HANDOFF_DIR) $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-	    WORK_HOME=$(CURDIR)/build/flow FLOW_VARIANT=base_eco2 run RUN_SCRIPT=$(CURDIR)/flow/handoff.tcl \
-	    CORNERS=$$corner RUN_LOG_NAME_STEM=handoff_$$corner || exit 1; \
-	done
-	cp build/final_base_eco2/brodnica_ces.gds $(HANDOFF_DIR)/
+	flow/handoff.sh $(HANDOFF_DIR)
+	openroad -python scripts/pin_list.py $(ECO_RESULTS)/6_final.odb --run "$(RUN)" --out doc/pin_list.rst
 
 signoff:
 	status=0; \
