@@ -226,10 +226,11 @@ def metal_patterns(number, large_pitch=4.2, small_pitch=1.6):
 # 0.45 um between fill shapes (M2Fil.b: 0.42) and from drawn metal. Over the centre column
 # Metal2 and Metal3 also fell short of 25% in 800 um windows (MFil.h), since the gaps between
 # wires there are too narrow for a grid of squares. On those two layers what is left after the
-# squares takes strips of any length, at least 1 um wide.
+# large squares takes strips along the layer's wiring direction, at least 1 um wide (M2Fil.a1).
 METAL2_SPACE = 0.45
 STRIP_WIDTH = 1.0
-STRIP_MAX_WIDTH = 4.5
+STRIP_MAX_WIDTH = 5.0  # MFil.a2
+GRID = 0.005  # drawing grid of the kit's offgrid rules
 
 
 def top_metal_patterns(number):
@@ -237,15 +238,16 @@ def top_metal_patterns(number):
             Pattern([(number, (0.0, 0.0, 5.0, 5.0))], (8.2, 8.2))]
 
 
-# name, layer, clearance to drawn shapes, space between fill, patterns, strips
+# name, layer, clearance to drawn shapes, space between fill, patterns, strip direction
 METALS = [
-    ("Metal1", 8, METAL_CLEARANCE, 0.6, metal_patterns(8), False),
-    ("Metal2", 10, METAL2_SPACE, METAL2_SPACE, metal_patterns(10, 3.0 + METAL2_SPACE, 1.0 + METAL2_SPACE), True),
-    ("Metal3", 30, METAL2_SPACE, METAL2_SPACE, metal_patterns(30), True),
-    ("Metal4", 50, METAL_CLEARANCE, 0.6, metal_patterns(50), False),
-    ("Metal5", 67, METAL_CLEARANCE, 0.6, metal_patterns(67), False),
-    ("TopMetal1", 126, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(126), False),
-    ("TopMetal2", 134, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(134), False),
+    ("Metal1", 8, METAL_CLEARANCE, 0.6, metal_patterns(8), None),
+    ("Metal2", 10, METAL2_SPACE, METAL2_SPACE, metal_patterns(10, 3.0 + METAL2_SPACE, 1.0 + METAL2_SPACE),
+     "vertical"),
+    ("Metal3", 30, METAL2_SPACE, METAL2_SPACE, metal_patterns(30), "horizontal"),
+    ("Metal4", 50, METAL_CLEARANCE, 0.6, metal_patterns(50), None),
+    ("Metal5", 67, METAL_CLEARANCE, 0.6, metal_patterns(67), None),
+    ("TopMetal1", 126, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(126), None),
+    ("TopMetal2", 134, TOP_METAL_CLEARANCE, 3.2, top_metal_patterns(134), None),
 ]
 DENSITY_LAYERS = [("Activ", 1), ("GatPoly", 5)] + [(name, number) for name, number, *_ in METALS]
 
@@ -339,59 +341,114 @@ def fill_tile(index):
     keepout += shapes(halo, [(46, 21)], top_only=True).sized(um(WELL_BLOCK_CLEARANCE))
     boxes.update(FEOL_PATTERN.fill(free - keepout, tile)[1])
 
-    # Metal over standard cells too: large squares, then small ones in what is left.
-    # The small ones keep half a fill space from the tile edge, clear of the next
-    # tile's small ones.
-    for name, number, clearance, spacing, sizes, strips in METALS:
+    # Metal over standard cells too: large squares, then strips on Metal2 and Metal3, then
+    # small squares in what is left. Strips and small squares keep half a fill space from
+    # the tile edge, clear of the next tile's.
+    for name, number, clearance, spacing, sizes, direction in METALS:
         counted, removed = counted_layers(number)
         drawn = shapes(halo, counted + removed + [(number, 23), (160, 0)])
         allowed = free - (drawn + blocks).sized(um(clearance))
         large, kept = sizes[0].fill(allowed, tile)
         remaining = allowed - large[number].sized(um(spacing))
         remaining &= db.Region(tile.enlarged(-um(spacing) // 2, -um(spacing) // 2))
+        boxes[number] = kept[number]
+        if direction:
+            strip_cells = strip_fill(remaining, spacing, direction)
+            boxes[number] += strip_cells
+            remaining -= db.Region([db.Box(*box) for box in strip_cells]).sized(um(spacing))
         small = sizes[1].fill(remaining, tile, aligned=False)[0][number]
 
         # Where two polygons of the region meet at a corner, their squares can too
         small -= small.interacting(small.space_check(um(spacing)).edges())
-        boxes[number] = kept[number] + [corners(polygon.bbox()) for polygon in small.each()]
-        if strips:
-            boxes[number] += strip_fill(remaining - small.sized(um(spacing)), spacing)
+        boxes[number] += [corners(polygon.bbox()) for polygon in small.each()]
     return before, boxes
 
 
-def strip_fill(region, spacing):
-    # The parts of the region at least a strip wide, cut into cells no larger than 4.5 um
-    # each way: the kit's MFil.a2 holds a fill shape's bounding box to 5 um in both
-    # directions (with_bbox_max), so a strip of any length breaks it. Run 7's GDS, with
-    # strips cut only into horizontal bands, had 2,830 such strips on Metal3 and 70 on
-    # Metal2. Pieces that come closer than the fill space, or that make a narrow joint
-    # with a neighbour, are dropped.
-    half = um(STRIP_WIDTH) // 2
-    band = um(STRIP_MAX_WIDTH)
-    pitch = band + um(spacing)
-    box = region.bbox()
-    if box.empty():
-        return []
-    cuts = db.Region()
-    y = box.bottom - box.bottom % pitch + band
-    while y < box.top:
-        cuts.insert(db.Box(box.left, y, box.right, y + um(spacing)))
-        y += pitch
-    x = box.left - box.left % pitch + band
-    while x < box.right:
-        cuts.insert(db.Box(x, box.bottom, x + um(spacing), box.top))
-        x += pitch
-    wide = (region - cuts).sized(-half).sized(half)
-    boxes = []
-    for polygon in wide.each_merged():
-        for piece in polygon.decompose_trapezoids(db.Polygon.TD_htrapezoids):
-            if piece.is_box():
-                boxes.append(piece.bbox())
-    merged = db.Region(boxes)
-    errors = merged.space_check(um(spacing)).edges() + merged.width_check(um(STRIP_WIDTH)).edges()
-    raw = db.Region(boxes)
-    raw.merged_semantics = False
-    return [corners(polygon.bbox()) for polygon in raw.not_interacting(errors).each()]
+def strip_fill(region, spacing, direction):
+    # Rectangles of the region's parts at least a strip wide, split only by cuts along the
+    # wiring direction, so that a channel between two wires is kept whole across its width.
+    # Where Metal2 wires are five 0.48 um tracks apart, the channel left between them is
+    # 1.30 um wide. Run 8's fill also cut across channels on a fixed 4.95 um grid, which
+    # leaves less than a strip in almost a quarter of such channels. The rectangles are
+    # then trimmed to the fill space from larger neighbours and cut into cells of at most
+    # 5 um each way (MFil.a2).
+    grid = um(GRID)
+    space = um(spacing)
+    minimum = um(STRIP_WIDTH)
+
+    # One unit short of half a strip, so that a channel exactly 1 um wide is kept
+    half = minimum // 2 - 1
+    orientation = db.Polygon.PO_vertical if direction == "vertical" else db.Polygon.PO_horizontal
+    candidates = []
+    for polygon in region.sized(-half).sized(half).each_merged():
+        for piece in polygon.decompose_convex(orientation):
+            box = piece.bbox()
+            box = (-(-box.left // grid) * grid, -(-box.bottom // grid) * grid,
+                   box.right // grid * grid, box.top // grid * grid)
+            if piece.is_box() and wide_enough(box, minimum):
+                candidates.append(box)
+    candidates.sort(key=box_area, reverse=True)
+
+    # Largest first, each trimmed clear of those already taken
+    bucket = um(10.0)
+    taken = {}
+    cells = []
+    for box in candidates:
+        box = clear_of(box, taken, bucket, space, minimum)
+        if box is None:
+            continue
+        for key in buckets(box, 0, bucket):
+            taken.setdefault(key, []).append(box)
+        for left, right in split(box[0], box[2], space, grid):
+            for bottom, top in split(box[1], box[3], space, grid):
+                cells.append((left, bottom, right, top))
+    return cells
+
+
+def box_area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def wide_enough(box, minimum):
+    return box[2] - box[0] >= minimum and box[3] - box[1] >= minimum
+
+
+def buckets(box, margin, bucket):
+    return [(column, row) for column in range((box[0] - margin) // bucket, (box[2] + margin) // bucket + 1)
+            for row in range((box[1] - margin) // bucket, (box[3] + margin) // bucket + 1)]
+
+
+def clear_of(box, taken, bucket, space, minimum):
+    # Trim the box away from each neighbour nearer than the space, on the side that keeps
+    # the most area, and give it up once it gets narrower than a strip
+    while True:
+        near = (other for key in buckets(box, space, bucket)
+                for other in taken.get(key, []) if not far(box, other, space))
+        other = next(near, None)
+        if other is None:
+            return box
+        left, bottom, right, top = box
+        options = [(left, bottom, min(right, other[0] - space), top),
+                   (max(left, other[2] + space), bottom, right, top),
+                   (left, bottom, right, min(top, other[1] - space)),
+                   (left, max(bottom, other[3] + space), right, top)]
+        options = [option for option in options if wide_enough(option, minimum)]
+        if not options:
+            return None
+        box = max(options, key=box_area)
+
+
+def far(box, other, space):
+    dx = max(other[0] - box[2], box[0] - other[2], 0)
+    dy = max(other[1] - box[3], box[1] - other[3], 0)
+    return dx * dx + dy * dy >= space * space
+
+
+def split(low, high, space, grid):
+    # Equal cells no longer than STRIP_MAX_WIDTH, a fill space apart, on the drawing grid
+    count = -(-(high - low + space) // (um(STRIP_MAX_WIDTH) + space))
+    length = (high - low - (count - 1) * space) // count // grid * grid
+    return [(low + index * (length + space), low + index * (length + space) + length) for index in range(count)]
 
 
 # Workers are forked, so they share the layout as read
@@ -428,8 +485,8 @@ with multiprocessing.get_context("fork").Pool(WORKERS) as pool:
 # checked whole and the offending shapes removed
 FILL_SPACE_RULE = 0.42
 FILL_MAX_WIDTH_RULE = 5.0
-for name, number, clearance, spacing, sizes, strips in METALS:
-    if not strips:
+for name, number, clearance, spacing, sizes, direction in METALS:
+    if not direction:
         continue
     target = top.shapes(layer(number, 22))
     for cleanup in range(4):
