@@ -1,10 +1,9 @@
 # Brodnica-CES, the layout flow's merged mode
 #
 # The flow times one mode, so this file joins the functional clocks and the scan clock.
-# scan_en and test_mode stay free here, unlike in the sign-off modes. With test_mode free,
-# the UTOPIA and SPI trees carry scan_clk, so the capture paths between all three trees are
-# timed on scan_clk and get hold repair. No sign-off mode times them: func and bist treat
-# the clocks as asynchronous, and shift holds scan_en at 1, which cuts the functional paths.
+# scan_en and test_mode stay free here. With test_mode free, the UTOPIA and SPI trees carry
+# scan_clk, so the capture paths between all three trees are timed on scan_clk and get hold
+# repair, as they are in the sign-off's shift mode.
 
 source constraints/clocks.sdc
 

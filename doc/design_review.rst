@@ -139,10 +139,11 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - Scan capture between the core, UTOPIA and SPI trees is timed in no mode, so a skewed
        capture can fail good chips.
      - medium
-     - The flow's shift SDC leaves scan_en free, so capture paths between the three trees are
-       timed on scan_clk and repaired for hold.
-     - shift-mode timing in the flow; ``tests/scan`` simulates shift through every chain of a
-       netlist, but the capture cycle is not simulated yet
+     - The flow's SDC and the sign-off's shift mode leave scan_en free, so capture paths
+       between the three trees are timed on scan_clk at every corner and repaired for hold.
+     - the sign-off's shift mode; ``tests/scan`` shifts through every chain of the final
+       netlist and runs two capture patterns, each captured bit compared with an evaluation of
+       the netlist's logic from the cells' Liberty functions (SRAM read data left out as X)
    * - S4
      - CORE_RESET clears playout but not the write positions in u_rxctx, so after release the
        fill is wrong by up to the whole buffer.

@@ -459,8 +459,8 @@ Timing views
        time their BIST pins whatever A_BIST_EN is
    * - shift
      - constraints/shift.sdc
-     - scan shift: scan_clk at 50 ns on ``core_clk``, ``test_mode`` and ``scan_en`` held at 1,
-       the tester's 20 ns budgets on every port
+     - scan shift and capture: scan_clk at 50 ns on ``core_clk``, ``test_mode`` held at 1 and
+       ``scan_en`` free, the tester's 20 ns budgets on every port
 
 .. list-table:: Corners
    :header-rows: 1

@@ -438,8 +438,9 @@ scripts/finish_gds.py.
 Test
 ----
 
-The modes are ``func``, ``shift`` and ``bist``. In ``shift`` test_mode and scan_en are 1 and
-scan_clk runs at 50 ns. In ``bist`` the SRAMs' A_BIST_EN is 1 for the SRAM under test and the
+The modes are ``func``, ``shift`` and ``bist``. In ``shift`` test_mode is 1, scan_clk runs at
+50 ns and scan_en is left free, so that the mode times both the shift and the capture cycle,
+including the capture paths between the core, UTOPIA and SPI trees. In ``bist`` the SRAMs' A_BIST_EN is 1 for the SRAM under test and the
 three functional clocks run. Every flop is a scan flop. Clock gates are sg13g2_slgcp_1 behind the
 clock_gate wrapper, with the test enable on scan_en. There are eight chains: chain k enters on
 ``line_rx_data[k]`` and leaves on ``line_tx_data[k]`` through a test_mode mux in the RTL. Chains 0

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a Brodnica-CES netlist through every chain, in Icarus Verilog
+# Scan shift and capture simulation of a Brodnica-CES netlist through every chain, in Icarus Verilog
 #
 # Usage: tests/scan/run.sh [NETLIST [CHAINS]]
 #   defaults: the final netlist and the stitcher's chain list
+#   SCAN_PATTERNS sets the number of capture patterns (default 2)
 set -euo pipefail
 
 cd "$(dirname "$0")/../.."
@@ -22,6 +23,17 @@ done
 # chains traced in the netlist against the list
 if ! python3 tests/scan/scan_chains.py trace "$netlist" "$chains" --out "$work"; then
   echo "SCAN FAIL: the netlist's chains are broken or differ from $chains"
+  exit 1
+fi
+
+# capture patterns and their expected unload
+# The expected bits come from the cells' Liberty functions, not from the simulator. SRAM read
+# data is unknown there, so the flops that take it are left out and counted. Primary outputs
+# are not compared.
+patterns=${SCAN_PATTERNS:-2}
+if ! python3 tests/scan/capture.py prepare "$netlist" --patterns "$patterns" --out "$work" \
+     | tee "$work/capture_model.log"; then
+  echo "SCAN FAIL: no capture patterns"
   exit 1
 fi
 
@@ -64,17 +76,29 @@ if ! iverilog -g2012 -DFUNCTIONAL -s scan_tb -o "$work/scan.vvp" "${sources[@]}"
 fi
 grep -v "sorry: ifnone with an edge-sensitive path" "$work/compile.log" | head -20 || true
 
-# shift
-rm -f "$work/shift.txt"
-if ! vvp -n "$work/scan.vvp" +cycles=$cycles +dump="$work/shift.txt" | tee "$work/sim.log"; then
+# shift and capture, side by side
+rm -f "$work/shift.txt" "$work/capture.txt"
+vvp -n "$work/scan.vvp" +cycles=$cycles +dump="$work/shift.txt" > "$work/sim.log" 2>&1 &
+shift_run=$!
+vvp -n "$work/scan.vvp" +vectors="$work/vectors.txt" +dump="$work/capture.txt" > "$work/capture_sim.log" 2>&1 &
+capture_run=$!
+shift_status=0
+capture_status=0
+wait $shift_run || shift_status=$?
+wait $capture_run || capture_status=$?
+cat "$work/sim.log" "$work/capture_sim.log"
+if [ $shift_status -ne 0 ] || [ $capture_status -ne 0 ]; then
   echo "SCAN FAIL: the simulator stopped with an error"
   exit 1
 fi
 
 # judge
-if python3 tests/scan/scan_chains.py judge "$work/shift.txt" --out "$work" | tee "$work/judge.log"; then
+failed=0
+python3 tests/scan/scan_chains.py judge "$work/shift.txt" --out "$work" | tee "$work/judge.log" || failed=1
+python3 tests/scan/capture.py judge "$work/capture.txt" --out "$work" | tee "$work/capture.log" || failed=1
+if [ $failed -eq 0 ]; then
   echo "SCAN PASS"
   exit 0
 fi
-echo "SCAN FAIL (see $work/judge.log)"
+echo "SCAN FAIL (see $work/judge.log and $work/capture.log)"
 exit 1

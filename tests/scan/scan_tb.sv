@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Scan shift through all eight chains of the gate-level netlist
+// Scan shift and capture through all eight chains of the gate-level netlist
 module scan_tb;
 
   localparam real SCAN_PERIOD = 50.0;
@@ -10,6 +10,16 @@ module scan_tb;
   logic test_mode = 1'b1;
   logic scan_en = 1'b1;
   logic [7:0] line_rx_data = 8'h00;
+
+  // held inputs
+  logic [7:0] utp_in_data = 8'h00;
+  logic utp_in_soc = 1'b0;
+  logic utp_in_enb_n = 1'b1;
+  logic utp_out_enb_n = 1'b1;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
+  logic [7:0] line_rx_clk = 8'h00;
+  logic [7:0] line_rx_sync = 8'h00;
 
   wire utp_in_clav;
   wire spi_miso;
@@ -21,34 +31,34 @@ module scan_tb;
   wire [7:0] line_tx_data;
 
   // In test mode every reset follows rst_n directly, so rst_n stays high for the
-  // whole shift. The functional clocks and every other input are held at known levels.
+  // whole run. The functional clocks stay low.
   brodnica_ces dut (
     .utopia_clk(1'b0),
-    .utp_in_data(8'h00),
-    .utp_in_soc(1'b0),
-    .utp_in_enb_n(1'b1),
+    .utp_in_data(utp_in_data),
+    .utp_in_soc(utp_in_soc),
+    .utp_in_enb_n(utp_in_enb_n),
     .utp_in_clav(utp_in_clav),
     .spi_sclk(1'b0),
-    .spi_cs_n(1'b1),
-    .spi_mosi(1'b0),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
     .spi_miso(spi_miso),
     .utp_out_data(utp_out_data),
     .utp_out_soc(utp_out_soc),
     .utp_out_clav(utp_out_clav),
-    .utp_out_enb_n(1'b1),
+    .utp_out_enb_n(utp_out_enb_n),
     .core_clk(core_clk),
     .rst_n(rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .irq_n(irq_n),
-    .line_rx_clk(8'h00),
+    .line_rx_clk(line_rx_clk),
     .line_rx_data(line_rx_data),
-    .line_rx_sync(8'h00),
+    .line_rx_sync(line_rx_sync),
     .line_tx_clk(line_tx_clk),
     .line_tx_data(line_tx_data)
   );
 
-  // Pattern per chain: a walking one and a walking zero in the first 32 bits, so that
+  // Shift pattern per chain: a walking one and a walking zero in the first 32 bits, so that
   // neighbouring chains differ, then a 32-bit LFSR with its own seed on each chain.
   logic [31:0] lfsr [8];
 
@@ -61,11 +71,36 @@ module scan_tb;
 
   int cycles;
   int dump;
+  int vectors;
+
+  // One vector a cycle: scan_en, the scan-in bits and the held inputs
+  task automatic read_vector(output bit found, output logic [7:0] scan_in);
+    int fields;
+    fields = $fscanf(vectors, "%b %b %b %b %b %b %b %b %b %b\n", scan_en, scan_in, utp_in_data,
+                     utp_in_soc, utp_in_enb_n, utp_out_enb_n, spi_cs_n, spi_mosi, line_rx_clk, line_rx_sync);
+    if (fields > 0 && fields != 10) begin
+      $display("SCAN FAIL: vector line with %0d fields", fields);
+      $finish;
+    end
+    found = fields == 10;
+  endtask
 
   initial begin
     string dump_path;
-    if (!$value$plusargs("cycles=%d", cycles)) begin
-      $display("SCAN FAIL: +cycles not given");
+    string vector_path;
+    int cycle;
+    bit more;
+    logic [7:0] next_bits;
+    logic [7:0] scan_out;
+    vectors = 0;
+    if ($value$plusargs("vectors=%s", vector_path)) begin
+      vectors = $fopen(vector_path, "r");
+      if (vectors == 0) begin
+        $display("SCAN FAIL: cannot read %s", vector_path);
+        $finish;
+      end
+    end else if (!$value$plusargs("cycles=%d", cycles)) begin
+      $display("SCAN FAIL: neither +cycles nor +vectors given");
       $finish;
     end
     if (!$value$plusargs("dump=%s", dump_path)) dump_path = "scan_shift.txt";
@@ -73,20 +108,30 @@ module scan_tb;
     for (int chain = 0; chain < 8; chain++) lfsr[chain] = 32'h1d87_2b41 * (chain + 1) ^ 32'h5a5a_0f0f;
 
     // Each cycle the scan-out pins are sampled with the clock low, just before the
-    // scan-in bits change, and the next rising edge shifts.
-    for (int cycle = 0; cycle < cycles; cycle++) begin
-      logic [7:0] next_bits;
+    // inputs change, and the next rising edge shifts or captures.
+    cycle = 0;
+    more = 1'b1;
+    while (more) begin
       #(SCAN_PERIOD / 4.0);
-      for (int chain = 0; chain < 8; chain++) next_bits[chain] = pattern_bit(chain, cycle);
-      $fdisplay(dump, "%b %b", next_bits, line_tx_data);
-      line_rx_data = next_bits;
-      #(SCAN_PERIOD / 4.0);
-      core_clk = 1'b1;
-      #(SCAN_PERIOD / 2.0);
-      core_clk = 1'b0;
+      scan_out = line_tx_data;
+      if (vectors != 0) begin
+        read_vector(more, next_bits);
+      end else begin
+        more = cycle < cycles;
+        for (int chain = 0; chain < 8 && more; chain++) next_bits[chain] = pattern_bit(chain, cycle);
+      end
+      if (more) begin
+        $fdisplay(dump, "%b %b", next_bits, scan_out);
+        line_rx_data = next_bits;
+        #(SCAN_PERIOD / 4.0);
+        core_clk = 1'b1;
+        #(SCAN_PERIOD / 2.0);
+        core_clk = 1'b0;
+        cycle++;
+      end
     end
     $fclose(dump);
-    $display("scan_tb: %0d shift clocks done", cycles);
+    $display("scan_tb: %0d clocks done", cycle);
     $finish;
   end
 
