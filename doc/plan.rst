@@ -329,6 +329,22 @@ nothing in the flow: run 8's hold repair padded 11 line-input paths past it, up 
 the sign-off. The flow's SDC therefore also launches the line inputs by the core clock at no
 delay, so that the bound holds the hold repair back, and hold on the core clock stays false.
 
+That leaves a narrow window. At the end of the register tree the line synchronizers were clocked
+5.9 ns (slow) and 3.4 ns (fast) after the pad, and a delay cell is about 2.4 times slower at the
+slow corner than at the fast one. Hold in capture at the fast corner then needs about 3.4 ns of
+delay from the pad, which comes to about 8 ns at the slow corner and breaks the 8.21 ns that the
+bound leaves after setup. The tree step of the committed flow stopped at -0.77 ns of hold on 43
+such endpoints (RSZ-0064) for that reason. Both stages of every line synchronizer are therefore
+fed from a tap of the free-running tree about 2 ns (slow) ahead of the other registers, one leaf
+buffer for each line (flow/line_sync_clock.tcl), and the paths out of the second stage take the
+hold delay instead, where nothing bounds them. The sign-off's port-register skew check lists
+those first stages as registers clocked apart for pin timing. A line input that is also a chain's
+scan input reaches that chain's first scan data pin, which passes nothing in functional mode, so
+the core clock's launch is cut from those pins in the flow's SDC; timed at the core period it
+had stopped hold repair there at -0.62 ns. Endpoints that repair_timing still leaves under the
+hold margin get a delay cell at the pin, pass after pass, where their setup slack allows it
+(flow/hold_mend.tcl).
+
 The line outputs are timed as a three-cycle multicycle with a 4.0 ns output delay. A line clock
 toggles at most every 28 core cycles, and ``line_tx_data`` changes only in the cycle after
 ``line_tx_clk`` falls, never within three cycles of its rise. An assertion in line_port and a
@@ -403,12 +419,13 @@ gets a buffer of its own at its place (flow/clock_leaves.tcl).
 
 Antenna diodes need room in the rows, so they are placed at global route, before the decap
 fill described below, and again by the ECO stage on the detailed wires, with the decap taken
-out (818 diodes on run 7's route). The SRAMs' LEF gives their pins no antenna figures, so the flow's repair
-can't see a long wire into an SRAM input. A diode beside every SRAM input and every gate that an
-SRAM output drives (3,908 diodes) was tried in run 7, where global routing stalled at about 320
-tracks of overflow at the mouth of the channel between the receive-context SRAM and the first
-assembly buffer. Without the diodes it stalled there as well, so they were not the cause, but
-run 7 went on without them (runs/run7.rst).
+out (818 diodes on run 7's route). The SRAMs' LEF gives their pins no antenna figures, so neither
+the flow's repair nor the sign-off's check can see a long wire into an SRAM input, or a gate
+behind an SRAM output that only a higher metal joins to its driver. A stricter copy of the kit's
+antenna deck marked 12 such gates on run 8's GDS, 6 of them near an SRAM. So before global
+routing a diode goes beside every SRAM input and every gate that an SRAM output drives (3,908
+diodes, flow/sram_antenna.tcl). Run 7 tried that on a floorplan whose global route stalled at
+the channel mouths with or without the diodes; run 9 routed globally with them and no overflow.
 
 At 52% utilization about half of every row is free. Plain filler cells carry little Activ,
 GatPoly or Metal1, and the fill that the GDS adds stays outside the rows, so the kit's density
@@ -430,7 +447,9 @@ puts decap back into the free sites before the incremental detailed route, and w
 variant of its own. It runs twice (flow/run_eco.sh): the nets that a round changes have no
 wire parasitics in that round (a wire buffer of the first round in run 8, a sg13g2_buf_1, drove
 1,254 um into an SRAM address pin at 1.79 ns of slew), and rerouted nets can break the antenna
-rule again, so the second round repairs from the sign-off's parasitics of the first. The
+rule again, so the second round repairs from the sign-off's parasitics of the first. After its
+reroute the second round checks the antenna rule once more and, for each net that breaks it,
+adds a diode and routes again, up to three times (run 8's second round had left 4 such nets). The
 second round's database is the final one, from which the final report, the GDS and the
 hand-off views are made. The seal ring and the density fill are added to that GDS by
 scripts/finish_gds.py.
