@@ -2121,6 +2121,67 @@ module brodnica_ces_tb;
     reg_write(REG_IRQ_STATUS, 16'h0200);
   endtask
 
+  // One March C- alone at the nominal clock, bracketed by the figures bist_start_ns and
+  // bist_end_ns for its power. DONE is taken from irq_n rather than by polling, so that no
+  // SPI frame falls inside the window apart from the tail of the START frame.
+  task automatic bist_window(input int mem);
+    bit [15:0] value;
+    real period;
+    real written;
+    real window_start;
+    real window_end;
+    real limit;
+    int  words;
+    int  clocks;
+    bit  finished;
+
+    check(clock_scale == 1.0 && core_reset, "testbench: the BIST window needs the nominal clock and CORE_RESET");
+    period = core_period_ns;
+    words = (mem < MEM_RXCTX) ? 512 : 256;
+    reg_write(REG_IRQ_STATUS, 16'h03FF);
+    irq_enable(16'h0200);
+    check(irq_n === 1'b1, "irq_n low before the BIST window opens");
+
+    // The write lands at most 6 clocks after the frame's last SCLK edge, so the window opens
+    // on the first core edge after that.
+    reg_write(REG_BIST_CTRL, 16'(mem << 4) | 16'h0001);
+    written = spi.last_rise + 6.0 * period;
+    window_start = core_rise_at;
+    while (window_start - period > written) window_start -= period;
+    while (window_start <= written) window_start += period;
+    check(irq_n === 1'b1, $sformatf("irq_n low right after the START of SRAM %0d, before its March could end", mem));
+
+    // irq_n falls one clock after DONE has set IRQ_STATUS.BIST_DONE, so the window closes a
+    // clock before it
+    limit = window_start + real'(10 * words + 40) * period;
+    while (irq_n !== 1'b0 && $realtime < limit) @(irq_n or posedge utopia_clk);
+    finished = irq_n === 1'b0;
+    window_end = $realtime - period;
+    check(finished, $sformatf("BIST of SRAM %0d not done within %0d clocks of the window opening", mem, 10 * words + 40));
+    check(window_end > window_start,
+          $sformatf("BIST window of SRAM %0d is empty: it opens at %0.3f ns and closes at %0.3f ns",
+                    mem, window_start, window_end));
+    clocks = int'((window_end - window_start) / period);
+    check(clocks >= 10 * words && clocks <= 10 * words + 20,
+          $sformatf("BIST window of SRAM %0d holds %0d clocks, expected %0d to %0d for March C- of %0d words",
+                    mem, clocks, 10 * words, 10 * words + 20, words));
+
+    // outcome, after the window
+    reg_read(REG_BIST_CTRL, value);
+    check(value[2:0] == 3'b010, $sformatf("BIST of SRAM %0d ends with BIST_CTRL %04x, expected DONE alone", mem, value));
+    reg_expect(REG_BIST_RESULT, 16'h0000, $sformatf("BIST_RESULT after SRAM %0d", mem));
+    reg_read(REG_IRQ_STATUS, value);
+    check(value[IRQ_BIST_DONE], $sformatf("IRQ_STATUS %04x: no BIST_DONE after SRAM %0d", value, mem));
+    reg_write(REG_IRQ_STATUS, 16'h0200);
+    irq_enable(16'h0000);
+
+    if (finished && window_end > window_start) begin
+      note($sformatf("BIST window of SRAM %0d: %0d clocks", mem, clocks));
+      $display("FIGURE bist_start_ns %0d", longint'($floor(window_start)));
+      $display("FIGURE bist_end_ns %0d", longint'($ceil(window_end)));
+    end
+  endtask
+
   // Waits for the next falling edge of core_clk, found from the time of its last rise. The
   // bench waits on no core_clk event, which would cost simulation time on every edge.
   task automatic core_fall();
@@ -2720,8 +2781,11 @@ module brodnica_ces_tb;
     // receive context of circuit 5 disabled, for the misinserted cells below
     ind_write(MEM_RXCTX, 10, 64'h0);
 
-    // STATUS shows each side's own reset, not the state of the handshake
+    // u_ab[0] again, alone at the nominal clock, for the power of a BIST run
     clocks_nominal();
+    bist_window(MEM_AB0);
+
+    // STATUS shows each side's own reset, not the state of the handshake
     ctrl_write(16'h0001);
     reg_expect(REG_STATUS, 16'h0001, "STATUS with CORE_RESET alone after both");
     ctrl_write(16'h0000);
