@@ -10,6 +10,9 @@ patience = 4
 [vars]
 stage = "base_eco2"
 work = "build"
+power_test = "workload"
+power_from = "peak_start_ns"
+power_to = "peak_end_ns"
 
 [files]
 synth = "$work/flow/results/ihp-sg13g2/brodnica_ces/base/1_2_yosys.v"
@@ -105,11 +108,12 @@ name = [
 ]
 reason = "The output pads' Liberty capacitance limits (about 2 pF at the slow corner) lie below the 10 pF board load of the port budgets. Their delay tables reach 30 pF, so each pad pin is held to the range of its tables."
 
-# power from the workload run's peak window, after its configuration phase
+# power from the workload run's peak window, after its configuration phase; the BIST
+# figure takes -D power_test=control -D power_from=bist_start_ns -D power_to=bist_end_ns
 [power]
-workload = "test=workload"
-from_ns = "peak_start_ns"
-to_ns = "peak_end_ns"
+workload = "test=$power_test"
+from_ns = "$power_from"
+to_ns = "$power_to"
 
 # clock-domain crossings and asynchronous inputs
 
