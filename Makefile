@@ -5,6 +5,8 @@ CONFIG := signoff/brodnica_ces.toml
 FLOW_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base
 NUM_CORES ?= 8
 SIGNOFF_JOBS ?= 8
+# --record writes the run's figures to runs/signoff.csv for the record check
+SIGNOFF_FLAGS ?=
 
 .PHONY: test model-test fifo-test bench coverage mutants place early global-place global-checks global-early \
         trial-route model signoff handoff clean
@@ -130,7 +132,7 @@ handoff:
 signoff:
 	status=0; \
 	NUM_CORES=$(NUM_CORES) flow/run_full.sh || status=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
 	scripts/own_checks.sh build/signoff || status=1; \
 	exit $$status
 
