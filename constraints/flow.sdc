@@ -54,14 +54,7 @@ set_input_delay {*}$test_outside -add_delay -min 0.0 $scan_inputs
 # hold repair for shift then padded them past it (run 8: 13 delay cells from line_rx_clk[5],
 # 9.77 ns against 8.21 in the functional mode). Launched by the core clock as well, at no
 # delay, they are held to the bound here too; their hold on the core clock stays false.
-set line_inputs [get_ports {line_rx_clk[*] line_rx_data[*] line_rx_sync[*]}]
-set_input_delay -clock [get_clocks core_clk] -add_delay 0.0 $line_inputs
-
-# The core clock's launch above is for the functional bound alone. A line input that is also
-# a chain's scan input reaches that chain's first scan data pin, which passes nothing while
-# scan_en is low, so that path is timed on scan_clk only (the functional mode holds scan_en
-# at 0 by case analysis). Timed on the core clock, its setup slack stopped hold repair on
-# the scan input's branch (run 8's tree step: -0.62 ns at the first flop of chain 5).
-set_false_path -from [get_clocks core_clk] -through $line_inputs -to [get_pins -hierarchical */SCD]
+set_input_delay -clock [get_clocks core_clk] -add_delay 0.0 \
+  [get_ports {line_rx_clk[*] line_rx_data[*] line_rx_sync[*]}]
 
 source constraints/derate.sdc

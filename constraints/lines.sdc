@@ -11,6 +11,12 @@ set_max_delay -ignore_clock_latency 8.5734 -from $line_inputs -to [get_clocks co
 # That path carries data only while scan shifts; it is bounded here too, so that no
 # endpoint goes untimed.
 set_max_delay -ignore_clock_latency 8.5734 -from [get_ports {line_rx_data[7]}] -to [get_clocks utopia_clk]
+# A line input that is also a chain's scan input reaches the chain's first scan data pin,
+# which passes nothing while scan_en is low. The scan flops' arcs do not depend on scan_en, so
+# the timer times that pin in every mode. It is bounded by the scan period instead of the
+# synchronizers' bound, which it cannot meet together with shift hold at the fast corner
+# (run 9: 8.96 ns from line_rx_data[0] to the first flop of chain 0), and shift times it.
+set_max_delay -ignore_clock_latency 50.0 -from $line_inputs -to [get_pins -hierarchical */SCD]
 # Line inputs: no hold check on the functional clocks, because a synchronizer accepts an
 # arrival at any time. On the scan clock (the layout flow's merged mode) a line input is a
 # chain's scan input, whose hold is timed.
