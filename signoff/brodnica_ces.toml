@@ -71,8 +71,8 @@ load_ff = 10000
 # output pads into the board's 10 pF
 # line synchronizers clocked early
 [[timing.offset]]
-name = ["u_core.u_lines.g_line[*].u_port.u_sync_*.stage1_q"]
-reason = "The line inputs' first synchronizer stages are fed about 2 ns (slow corner) ahead of the register tree (flow/line_sync_clock.tcl). In scan capture the tester may change a line input at the clock edge, so fast-corner hold needs a data delay of about the clock's insertion delay, and at the end of the tree that delay broke the inputs' 8.5734 ns bound at the slow corner."
+name = ["u_core.u_lines.g_line[*].u_port.u_sync_*.stage1_q*", "u_core.u_lines.g_line[*].u_port.u_sync_*.q*"]
+reason = "Both stages of the line synchronizers are fed about 2 ns (slow corner) ahead of the register tree (flow/line_sync_clock.tcl), and with scan_en free in shift every scan flop is on a port path. In scan capture the tester may change a line input at the clock edge, so fast-corner hold needs a data delay of about the clock's insertion delay, and at the end of the tree that delay broke the inputs' 8.5734 ns bound at the slow corner."
 
 [[timing.macro_pin]]
 name = [
