@@ -72,6 +72,7 @@ remove_fillers
 # (flow/clock_leaves.tcl); the nets that change are routed again below
 source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
 buffer_far_clock_registers 200
+source $::env(PROJECT_DIR)/flow/line_sync_split.tcl
 
 # antenna repair on the detailed wires, as the flow does after detailed routing: a diode
 # beside each gate that check_antennas names, in the sites that the decap left free. The
@@ -91,7 +92,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # nets with new diodes, and 31 capacitances over it.
 repair_design -slew_margin 40 -cap_margin 30 -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.03 -verbose
+# The nets that the repair changes have only estimates, and run 9's second round read +0.031 ns
+# of hold that way and -0.032 ns at the sign-off, so hold is repaired to 0.1 ns.
+repair_timing -hold -hold_margin 0.1 -verbose
 report_slack "repaired, changed nets estimated"
 
 # Only new and resized cells move in legalisation: every other cell is locked for it, so

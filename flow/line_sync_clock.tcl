@@ -6,8 +6,10 @@
 # those flops were clocked 5.9 ns (slow) and 3.4 ns (fast) after the pad, and the delay cells
 # that fast-corner hold needs took the slow path 1.9 ns past the bound (run 8's tree step on
 # the placement of CI, RSZ-0064 at -0.77 ns). Both stages of every line synchronizer, one
-# leaf buffer for each line, are fed from a tap of the free-running tree about 2 ns ahead of
-# their present arrival; the paths out of the second stage take the hold repair instead.
+# leaf buffer for each synchronizer, are fed from a tap of the free-running tree about 2 ns
+# ahead of their present arrival; the paths out of the second stage take the hold repair
+# instead. Run 9 hung each line's six flops on one leaf, whose wire to flops 100 um apart gave
+# 420 ps of clock slew.
 
 source $::env(PROJECT_DIR)/flow/clock_taps.tcl
 
@@ -17,15 +19,15 @@ set lead 2.0
 set wire_delay_per_mm 0.6
 set fanout_limit 8
 
-# both stages of each line's three synchronizers (stage1_q and q)
+# both stages (stage1_q and q) of each line's three synchronizers
 array unset line_flops
 foreach inst [$block getInsts] {
-  if {[regexp {u_lines\.g_line\\?\[(\d+)\\?\]\.u_port\.u_sync_\w+\.(stage1_)?q\$} [$inst getName] -> line]} {
-    lappend line_flops($line) $inst
+  if {[regexp {u_lines\.g_line\\?\[(\d+)\\?\]\.u_port\.(u_sync_\w+)\.(stage1_)?q\$} [$inst getName] -> line sync]} {
+    lappend line_flops($line.$sync) $inst
   }
 }
-if {[array size line_flops] != 8} {
-  utl::error FLW 80 "Expected synchronizer flops on 8 lines, found [array size line_flops]"
+if {[array size line_flops] != 24} {
+  utl::error FLW 80 "Expected 24 line synchronizers, found [array size line_flops]"
 }
 
 # arrivals need timing brought up to date
@@ -34,7 +36,7 @@ estimate_parasitics -placement
 worst_slack -max
 
 # the tree's root net, from the first flop's clock pin up through buffers
-set first [lindex $line_flops(0) 0]
+set first [lindex $line_flops([lindex [array names line_flops] 0]) 0]
 set root_net [[$first findITerm CLK] getNet]
 while {1} {
   set driver [$root_net getFirstOutput]
@@ -52,13 +54,14 @@ foreach tap [free_clock_taps $root_net] {
 utl::info FLW 81 "[llength $taps] taps in the free-running tree below [$root_net getName]"
 
 set moved_nets {}
-foreach line [lsort -integer [array names line_flops]] {
-  set flops $line_flops($line)
-  if {[llength $flops] > $fanout_limit} {
-    utl::error FLW 82 "Line $line has [llength $flops] synchronizer flops, over the fanout limit"
+set leaf_index 0
+foreach sync [lsort [array names line_flops]] {
+  set flops $line_flops($sync)
+  if {[llength $flops] != 2} {
+    utl::error FLW 82 "Synchronizer $sync has [llength $flops] flops, expected 2"
   }
 
-  # centre and mean arrival of the line's flops
+  # centre and mean arrival of the synchronizer's flops
   set sum_x 0
   set sum_y 0
   set sum_arrival 0.0
@@ -76,11 +79,12 @@ foreach line [lsort -integer [array names line_flops]] {
 
   set best [nearest_clock_tap $taps $centre_x $centre_y $target $wire_delay_per_mm $fanout_limit]
   if {$best eq ""} {
-    utl::error FLW 83 "No tap for line $line"
+    utl::error FLW 83 "No tap for synchronizer $sync"
   }
 
-  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_leaf_$line]
-  set leaf_net [odb::dbNet_create $block line_sync_clk_leaf_${line}_clk]
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_leaf_$leaf_index]
+  set leaf_net [odb::dbNet_create $block line_sync_clk_leaf_${leaf_index}_clk]
+  incr leaf_index
   $leaf_net setSigType CLOCK
   [$leaf findITerm A] connect [lindex $best 0]
   [$leaf findITerm X] connect $leaf_net
@@ -92,8 +96,8 @@ foreach line [lsort -integer [array names line_flops]] {
   }
   $leaf setLocation $centre_x $centre_y
   $leaf setPlacementStatus PLACED
-  utl::info FLW 84 [format "line %d: %d flops at %.3f ns slow, tap %s at %.3f ns, %.0f um away" \
-    $line $count $arrival [[lindex $best 0] getName] [lindex $best 3] \
+  utl::info FLW 84 [format "%s: %d flops at %.3f ns slow, tap %s at %.3f ns, %.0f um away" \
+    $sync $count $arrival [[lindex $best 0] getName] [lindex $best 3] \
     [expr {(abs([lindex $best 1] - $centre_x) + abs([lindex $best 2] - $centre_y)) / double($dbu)}]]
 }
 
