@@ -171,12 +171,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Two edits for a database floorplanned before them, which change no signal route and
+# Three edits for a database floorplanned before them, which change no signal route and
 # nothing on a database that has them: signal port pins onto Metal5 (flow/port_pins.tcl),
-# and no overlapping TopVia1 arrays where the core grid meets an SRAM grid
-# (flow/pdn_topvia1.tcl; the floorplan makes the same edit from run 8 on).
+# no overlapping TopVia1 arrays where the core grid meets an SRAM grid
+# (flow/pdn_topvia1.tcl; the floorplan makes the same edit from run 8 on), and no Metal5
+# notch there (flow/pdn_notch.tcl, from run 10 on in the floorplan).
 source $::env(PROJECT_DIR)/flow/port_pins.tcl
 source $::env(PROJECT_DIR)/flow/pdn_topvia1.tcl
+source $::env(PROJECT_DIR)/flow/pdn_notch.tcl
+fill_metal5_notches
 
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc

@@ -176,4 +176,6 @@ add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
 source [file join [file dirname [info script]] pad_straps.tcl]
 source [file join [file dirname [info script]] pdn_topvia1.tcl]
+source [file join [file dirname [info script]] pdn_notch.tcl]
+fill_metal5_notches
 pdngen -reset

@@ -1,0 +1,59 @@
+# Metal5 notches where the SRAM grid meets a rail's via stack
+#
+# An SRAM grid's Metal5 stripe runs a few um past the macro's edge, and a rail of the same net
+# that ends at the macro's halo has a Metal5 landing in its via stack there. At run 9's outline
+# two such pairs lay 0.17 um apart, under Metal5's 0.21 um space (M5.b). Each gap between two
+# supply Metal5 shapes of one net that face each other closer than the rule is filled.
+
+proc fill_metal5_notches {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer Metal5]
+  set space [$layer getSpacing]
+  set filled 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    set boxes {}
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $layer} {
+          lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set fills {}
+    foreach first $boxes {
+      lassign $first ax0 ay0 ax1 ay1
+      foreach second $boxes {
+        lassign $second bx0 by0 bx1 by1
+        # second above first, overlapping in x
+        set x0 [expr {max($ax0, $bx0)}]
+        set x1 [expr {min($ax1, $bx1)}]
+        set gap [expr {$by0 - $ay1}]
+        if {$x1 > $x0 && $gap > 0 && $gap < $space} {
+          lappend fills [list $x0 $ay1 $x1 $by0]
+        }
+        # second to the right of first, overlapping in y
+        set y0 [expr {max($ay0, $by0)}]
+        set y1 [expr {min($ay1, $by1)}]
+        set gap [expr {$bx0 - $ax1}]
+        if {$y1 > $y0 && $gap > 0 && $gap < $space} {
+          lappend fills [list $ax1 $y0 $bx0 $y1]
+        }
+      }
+    }
+    if {$fills eq {}} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach box [lsort -unique $fills] {
+      odb::dbSBox_create $swire $layer {*}$box STRIPE
+      utl::info FLW 95 [format "%s: Metal5 notch filled at (%.2f, %.2f)" [$net getName] \
+        [expr {[lindex $box 0] / double([$block getDbUnitsPerMicron])}] \
+        [expr {[lindex $box 1] / double([$block getDbUnitsPerMicron])}]]
+      incr filled
+    }
+  }
+  utl::info FLW 96 "$filled Metal5 notches filled"
+}
