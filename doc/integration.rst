@@ -125,9 +125,8 @@ its last rising edge. We bring the chip up in this order:
 #. Run BIST on all 12 SRAMs (see Memory BIST). A passing test also leaves every word of its SRAM
    at zero, which clears every RX_ENABLE, TX_ENABLE and VALID bit that power-up left behind.
 #. Write CR_GAIN (0x38). The RTL resets it to 0x001A (KP_SHIFT 10, KI_SHIFT 1), the gain with
-   which the reference model locks SRTS and adaptive loops on DS1 and E1. Run 8's netlist was
-   built before that change and resets to 0x0084, which does not lock, so we write the gain
-   explicitly in every bring-up.
+   which the reference model locks SRTS and adaptive loops on DS1 and E1 (run 9's netlist has
+   it). Software writes CR_GAIN only to trade lock time against wander.
 #. For each line, write LINE_FREQ_HI and LINE_FREQ_LO (0x047E and 0xB360 for E1 after reset,
    0x0363 and 0x853B for DS1), LINE_DELAY, and LINE_CFG with E1, STRUCTURED, REF_CIRCUIT and
    ENABLE. LOOP_ENABLE is set after CR_GAIN.
@@ -286,9 +285,9 @@ In shift the chain inputs may change from 0 to 20 ns after ``core_clk`` rises at
 chain outputs are valid from 30 ns after a rising edge until the next one (20 ns of input and
 output delay on a 50 ns clock, constraints/scan.sdc). Run 8's shift mode had +1.47 ns of setup
 slack at the slow corner and +0.028 ns of hold slack at the fast corner, and its shift simulation
-(tests/scan) passed through all eight chains of the final netlist. Capture is timed only in the
-layout flow's merged mode (constraints/flow.sdc, scan_clk at 50 ns), because none of the
-sign-off's modes times the capture paths, and run 8's scan simulation covered shift alone.
+(tests/scan) passed through all eight chains of the final netlist. From run 9 the sign-off's
+shift mode leaves scan_en free, so it times capture as well as shift, and tests/scan runs two
+capture patterns after the shift.
 
 Memory BIST
 -----------
@@ -488,9 +487,7 @@ Liberty models.
 Open points
 -----------
 
-* The design is not signed off. Run 8's second ECO round leaves 4 antenna nets and Metal2 fill
-  density in two windows open.
-* Scan capture is not timed in any sign-off mode, and run 8's scan simulation covered shift alone.
+* The design is not signed off (README, Status).
 * The IOVDD and IOVSS currents are not analysed.
-* Run 8's netlist resets CR_GAIN to 0x0084, the RTL to 0x001A.
-* The pin list comes from run 8's outline and is regenerated from the next final database.
+* The figures of this note come from run 8's database at the earlier outline. The pin list and
+  these figures are regenerated from the next signed-off database.
