@@ -32,3 +32,9 @@ run8_new_grid,6cd2006,detailed route,55074,,,,0 tracks,0,,
 run8_new_grid,eb95139,sign-off of the first ECO round (every mode and corner),55074,-1.635,-10.33,0.008,,M2Fil.h 2,1562227,
 run8_new_grid,9bf1f40,sign-off timing of the second ECO round (every mode and corner),55074,0.021,0,0.028,,,,53.33
 run8_new_grid,b75200f,whole sign-off of the second ECO round (SIGNOFF OPEN: antenna 4 nets and M2Fil.h 2 windows),55074,0.021,0,0.028,,M2Fil.h 2,1563102,53.33
+run9_closure,42380a4,placement (checks pass),55096,-4.571,-2376.966,-0.705,,,,47.87
+run9_closure,42380a4,clock tree and repair (flow's estimate),55096,-0.92,,-0.01,,,,
+run9_closure,42380a4,global route,55096,,,,0 tracks,,,
+run9_closure,42380a4,detailed route,55096,,,,,0,,
+run9_closure,9a54369,whole sign-off of the second ECO round (SIGNOFF FAIL: drc M5.b 2; slack; clocks),55096,-0.741,-0.741,-0.032,,M5.b 2,1619249,52.78
+run9_closure,88cf3fa,sign-off timing of the same database with the scan data pin bound,55096,0.428,0,-0.032,,,,52.78
