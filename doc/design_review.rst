@@ -104,7 +104,10 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - medium
      - BIST tests one SRAM at a time, only while CTRL.CORE_RESET holds the datapath.
      - bench ``test=workload`` and ``test=control`` (BIST of every SRAM, refused without
-       CORE_RESET); BIST power beside the workload's (not run yet)
+       CORE_RESET); the control run marks one March C- of a 512 x 64 SRAM run alone
+       (bist_start_ns, bist_end_ns), whose power the sign-off gives with the power variables
+       set: 151.9 mW against the workload's 108.4 mW on run 9, IR drop 0.36% (runs/run9.rst);
+       above the grid's 1.25 times the workload, so still open
    * - R13
      - The size ceiling of 64,000 cells is three times the 32,000 estimate.
      - low

@@ -209,3 +209,39 @@ limit at the workload's power (70% at 1.25 times it):
    worst: VSS Metal1 followpin at (2050.03 740.88)-(2050.39 740.88), 25.1% of the limit, 31.4% at 1.25 times the power
 
 runs/run9_ir_vdd_flow.png is the flow's own VDD drop map of the final database.
+
+BIST power (finding R12)
+------------------------
+
+``signoff run -D power_test=control -D power_from=bist_start_ns -D power_to=bist_end_ns --only
+power,ir`` on the same database (out build/so-r9-bist-power): the control run's window of one
+March C- of a 512 x 64 SRAM alone at the nominal clock (5,129 core clocks) draws **151.9 mW** at
+the typical corner, against 108.4 mW in the workload's peak window, and drops VSS 0.362% (4.34
+mV) and VDD 0.350% (4.20 mV), under the 1.6% bar. It is 1.40 times the workload's power, over
+the 1.25 times that the grid is sized for, though the drop stays a quarter of the bar. By the
+sign-off's per-instance figures (power/instances.tsv of each run):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - BIST window (mW)
+     - Workload peak (mW)
+   * - clock buffers
+     - 78.1
+     - 59.5
+   * - flops
+     - 50.0
+     - 39.1
+   * - SRAMs
+     - 17.9
+     - 0.2
+   * - other logic, gates, delay cells, pads
+     - 5.9
+     - 9.6
+
+The clock network and the flops take most of the difference: in the BIST window the datapath
+is held in CORE_RESET, and its clocks are not gated off. The SRAMs' 0.2 mW under the workload,
+where the jitter buffers are read and written continuously, looks too low beside their 17.9 mW
+under BIST, and was not looked into; the SRAM views' power tables may count only some of the
+pins.
