@@ -240,8 +240,9 @@ sign-off's per-instance figures (power/instances.tsv of each run):
      - 5.9
      - 9.6
 
-The clock network and the flops take most of the difference: in the BIST window the datapath
-is held in CORE_RESET, and its clocks are not gated off. The SRAMs' 0.2 mW under the workload,
+The clock network and the flops take most of the difference, although the datapath is held in
+CORE_RESET during the window; why its clocks switch more then than under the workload was not
+looked into. The SRAMs' 0.2 mW under the workload,
 where the jitter buffers are read and written continuously, looks too low beside their 17.9 mW
 under BIST, and was not looked into; the SRAM views' power tables may count only some of the
 pins.

@@ -21,7 +21,7 @@ its whole sign-off at commit 9a54369 (`signoff run --record -j 12`, out build/si
 below). Each of the three has a fix committed since, and run 9's database judged with the present
 configuration still misses one hold endpoint by 32 ps, 9 clock pins' slew and the two Metal5
 markers, which stand in signoff/pending. The next run of `make signoff` from a clean checkout
-decides..
+decides.
 
 Closed by run 9, each against run 8:
 
@@ -29,7 +29,8 @@ Closed by run 9, each against run 8:
   antenna deck finds 2 gates at a ratio of 200.7 at most, none near an SRAM (run 8: 12 gates,
   8 over 220, up to 455.5);
 * Metal2 density: every 800 um window at 30.10% or more (run 8: 24.0% in two windows);
-* hold after the tree step: -0.01 ns (run 8's tree step on the same netlist: -0.82 ns);
+* hold after the tree step: -0.01 ns at the flow's estimate, one endpoint's worth (run 8's tree
+  step on the same netlist: -0.82 ns on 43 endpoints);
 * scan capture: timed in the shift mode and simulated (two patterns, 23,260 captured bits
   compared with an evaluation of the netlist).
 
@@ -44,7 +45,7 @@ Open, with the fix that follows each (committed after run 9 unless said otherwis
 * DRC M5.b: 2 markers at the west SRAM stack, where an SRAM grid's VDD Metal5 stripe ends
   0.17 um from a VDD rail's via-stack landing. flow/pdn_notch.tcl fills such notches after the
   grid and in the ECO; on run 9's database it fills exactly those two.
-* Setup in func and bist at the slow corner, -0.741 ns from ``line_rx_data[0]`` to the first
+* Setup in func and bist at the slow corner, -0.741 ns from `line_rx_data[0]` to the first
   scan data pin of chain 0, under the line inputs' 8.5734 ns bound. That pin passes nothing in
   functional mode, but the scan flops' arcs ignore scan_en. constraints/lines.sdc now bounds the
   line inputs' paths to scan data pins by the scan period, and on run 9's database setup then
