@@ -246,3 +246,54 @@ looked into. The SRAMs' 0.2 mW under the workload,
 where the jitter buffers are read and written continuously, looks too low beside their 17.9 mW
 under BIST, and was not looked into; the SRAM views' power tables may count only some of the
 pins.
+
+Worst paths
+-----------
+
+The worst setup path at the slow corner and the worst hold path at the fast corner in each mode,
+from the whole sign-off's timing reports (timing/MODE/CORNER), times in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Startpoint
+     - Endpoint
+     - Arrival
+     - Required
+     - Slack
+   * - func, setup
+     - ``line_rx_data[0]``
+     - ``u_core.u_rx.g_jb[0].u_jb/mem_wmask_q[0]`` (scan data pin)
+     - 8.956
+     - 8.214
+     - -0.741
+   * - func, hold
+     - ``u_core.u_rx.g_stack[1].u_stack.write_data[54]``
+     - ``u_core.u_rx.g_jb[5].u_jb/mem_wdata_q[54]``
+     - 1.816
+     - 1.848
+     - -0.032
+   * - shift, setup
+     - ``rst_n``
+     - the clock gate of ``u_core.u_rx.g_jb[0].u_playout.u_cache_gate``
+     - 6.606
+     - 8.370
+     - +1.764
+   * - shift, hold
+     - ``u_core.u_rx.g_stack[1].u_stack.write_data[54]``
+     - ``u_core.u_rx.g_jb[5].u_jb/mem_wdata_q[54]``
+     - 1.816
+     - 1.848
+     - -0.032
+   * - bist, setup and hold
+     - as in func
+     -
+     -
+     -
+     -
+
+With the scan data pin bound of commit 0444e9b (out build/so-r9-fix), the worst setup path in
+func and bist at the slow corner is the NCO's one-cycle loop of line 1
+(``u_core.u_lines.g_line[1].u_nco.frequency_q[1]`` to ``phase_q[31]``): 10.957 ns against 11.385 ns,
++0.428 ns.
