@@ -161,7 +161,7 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit e71693b it passed in 707 s with a place-and-route run sharing the machine.
+On commit 3889e36 it passed in 767 s with an ECO run sharing the machine (2,848 s before).
 
 Other targets: `make model` runs the Murphi models (outside CI), `make place` and `make early`
 the flow through detailed placement and the early sign-off on it, `make trial-route` a trial
