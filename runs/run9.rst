@@ -242,10 +242,49 @@ sign-off's per-instance figures (power/instances.tsv of each run):
 
 The clock network and the flops take most of the difference, although the datapath is held in
 CORE_RESET during the window; why its clocks switch more then than under the workload was not
-looked into. The SRAMs' 0.2 mW under the workload,
-where the jitter buffers are read and written continuously, looks too low beside their 17.9 mW
-under BIST, and was not looked into; the SRAM views' power tables may count only some of the
-pins.
+looked into.
+
+The SRAMs' 0.2 mW under the workload is too low, and the cause is in the power analysis, not in
+the activity. The SRAM views price an access on A_CLK under conditions such as
+``A_MEN & A_WEN & !A_REN`` (80.0 pJ for a 512 x 64 write) and ``A_MEN & !A_WEN & A_REN`` (68.9 pJ
+for a read), and the sign-off evaluates each condition from the pins' probabilities as if they
+were independent. Here A_REN is ``mem_en_q & ~mem_we_q``, so a write or read state comes out at
+a small fraction of its real rate. ``scripts/sram_access_power.py`` counts the accesses from the
+wrappers' enable and write-enable registers in the same activity file and prices them with the
+same views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Accesses per second
+     - Counted (uW)
+     - Sign-off's internal power (uW)
+   * - receive context (256 x 64)
+     - 4.89 M
+     - 243.3
+     - 74.7
+   * - assembly buffers 0 and 1 (512 x 64)
+     - 3.19 M, 2.42 M
+     - 241.9, 183.9
+     - 67.2, 49.6
+   * - timeslot map (256 x 16)
+     - 4.03 M
+     - 57.2
+     - 6.1
+   * - eight jitter buffers (512 x 64)
+     - 0.03 M to 0.54 M each
+     - 157.9 in all
+     - 21.3 in all
+   * - all twelve
+     -
+     - **884**
+     - 219
+
+The workload's power is therefore about 0.67 mW (0.6%) above the sign-off's 108.4 mW. It moves
+the drop and current-density figures by the same 0.6% and changes no verdict. The BIST
+window's 17.9 mW for the SRAMs comes from the same evaluation on the A_BIST pins and was not
+recounted.
 
 Worst paths
 -----------
