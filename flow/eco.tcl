@@ -91,7 +91,17 @@ set_dont_use $::env(DONT_USE_CELLS)
 # and run 7's ECO left 29 slews up to 19% over the limit (2.98 ns against 2.51), most on
 # nets with new diodes, and 31 capacitances over it.
 repair_design -slew_margin 40 -cap_margin 30 -verbose
-repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+
+# The last round (ECO_STRIP_CHAINS=1) removes the repair's buffer chains first and then
+# repairs setup without buffering, which is what strings them.
+set setup_flags {}
+if {[info exists ::env(ECO_STRIP_CHAINS)] && $::env(ECO_STRIP_CHAINS)} {
+  source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
+  remove_rebuffer_chains 4
+  report_slack "buffer chains removed"
+  set setup_flags -skip_buffering
+}
+repair_timing -setup {*}$setup_flags -setup_margin 0.02 -repair_tns 100 -verbose
 # The nets that the repair changes have only estimates, and run 9's second round read +0.031 ns
 # of hold that way and -0.032 ns at the sign-off, so hold is repaired to 0.1 ns.
 repair_timing -hold -hold_margin 0.1 -verbose
