@@ -65,7 +65,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The last round (ECO_STRIP_CHAINS=1) removes the repair's buffer chains first.
+set strip_chains [expr {[info exists ::env(ECO_STRIP_CHAINS)] && $::env(ECO_STRIP_CHAINS)}]
+set chain_loads {}
+source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
+if {$strip_chains} {
+  set chain_loads [remove_rebuffer_chains 4]
+}
+
 global_route -start_incremental
+mark_chain_loads $chain_loads
 remove_fillers
 
 # registers far from their clock net's driver get a clock buffer of their own
@@ -92,13 +101,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 # nets with new diodes, and 31 capacitances over it.
 repair_design -slew_margin 40 -cap_margin 30 -verbose
 
-# The last round (ECO_STRIP_CHAINS=1) removes the repair's buffer chains first and then
-# repairs setup without buffering, which is what strings them.
+# The last round repairs setup without buffering, which is what strings the chains.
 set setup_flags {}
-if {[info exists ::env(ECO_STRIP_CHAINS)] && $::env(ECO_STRIP_CHAINS)} {
-  source $::env(PROJECT_DIR)/flow/rebuffer_chains.tcl
-  remove_rebuffer_chains 4
-  report_slack "buffer chains removed"
+if {$strip_chains} {
   set setup_flags -skip_buffering
 }
 repair_timing -setup {*}$setup_flags -setup_margin 0.02 -repair_tns 100 -verbose

@@ -47,11 +47,40 @@ proc rebuffer_chains {min_length} {
   return $members
 }
 
-# remove_buffers with no argument strips every buffer, the clock tree too
+# remove_buffers with no argument strips every buffer, the clock tree too. It stops with
+# GRT-0703 inside an incremental global route, so it runs before one, and the loads that each
+# chain drove are given back as {instance pin} for mark_chain_loads.
 proc remove_rebuffer_chains {min_length} {
+  set block [ord::get_db_block]
   set members [rebuffer_chains $min_length]
+  set loads {}
+  set member_set [dict create]
+  foreach name $members {
+    dict set member_set $name 1
+  }
+  foreach name $members {
+    foreach iterm [[[[$block findInst $name] findITerm X] getNet] getITerms] {
+      set load [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && ![dict exists $member_set $load]} {
+        lappend loads [list $load [[$iterm getMTerm] getName]]
+      }
+    }
+  }
   utl::info FLW 96 "[llength $members] buffers in rebuffer chains of $min_length or more removed"
   if {[llength $members] > 0} {
     remove_buffers {*}$members
+  }
+  return $loads
+}
+
+# Inside the incremental global route, so that the nets that the chains left get new guides
+proc mark_chain_loads {loads} {
+  set block [ord::get_db_block]
+  foreach load $loads {
+    lassign $load inst_name pin_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    set net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
   }
 }
