@@ -2,8 +2,8 @@
 # Brodnica-CES from RTL to the finished GDS
 #
 # Placement and its checks (flow/run_to_place.sh), then the clock tree, routing, fill and
-# the final database, two rounds of the timing ECO (flow/run_eco.sh: variants base_eco and
-# base_eco2), then the seal ring and density fill (scripts/finish_gds.py).
+# the final database, three rounds of the timing ECO (flow/run_eco.sh: variants base_eco,
+# base_eco2 and base_eco3), then the seal ring and density fill (scripts/finish_gds.py).
 # A failed placement check is reported and the run goes on, so that the sign-off sees
 # every miss; a failed flow step stops it.
 #
@@ -29,14 +29,16 @@ fi
 set -e
 "${orfs[@]}" finish
 
-# Two rounds of the timing ECO (flow/eco.tcl) on the routed database, each a variant of its
-# own: the first repairs from the routed database's parasitics, the second from the first's,
-# where the nets that the first changed had only estimates (run 8: after one round 21
-# antenna nets, slew over the limit on 10 pins and 3 capacitances; after two, no slack,
-# slew or capacitance miss and 4 antenna nets). The finished GDS of the second round is
-# build/final_${variant}_eco2/brodnica_ces.gds.
+# Three rounds of the timing ECO (flow/eco.tcl) on the routed database, each a variant of
+# its own: the first repairs from the routed database's parasitics, the second from the
+# first's, where the nets that the first changed had only estimates (run 8: after one round
+# 21 antenna nets, slew over the limit on 10 pins and 3 capacitances; after two, no slack,
+# slew or capacitance miss and 4 antenna nets). The third strips the repair's buffer chains
+# and repairs without buffering (run 10: -0.148 ns after two rounds, behind a chain of 50).
+# The finished GDS of the third round is build/final_${variant}_eco3/brodnica_ces.gds.
 ECO_ANTENNA_ROUNDS=0 flow/run_eco.sh "$variant" "${variant}_eco" none
-flow/run_eco.sh "${variant}_eco" "${variant}_eco2"
+flow/run_eco.sh "${variant}_eco" "${variant}_eco2" none
+ECO_STRIP_CHAINS=1 flow/run_eco.sh "${variant}_eco2" "${variant}_eco3"
 
 if [ "$place_status" -ne 0 ]; then
   echo "placement checks failed (see above); the flow went on to GDS"
