@@ -170,3 +170,98 @@ Whole sign-off of the second round
 as build/signoff_eco2), with the setup miss on the pending list. Verdict **SIGNOFF OPEN**: 28
 passed; open: slack (setup -0.148 ns in func and bist at the slow corner, the chain above).
 Every other check passed, drc and lvs among them: the Metal5 markers of run 9 are gone.
+
+Whole sign-off of the third round
+---------------------------------
+
+``signoff run --record -j 14`` at 406aa69 on base_eco3 and its finished GDS (06:41 to 07:59, out
+build/signoff), with only the SRAM power's tool row on the pending list. Verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS brodnica_ces: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are in runs/signoff.csv. Power 108.3 mW, coverage 98.6% of lines and 97.0% of
+branches, mutants 90% and 85% (control), utilization 51.69% over the whole core, 6,001,073 um of
+wire and 601,161 vias.
+
+The worst path of each mode, by the sign-off's slack items (slow corner for setup, fast for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, check
+     - Startpoint
+     - Endpoint
+     - Slack (ns)
+   * - func and bist, setup
+     - ``u_core.u_lines.g_line[1].u_nco.phase_q[2]``
+     - ``u_core.u_lines.g_line[1].u_nco.phase_q[31]``
+     - +0.404
+   * - func and bist, hold
+     - ``u_core.u_lines.g_line[5].u_port.u_sync_clk.q``
+     - ``u_core.u_rx.g_jb[5].u_jb/mem_wmask_q[40]`` (scan data pin)
+     - +0.093
+   * - shift, setup
+     - ``rst_n``
+     - ``u_core.u_regs.g_line[7].u_cfg_gate.u_cell/SCE``
+     - +2.867
+   * - shift, hold
+     - ``u_core.u_lines.g_line[5].u_port.u_sync_clk.q``
+     - ``u_core.u_rx.g_jb[5].u_jb/mem_wmask_q[40]`` (scan data pin)
+     - +0.093
+
+Own checks
+----------
+
+On base_eco3 (build/own_checks3, the same scripts as ``scripts/own_checks.sh``): all pass.
+
+* scan: 8 chains shifted (longest 1,623 flops); capture, 2 patterns, 23,260 captured bits, 0
+  wrong, 1,440 left out for an unknown expectation (SRAM read data);
+* reset four-state check: pass;
+* floorplan: 52.72% (51.69% over the whole core) against 52% +-1 point;
+* current density: below.
+
+IR drop and current density
+---------------------------
+
+The sign-off's static drop at the workload's power, fed at the four core supply pads of each net
+(1.6% is 2% at 1.25 times the power):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop at the workload's power
+     - At 1.25 times it
+     - Worst at
+   * - VSS
+     - 0.289% (3.47 mV)
+     - 0.361%
+     - clkbuf_8_29_0_core_core_clk_regs (1613.52, 892.47)
+   * - VDD
+     - 0.284% (3.41 mV)
+     - 0.355%
+     - clkbuf_leaf_1461_core_core_clk_regs (1639.44, 881.25)
+
+``scripts/check_current_density.py`` on the sign-off's IR results (56% of the LEF's DC limit at
+the workload's power is 70% at 1.25 times it):
+
+.. code-block:: text
+
+   VDD feed points carry 87.6 mA in all (17.5 to 25.5 mA a pad)
+   VSS feed points carry 87.6 mA in all (20.5 to 23.7 mA a pad)
+   worst: VSS Metal1 followpin at (2057.11 740.88)-(2057.54 740.88), 23.8% of the limit, 29.7% at 1.25 times the power
+
+Cell and macro pin shapes are listed but not judged by the script; the highest is a cell's Metal1
+pin at 47.7%. runs/run10_ir_vdd_flow.png is the flow's own VDD drop view of the final database,
+fed at the flow's points. The BIST window's power was not measured again on run 10 (run 9:
+151.9 mW, drop 0.36%). ``scripts/sram_access_power.py`` on this sign-off's activity gives the
+same 0.884 mW of SRAM access power against the check's 0.219 mW.
+
+Hand-off
+--------
+
+``make handoff RUN="run 10"`` (156 s) wrote the views into build/handoff and read the netlist,
+SPEF and SDC back into OpenSTA: all 18 worst slacks equal the sign-off's to the picosecond. It
+regenerated doc/pin_list.rst, whose 88 pads agree with the interface's pin table.

@@ -6,119 +6,114 @@ a UTOPIA Level 1 port in each direction, and plays received cells back onto the 
 their clocks recovered by a per-line NCO. Software configures it over SPI. The chip is built flat
 in IHP SG13G2 at 116.64 MHz, with 12 SRAMs and 88 pads, in a 3,289.44 um square die.
 
-![Layout](runs/run9_routed.png)
+![Layout](runs/run10_routed.png)
 
-The picture is the flow's routing view of run 9's final database (runs/run9.rst): the two SRAM
+The picture is the flow's routing view of run 10's final database (runs/run10.rst): the two SRAM
 stacks 40 um in from the west and east core edges, the logic in the centre column and in the
 channels between the SRAMs, the empty keep-out at the northeast corner, and the pad ring.
 
 ## Status
 
-The design is **not signed off**. Run 9 (runs/run9.rst) built the chip at its final outline from
-a clean checkout to the finished GDS in 2 h 58 min (flow of commit 42380a4, fill of 8b2c7dc), and
-its whole sign-off at commit 9a54369 (`signoff run --record -j 12`, out build/signoff) says
-**SIGNOFF FAIL**: 26 checks pass and three fail, each on one or two items (drc, slack, clocks;
-below). Each of the three has a fix committed since, and run 9's database judged with the present
-configuration still misses one hold endpoint by 32 ps, 9 clock pins' slew and the two Metal5
-markers, which stand in signoff/pending. The next run of `make signoff` from a clean checkout
-decides.
+The chip is **signed off**: release 1.0. The whole sign-off of run 10's final database (third
+ECO round, variant base_eco3) at commit 406aa69 (`signoff run --record -j 14`, 06:41 to 07:59,
+out build/signoff) says **SIGNOFF PASS brodnica_ces: 29 passed**, and the project's own checks
+all pass on the same database (scan shift and capture, four-state reset, current density,
+floorplan). signoff/pending holds one row of the project's own, a tool row for the SRAM access
+power (below), which the sign-off does not judge; `signoff run --release` was not run, since
+that row is open.
 
-Closed by run 9, each against run 8:
+Run 10 built the chip from a clean checkout at commit 7528fa0 to the finished GDS in 3 h 10 min,
+with two ECO rounds. The whole sign-off of that database (`signoff run --record -j 8` at
+b29b13a) said **SIGNOFF OPEN**: 28 checks pass, and slack stays open on one endpoint, -0.148 ns
+at the slow corner behind a chain of 50 buffers that the tree step's repair had strung on an NCO
+adder. A third ECO round that strips such chains (`ECO_STRIP_CHAINS=1`, flow/rebuffer_chains.tcl)
+took setup to +0.404 ns and hold to +0.093 ns, and is part of `flow/run_full.sh` since commit
+406aa69; with the variable unset the ECO script repeats the first two rounds exactly.
 
-* antennas: none by the sign-off's check (run 8: 4 nets), and the stricter copy of the kit's
-  antenna deck finds 2 gates at a ratio of 200.7 at most, none near an SRAM (run 8: 12 gates,
-  8 over 220, up to 455.5);
-* Metal2 density: every 800 um window at 30.10% or more (run 8: 24.0% in two windows);
-* hold after the tree step: -0.01 ns at the flow's estimate, one endpoint's worth (run 8's tree
-  step on the same netlist: -0.82 ns on 43 endpoints);
-* scan capture: timed in the shift mode and simulated (two patterns, 23,260 captured bits
-  compared with an evaluation of the netlist).
+Closed by run 10, each against run 9: hold (+0.093 ns, run 9 -0.032 ns), clock-pin slew (81.4 ps
+at most against 150 ps, run 9 419.66 ps), the Metal5 notches at the SRAM grids (drc passes), the
+scan data pins' bound (setup passes in func and bist) and the clock check's register list.
 
-Open, with the fix that follows each (committed after run 9 unless said otherwise):
+Open:
 
-* Hold: -0.032 ns on one endpoint in func, shift and bist at the fast corner (a jitter-buffer
-  write-data register). The second ECO round repaired it to +0.031 ns with its changed nets
-  estimated, and the reroute took it below. flow/eco.tcl now repairs hold to 0.1 ns.
-* Clock-pin slew: 419.66 ps on 9 line synchronizer flops against 150 ps at the typical corner.
-  Each line's six synchronizer flops hung on one early leaf buffer. The tree step now gives
-  each synchronizer its own leaf, and the ECO splits shared leaves (flow/line_sync_split.tcl).
-* DRC M5.b: 2 markers at the west SRAM stack, where an SRAM grid's VDD Metal5 stripe ends
-  0.17 um from a VDD rail's via-stack landing. flow/pdn_notch.tcl fills such notches after the
-  grid and in the ECO; on run 9's database it fills exactly those two.
-* Setup in func and bist at the slow corner, -0.741 ns from `line_rx_data[0]` to the first
-  scan data pin of chain 0, under the line inputs' 8.5734 ns bound. That pin passes nothing in
-  functional mode, but the scan flops' arcs ignore scan_en. constraints/lines.sdc now bounds the
-  line inputs' paths to scan data pins by the scan period, and on run 9's database setup then
-  passes in every mode and corner (+0.428 ns, func and bist, slow).
-* Clock check configuration: the list of registers clocked apart for pin timing matched no
-  register in run 9's sign-off. With the netlist's names and both synchronizer stages listed,
-  port skew passes on run 9's database and the slew items above are what is left of the check.
-* A third ECO round on run 9's database with the fixes above was started in the last hour and
-  had not finished when this landed; its result is not recorded.
-* The bench's four runs take 162 s in the sign-off against the 40 s aim, since the workload now
-  runs 29.7 ms of chip time (adaptive loop updates every 128 frames, finding S1 in real time).
+* The tree step is not clean. It ends at setup -3.72 ns and hold -0.19 ns at the flow's
+  estimate, and the ECO rounds close both. Trials on run 10's placement (runs/run10.rst) found
+  the causes: one synchronizer clocked too late for its input's hold window, hold delay cells
+  legalised up to 240 um from where the repair put them, and the repair's buffer chains. Their
+  fixes take the tree step to -0.58 ns and +0.05 ns and wait for the next clean run.
+* The SRAMs' access power is understated by the sign-off's power check, which treats their
+  enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 9's
+  activity), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
+  `scripts/sram_access_power.py` in its place.
+* BIST draws 151.9 mW in its window against the workload's 108.4 mW (run 9), 1.40 times the
+  workload, while the grid is sized for 1.25 times. The drop then is 0.36%, a quarter of the
+  bar, and the current density scales to about 35% of the LEF limit against 70%.
+* Metal4's lowest density window is 25.41% against 25%.
+* The bench's four runs take 128 s of simulation in the sign-off against a 40 s aim.
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 
 ## Targets and measured figures
 
+Figures from run 10's third ECO round (variant base_eco3) unless a row says otherwise.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns); placed worst slack no worse than -0.43 ns | placed WNS -4.571 ns (func, matched estimates); after the tree +0.006 ns before the last legalisation, -0.92 ns after it (flow's estimate) | run 9 |
-| routed timing, every mode and corner | no negative slack | setup -0.741 ns (func and bist, slow, one scan data pin under the line inputs' bound; +0.428 ns with the present constraints), hold -0.032 ns (fast, one endpoint) | run 9, sign-off slack |
-| hold after the tree step | none negative | -0.01 ns (run 8's tree step: -0.82 ns) | run 9 |
-| cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 9 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.78% (51.75% over the whole core) | run 9, `scripts/check_floorplan.py` |
-| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 9, sign-off goals |
+| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.404 (func and bist; shift +2.089) ns (worst of func, shift and bist) | run 10, sign-off slack |
+| routed hold, every mode and corner | no negative slack | +0.093 (fast corner, func, shift and bist) ns | run 10, sign-off slack |
+| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 10, placement checks |
+| cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 10 |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.72% (51.69% over the whole core) | run 10, `scripts/check_floorplan.py` and sign-off |
+| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 10, sign-off goals |
 | rx cell cycles | at most 64 | 57 | bench workload run |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 9's sign-off |
-| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 9's sign-off |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VSS 0.289% (3.47 mV), VDD 0.284% (3.41 mV), fed at the core supply pads | run 9, sign-off ir |
-| power | (workload's peak window, typical corner) | 108.4 mW, all eight loops updating inside the window | run 9, sign-off power |
-| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 25.1% on a VSS Metal1 rail (31.4% at 1.25 times the power); pad connections and feed points carry 17.4 to 25.6 mA a pad | run 9, `scripts/check_current_density.py` |
-| detailed-route violations | none | 0 after the route and after each ECO round | run 9 |
-| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 9 |
-| DRC, LVS | clean | LVS clean (26 of 26); density deck clean (Metal2 lowest window 30.10%); main deck 2 M5.b markers | run 9, sign-off |
-| antennas | clean | 0 nets by the sign-off's check; stricter deck 2 gates at 200.7 at most | run 9 |
-| clock-pin slew | 150 ps (typical corner) | 419.66 ps on 9 line synchronizer pins (run 8: 76 ps) | run 9, sign-off clocks with the present configuration |
-| scan shift and capture, all eight chains | pass | pass on base_eco2's netlist: 8 chains shifted (longest 1,623 flops); 2 capture patterns, 23,260 captured bits, 0 wrong | run 9, `tests/scan` |
-| no unknown control output after reset | pass | pass on base_eco2's netlist | run 9, `tests/xcheck` |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 10's sign-off |
+| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 10's sign-off |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VSS 0.289% (3.47 mV), VDD 0.284% (3.41 mV), fed at the core supply pads; 0.361% and 0.355% at 1.25 times the power | run 10, sign-off ir |
+| power | (workload's peak window, typical corner) | 108.3 mW, all eight loops updating inside the window | run 10, sign-off power |
+| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 23.8% on a VSS Metal1 rail (29.7% at 1.25 times the power); pad connections carry 17.5 to 25.5 mA a pad | run 10, `scripts/check_current_density.py` |
+| detailed-route violations | none | 0 after the route and after each ECO round | run 10 |
+| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 10 |
+| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 10, sign-off |
+| antennas | clean | 0 nets by the sign-off's check | run 10 |
+| clock-pin slew | 150 ps (typical corner) | 82.1 ps at most | run 10, sign-off clocks |
+| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,623 flops); 2 capture patterns, 23,260 captured bits, 0 wrong | run 10, `tests/scan` |
+| no unknown control output after reset | pass | pass on base_eco3's netlist | run 10, `tests/xcheck` |
+| BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all four runs pass on the final netlist from four initial states | run 10, sign-off gatesim |
 
-## Sign-off of run 9
+## Release 1.0
 
-`signoff run --record -j 12` on run 9's second ECO round (variant base_eco2) and its finished
-GDS, at commit 9a54369 with an empty pending list, 1 h 18 min, out build/signoff; its figures are
-in runs/signoff.csv. Verdict **SIGNOFF FAIL**: 26 passed; failed drc, slack and clocks.
+Release 1.0 is the commit that brings this section (git tag v1.0). Its database is run 10's: the flow from a
+clean checkout at 7528fa0 with two ECO rounds, and the third round at 8a9368f. flow/run_full.sh
+at the release commit runs the same steps (the ECO script without ECO_STRIP_CHAINS does what it
+did in the first two rounds), so a clean `make signoff` there repeats run 10; that was not run
+again. The sign-off ran at 406aa69, whose later commits change records and documents only.
 
 | Check | Result |
 |---|---|
-| lock, design, size, placement, structure, equiv, crossings (14 of 14), parasitics, corners, exceptions, constrained (26 of 26), sdc (31 of 31), bench (9 of 9), coverage (8 of 8), gatesim (8 of 8), mutants, rtl, macros (15 of 15), routing (6 of 6), grid (11 of 11), lvs (26 of 26), goals (6 of 6) | pass |
-| antenna | pass, no net over the ratio |
-| electrical | pass, 28 of 28 |
-| power | pass: 108.4 mW in the workload's peak window at the typical corner |
-| ir | pass: VSS 0.289% (3.47 mV), VDD 0.284% (3.41 mV), fed at the pads |
-| slack | fail, 55 of 60: setup -0.741 ns in func and bist (slow) from `line_rx_data[0]` to the first scan data pin of chain 0; hold -0.032 ns in func, shift and bist (fast) on one jitter-buffer write-data register |
-| clocks | error: the registers listed as clocked apart matched none by the pattern given |
-| drc | fail: M5.b, 2 markers; the density deck passes |
+| lock, design, size, placement, structure, equiv, crossings (14 of 14), parasitics, corners (15 of 15), exceptions, constrained (26 of 26), sdc (31 of 31), bench (9 of 9), coverage (8 of 8), gatesim (8 of 8), mutants, rtl, macros (15 of 15), routing (6 of 6), grid (11 of 11), antenna, electrical (28 of 28), goals (6 of 6) | pass |
+| slack | pass, 60 of 60: setup +0.404 ns, hold +0.093 ns |
+| clocks | pass, 27 of 27: clock-pin slew 82.1 ps, port skew within every bar |
+| power, ir | pass: 108.3 mW; VSS 0.289%, VDD 0.284% |
+| drc, lvs | pass: main and density decks clean; LVS 26 of 26 |
 
-With the configuration and constraints committed since (88cf3fa, 0444e9b), the same database
-gives slack 57 of 60 (hold -0.032 ns only) and clocks 24 of 27 (slew only), by `signoff run
---only clocks,slack,sdc,constrained,exceptions` (out build/so-r9-fix and build/so-r9-clocks). The
-hand-off views of run 9's database read back into OpenSTA equal the sign-off's worst slack in the
-12 shift and hold figures; the 6 setup figures of func and bist differ by the new scan data pin
-bound, and the read-back says so and fails, as it should. Runs 6 to 8 are in runs/.
-
+`make handoff RUN="run 10"` (156 s) wrote the hand-off views into build/handoff and read them back
+into OpenSTA: all 18 worst slacks (three modes, three corners, setup and hold) equal the
+sign-off's. The GDS, the abstract LEF and the LVS netlist's supply connections are not read
+back. doc/pin_list.rst comes from the same database, and its 88 pads agree with the interface's
+pin table. The layout picture, the congestion and the flow's IR views are runs/run10_*.png; the
+IR and current-density excerpts and the worst paths of each mode are in runs/run10.rst.
 ## Sign-off
 
 `signoff` is the project's sign-off command and a required tool. The chip is one flat level,
 so the command's own timing is the flat timing. The kit's extra DRC rules are left out, as at a
 release of a design over 10,000 cells: on run 6's GDS each of them took over two hours of one
 core. `make signoff` builds the chip from RTL to the finished GDS (`flow/run_full.sh`: the flow
-with decap in the free sites before detailed routing, then two rounds of the timing ECO on the
-routed database, each in a flow variant of its own (`flow/run_eco.sh`, `flow/eco.tcl`: base_eco,
-then base_eco2), then `scripts/finish_gds.py` for the seal ring and density fill into
-build/final_base_eco2), runs `signoff run signoff/brodnica_ces.toml` on base_eco2
+with decap in the free sites before detailed routing, then three rounds of the timing ECO on
+the routed database, each in a flow variant of its own (`flow/run_eco.sh`, `flow/eco.tcl`:
+base_eco, base_eco2, then base_eco3, which first strips the repair's buffer chains), then
+`scripts/finish_gds.py` for the seal ring and density fill into build/final_base_eco3), runs
+`signoff run signoff/brodnica_ces.toml` on base_eco3
 (`SIGNOFF_FLAGS=--record` writes its figures to runs/signoff.csv, which the record check compares
 with), and then the project's own checks (`scripts/own_checks.sh`):
 
@@ -133,7 +128,7 @@ Each miss stands in signoff/pending with its figure. `make handoff` then writes 
 views into build/handoff (`flow/handoff.sh`): the GDS, an abstract LEF, a Liberty timing model
 for each corner (each written in an OpenROAD session of its own), the netlist and one with
 supplies for LVS, the sign-off's SPEF for each corner and one SDC for each mode, and reads them
-back into OpenSTA; on run 8's database the read-back gave all 18 worst slacks of the sign-off.
+back into OpenSTA; on run 10's database the read-back gave all 18 worst slacks of the sign-off.
 It also writes doc/pin_list.rst (`scripts/pin_list.py`), which it holds to the interface's pin
 table. Other analyses take the same configuration with variables: `-D power_test=control -D
 power_from=bist_start_ns -D power_to=bist_end_ns` gives the power of one BIST run.
