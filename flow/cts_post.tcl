@@ -37,6 +37,18 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 source $::env(PROJECT_DIR)/flow/hold_mend.tcl
 mend_hold $::env(HOLD_SLACK_MARGIN) $::env(SETUP_SLACK_MARGIN) 6
 detailed_placement
+
+# Repair drops hold delay cells at their driver's pin, and for pads and SRAMs that is outside
+# the rows, so legalisation moved them up to 240 um (run 10's placement: setup +0.01 ns
+# before it, -1.91 ns after). Setup is repaired once more on the legal placement by sizing
+# and swaps only, since buffering here strung 49 single buffers on an NCO adder's side path.
+# Only with TREE_STEP_FIXES=1: tried on run 10's placement, not yet in a whole run.
+if {[info exists ::env(TREE_STEP_FIXES)] && $::env(TREE_STEP_FIXES) == 1} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  detailed_placement
+}
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

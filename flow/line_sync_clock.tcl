@@ -53,6 +53,26 @@ foreach tap [free_clock_taps $root_net] {
 }
 utl::info FLW 81 "[llength $taps] taps in the free-running tree below [$root_net getName]"
 
+# With TREE_STEP_FIXES=1 every synchronizer gets one target, the earliest arrival less the
+# lead. The hold window of a line input is set by its clock arrival alone: delay cells are
+# three times slower at the slow corner than at the fast one, so a first stage clocked after
+# about 3.9 ns (slow) cannot meet both the 8.5734 ns bound and fast-corner hold. Run 10's tree
+# step aimed each synchronizer 2 ns ahead of its own arrival, and line 5's clock synchronizer,
+# the latest, ended at 4.30 ns and missed hold by 0.19 ns. The one target was tried on run
+# 10's placement only; unset, each synchronizer keeps its own target, as run 10 was built.
+set one_target [expr {[info exists ::env(TREE_STEP_FIXES)] && $::env(TREE_STEP_FIXES) == 1}]
+if {$one_target} {
+  set earliest 1e9
+  foreach sync [array names line_flops] {
+    set sum_arrival 0.0
+    foreach flop $line_flops($sync) {
+      set sum_arrival [expr {$sum_arrival + [slow_arrival [get_pins [$flop getName]/CLK]]}]
+    }
+    set earliest [expr {min($earliest, $sum_arrival / max(1, [llength $line_flops($sync)]))}]
+  }
+  utl::info FLW 87 [format "one target for every synchronizer: %.3f ns slow" [expr {$earliest - $lead}]]
+}
+
 set moved_nets {}
 set leaf_index 0
 foreach sync [lsort [array names line_flops]] {
@@ -75,7 +95,7 @@ foreach sync [lsort [array names line_flops]] {
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
   set arrival [expr {$sum_arrival / $count}]
-  set target [expr {$arrival - $lead}]
+  set target [expr {($one_target ? $earliest : $arrival) - $lead}]
 
   set best [nearest_clock_tap $taps $centre_x $centre_y $target $wire_delay_per_mm $fanout_limit]
   if {$best eq ""} {

@@ -40,7 +40,9 @@ Open:
   estimate, and the ECO rounds close both. Trials on run 10's placement (runs/run10.rst) found
   the causes: one synchronizer clocked too late for its input's hold window, hold delay cells
   legalised up to 240 um from where the repair put them, and the repair's buffer chains. Their
-  fixes take the tree step to -0.58 ns and +0.05 ns and wait for the next clean run.
+  fixes took the tree step to -0.58 ns and +0.05 ns on run 10's placement. They are in the flow
+  behind `TREE_STEP_FIXES=1` (flow/line_sync_clock.tcl, flow/cts_post.tcl), off by default,
+  and have not been through a whole run.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 9's
   activity), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
