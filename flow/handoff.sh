@@ -213,6 +213,10 @@ if apart:
 EOF
 
 echo
+echo "func mode at the pins (worst setup slack at the slow corner, hold at the fast one, ns):"
+awk -F'\t' '{ printf "  %-20s setup %8s %-22s hold %7s %s\n", $1, $2, $3, $4, $5 }' "$logs/readback_ports.tsv"
+
+echo
 echo "Not read back: the GDS and the abstract LEF (OpenSTA reads neither) and the LVS netlist's"
 echo "supply connections (the netlist is read and linked, but the kit's Liberty has no supply"
 echo "pins). The timing models are read as libraries, not timed against the chip."

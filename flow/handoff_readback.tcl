@@ -33,6 +33,42 @@ proc unrouted {name} {
   return 1
 }
 
+# Worst setup slack (slow corner) and hold slack (fast corner) at each group of signal pins,
+# with the pin of the worst path, for the pin timing of the integration notes (func mode).
+# A group with no path of a kind gets '-'.
+proc port_timing {slow fast out} {
+  set groups {
+    "UTOPIA outputs" to {utp_in_clav utp_out_data* utp_out_soc utp_out_clav}
+    "UTOPIA inputs" from {utp_in_data* utp_in_soc utp_in_enb_n utp_out_enb_n}
+    "spi_miso" to {spi_miso}
+    "spi_cs_n, spi_mosi" from {spi_cs_n spi_mosi}
+    "line outputs" to {line_tx_clk* line_tx_data*}
+    "line inputs" from {line_rx_clk* line_rx_data* line_rx_sync*}
+    "irq_n" to {irq_n}
+  }
+  set file [open $out w]
+  foreach {group direction patterns} $groups {
+    set ports [get_ports $patterns]
+    if {[llength $ports] == 0} { error "no port for $group" }
+    set row [list $group]
+    foreach {delay scene} [list max $slow min $fast] {
+      set paths [find_timing_paths -$direction $ports -path_delay $delay -scenes [sta::find_scene $scene] \
+        -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        lappend row - -
+      } else {
+        set path [lindex $paths 0]
+        set pin [get_property $path endpoint]
+        if {$direction eq "from"} { set pin [get_property $path startpoint] }
+        lappend row [format %.3f [get_property $path slack]] [get_full_name $pin]
+      }
+    }
+    puts $file [join $row \t]
+    puts "ports: [join $row { | }]"
+  }
+  close $file
+}
+
 if {[catch {
 
   if {$mode eq "views"} {
@@ -119,6 +155,9 @@ if {[catch {
       puts $figures "$mode\t$corner\t$setup\t$hold"
     }
     close $figures
+    if {$mode eq "func"} {
+      port_timing slow_1p08V_125C fast_1p32V_m40C $dir/logs/readback_ports.tsv
+    }
   }
 
 } message]} {
