@@ -10,11 +10,13 @@ checks against the interface document. The interface document specifies what is 
 and in the registers, and this note adds what the board and the integrator of the chip need
 around it.
 
-Unless a run is named, figures here come from the committed RTL, constraints and flow. Figures
-from a run are from run 8's second ECO round (flow variant base_eco2), the database that the
-latest whole sign-off judged. Its die is 3,255.84 um square and its core 2,469.60 x 2,468.34 um.
-The next run moves to a 2,503.20 um core in a 3,289.44 um die, so every place below that depends
-on the outline is given relative to the core or the die.
+Unless a run is named, figures here come from the committed RTL, constraints and flow. Each
+figure from a run names it. Run 10's final database (third ECO round, flow variant base_eco3) is
+the one that release 1.0's sign-off judged: a 3,289.44 um square die with the core from
+(393.12, 393.12) to (2,896.32, 2,896.32) um. The pin timing, the scan shift setup slack and the
+per-side split of the supply current are still run 8's (second ECO round, a 3,255.84 um die with
+a 2,469.60 x 2,468.34 um core), since run 10's database was not kept for those reports. Every
+place below that depends on the outline is given relative to the core or the die.
 
 Clocks
 ------
@@ -125,8 +127,8 @@ its last rising edge. We bring the chip up in this order:
 #. Run BIST on all 12 SRAMs (see Memory BIST). A passing test also leaves every word of its SRAM
    at zero, which clears every RX_ENABLE, TX_ENABLE and VALID bit that power-up left behind.
 #. Write CR_GAIN (0x38). The RTL resets it to 0x001A (KP_SHIFT 10, KI_SHIFT 1), the gain with
-   which the reference model locks SRTS and adaptive loops on DS1 and E1 (run 9's netlist has
-   it). Software writes CR_GAIN only to trade lock time against wander.
+   which the reference model locks SRTS and adaptive loops on DS1 and E1 (run 9's and run 10's
+   netlists have it). Software writes CR_GAIN only to trade lock time against wander.
 #. For each line, write LINE_FREQ_HI and LINE_FREQ_LO (0x047E and 0xB360 for E1 after reset,
    0x0363 and 0x853B for DS1), LINE_DELAY, and LINE_CFG with E1, STRUCTURED, REF_CIRCUIT and
    ENABLE. LOOP_ENABLE is set after CR_GAIN.
@@ -344,8 +346,8 @@ clocks after the clock that takes START.
 
 All twelve take 56,428 core clocks, 483.8 us. Each test adds its start frame (24 SPI clocks, 2.4 us
 at 10 MHz), about 10 core clocks for the command to reach the controller, and the read that finds
-DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on run 8's
-final netlist in the sign-off's gate-level simulation.
+DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on run 10's
+final netlist in the sign-off's gate-level simulation (release 1.0's sign-off, gatesim 8 of 8).
 
 Power pads
 ----------
@@ -372,11 +374,18 @@ joins each spine to its pad.
      - 3.3 V
      - 3.0 V (slow), 3.3 V (typical), 3.6 V (fast)
 
-Run 8's sign-off put the peak workload's power at 105.7 mW at the typical corner, of which
-2.55 mW is the pads' own. Taken all at 1.2 V and spread evenly, that is 88.1 mA, 22.0 mA on each
-VDD and each VSS pad, and 27.5 mA at the 1.25 times the peak that sizes the grid. The
-sign-off's static IR solution leaves the pads' own current out and feeds the rest (103.1 mW) at
-the bond pads. scripts/check_current_density.py on its current files gives each pad's share:
+Release 1.0's sign-off (run 10, third ECO round) puts the peak workload's power at 108.3 mW at
+the typical corner. Its static IR solution leaves the pads' own current out and feeds the rest at
+the bond pads, and scripts/check_current_density.py on its current files gives 87.6 mA on each
+core net: 17.5 to 25.5 mA a VDD pad and 20.5 to 23.7 mA a VSS pad, or 21.9 to 31.9 mA at the 1.25
+times the peak that sizes the grid. The worst static drop was 0.289% (3.47 mV, VSS) and 0.284%
+(3.41 mV, VDD), against 1.6% at the workload's power, and the worst item on the grid a VSS Metal1
+rail at 23.8% of its DC current limit against the 56% bar (29.7% at 1.25 times the power).
+
+Run 8's sign-off had put the power at 105.7 mW, of which 2.55 mW is the pads' own. Taken all at
+1.2 V and spread evenly, that is 88.1 mA, 22.0 mA on each VDD and each VSS pad, and 27.5 mA at 1.25
+times the peak. Its IR solution fed 103.1 mW at the bond pads, and split it between the sides as
+follows; run 10's split was not recorded side by side:
 
 .. list-table:: Core supply current per pad, run 8 (second ECO round), workload peak
    :header-rows: 1
@@ -413,9 +422,8 @@ the bond pads. scripts/check_current_density.py on its current files gives each 
      - 107.3 mA
 
 The north and east VDD pads carry the most, since they alone feed the quadrant around the keep-out.
-The worst static drop was 0.335% (4.02 mV), against 1.6% at the workload's power. No pad pin or
-strap reached more than 8.0% of its DC current limit, and the worst item on the grid was a Metal1
-rail at 28.7% against the 56% bar. The IOVDD and IOVSS currents were not analysed. They are set by
+Run 8's worst static drop was 0.335% (4.02 mV). No pad pin or strap reached more than 8.0% of its
+DC current limit, and the worst item on the grid was a Metal1 rail at 28.7% against the 56% bar. The IOVDD and IOVSS currents were not analysed. They are set by
 the outputs' switching into the board's 10 pF.
 
 Process monitor keep-out
@@ -423,8 +431,9 @@ Process monitor keep-out
 
 A 350 x 350 um square at the northeast corner of the core is kept empty for the process monitor,
 which the analog group places after hand-off. Its east and north edges are the core's, so its
-place follows the core when the outline changes (run 8: from (2,512.72, 2,511.46) to
-(2,862.72, 2,861.46) um from the die's lower left corner). flow/floorplan.tcl puts a placement
+place follows the core when the outline changes (run 10: from (2,546.32, 2,546.32) to
+(2,896.32, 2,896.32) um from the die's lower left corner; run 8: from (2,512.72, 2,511.46) to
+(2,862.72, 2,861.46) um). flow/floorplan.tcl puts a placement
 blockage on it and a routing obstruction on every routing layer, Metal1 to Metal5, TopMetal1
 and TopMetal2, and the supply mesh stops at its edges. scripts/finish_gds.py adds no fill
 within 5 um of it, on Activ, GatPoly or any metal.
@@ -436,7 +445,10 @@ joins the stripes that end at the square to the ring. The nearer of the pair, VD
 The monitor's own supply and signals are for its integrator to connect.
 
 On run 8's database the square holds no instance, no signal wire or via and no supply shape on
-any layer, and its finished GDS holds no shape in it except the die's outline markers.
+any layer, and its finished GDS holds no shape in it except the die's outline markers. On run
+10's final database scripts/check_floorplan.py finds the placement blockage, routing obstructed
+on every routing layer, no instance and no supply shape inside; its signal wires and its GDS were
+not searched for the square again.
 
 Timing views
 ------------
@@ -487,7 +499,8 @@ Liberty models.
 Open points
 -----------
 
-* The design is not signed off (README, Status).
 * The IOVDD and IOVSS currents are not analysed.
-* The figures of this note come from run 8's database at the earlier outline. The pin list and
-  these figures are regenerated from the next signed-off database.
+* The pin timing, the scan shift setup slack and the per-side supply current are run 8's, at the
+  earlier outline. ``make handoff`` now prints the pin timing of the database it reads
+  (readback_ports.tsv), so the next hand-off gives that table for the release database.
+* BIST's power and drop are run 9's (README, Status).

@@ -38,3 +38,9 @@ run9_closure,42380a4,global route,55096,,,,0 tracks,,,
 run9_closure,42380a4,detailed route,55096,,,,,0,,
 run9_closure,9a54369,whole sign-off of the second ECO round (SIGNOFF FAIL: drc M5.b 2; slack; clocks),55096,-0.741,-0.741,-0.032,,M5.b 2,1619249,52.78
 run9_closure,88cf3fa,sign-off timing of the same database with the scan data pin bound,55096,0.428,0,-0.032,,,,52.78
+run10,7528fa0,detailed placement,55096,-4.571,-2376.966,-0.705,,,,47.87
+run10,7528fa0,detailed route,55096,,,,0,0,,
+run10,b29b13a,whole sign-off of the second ECO round (SIGNOFF OPEN: slack),55096,-0.148,,0.065,0,clean,,
+run10,406aa69,whole sign-off of the third ECO round (SIGNOFF PASS),55096,0.404,0,0.093,0,clean,1615210,52.72
+run11,5abdd27,detailed placement (repeat of run 10 from a clean checkout),55096,-4.571,-2376.966,-0.705,,,,47.87
+run11,5abdd27,detailed route,55096,,,,0,0,,
