@@ -11,12 +11,11 @@ and in the registers, and this note adds what the board and the integrator of th
 around it.
 
 Unless a run is named, figures here come from the committed RTL, constraints and flow. Each
-figure from a run names it. Run 10's final database (third ECO round, flow variant base_eco3) is
-the one that release 1.0's sign-off judged: a 3,289.44 um square die with the core from
-(393.12, 393.12) to (2,896.32, 2,896.32) um. The pin timing, the scan shift setup slack and the
-per-side split of the supply current are still run 8's (second ECO round, a 3,255.84 um die with
-a 2,469.60 x 2,468.34 um core), since run 10's database was not kept for those reports. Every
-place below that depends on the outline is given relative to the core or the die.
+figure from a run names it. Run 12's final database (third ECO round, flow variant base_eco3),
+built from a clean checkout of release 1.0, is the one that release 1.0's sign-off judged: a
+3,289.44 um square die with the core from (393.12, 393.12) to (2,896.32, 2,896.32) um. It is
+run 10's database again, figure for figure. Every place below that depends on the outline is
+given relative to the core or the die.
 
 Clocks
 ------
@@ -184,15 +183,18 @@ each output pad to the range of its tables instead.
      -
      - bound of 17 ns from its register
 
-The figures at the pins below follow from run 8's sign-off slack, at the slow corner for the
-latest change and at the fast corner for the earliest. An output's delay is the clock period (or
-three for the line outputs) less its output delay, the setup uncertainty and the slack. For
-example, the UTOPIA outputs' worst setup slack of 14.06 ns gives 40 - 16 - 1.0 - 14.06 = 8.94 ns
+The figures at the pins below follow from run 12's worst slack at each group of pins, which
+``make handoff`` reads back from the hand-off views with the sign-off's parasitics
+(readback_ports.tsv), at the slow corner for the latest change and at the fast corner for the
+earliest. An output's delay is the clock period (or three for the line outputs) less its output
+delay, the setup uncertainty and the slack; its earliest change is the hold slack and the hold
+uncertainty. For example, the UTOPIA outputs' worst setup slack of 14.475 ns gives 40 - 16 - 1.0
+- 14.475 = 8.525 ns
 from ``utopia_clk`` rising to the new value at the pin, into 10 pF. An input's setup time at the
 pin is the period less its input delay and the slack, and its hold slack is what the input may
 change ahead of the edge.
 
-.. list-table:: Run 8 (second ECO round), func mode
+.. list-table:: Run 12, func mode
    :header-rows: 1
    :widths: 24 18 18 40
 
@@ -201,34 +203,38 @@ change ahead of the edge.
      - Hold slack, fast
      - At the pins
    * - UTOPIA outputs
-     - +14.06 ns
-     - +2.83 ns
-     - valid 2.9 to 8.9 ns after ``utopia_clk`` rises
+     - +14.475 ns (``utp_in_clav``)
+     - +2.730 ns (``utp_out_soc``)
+     - valid 2.8 to 8.5 ns after ``utopia_clk`` rises
    * - UTOPIA inputs
-     - +13.67 ns (``utp_out_enb_n``)
-     - +0.66 ns (``utp_in_soc``)
-     - setup 8.3 ns, hold 0 ns
+     - +14.646 ns (``utp_out_enb_n``)
+     - +0.770 ns (``utp_in_enb_n``)
+     - setup 7.4 ns, hold 0 ns
    * - ``spi_miso``
-     - +49.58 ns
-     - +2.68 ns
-     - valid 2.7 to 7.9 ns after ``spi_sclk`` rises
+     - +49.341 ns
+     - +2.769 ns
+     - valid 2.8 to 8.2 ns after ``spi_sclk`` rises
    * - ``spi_cs_n``, ``spi_mosi``
-     - +49.27 ns
-     - +0.46 ns
-     - setup 5.7 ns, hold 0 ns
+     - +48.454 ns (``spi_mosi``)
+     - +0.583 ns (``spi_mosi``)
+     - setup 6.5 ns, hold 0 ns
    * - line outputs
-     - +10.85 ns
-     - +3.04 ns
-     - valid 3.1 to 10.6 ns after a ``core_clk`` edge
+     - +11.388 ns (``line_tx_clk[3]``)
+     - +3.115 ns (``line_tx_clk[6]``)
+     - valid 3.2 to 10.1 ns after a ``core_clk`` edge
    * - line inputs
-     - +0.021 ns
+     - +0.769 ns (``line_rx_clk[3]``)
      - not timed
-     - the chip's worst setup slack, on the bound alone
+     - on the bound alone
+   * - ``irq_n``
+     - +11.526 ns
+     - not timed
+     - a level
 
 The line inputs' bound holds the three pins of a line within one core cycle of each other at
 their synchronizers, and is no board requirement. Inside the chip ``line_tx_data`` changes one
-core cycle after ``line_tx_clk`` falls, and both pins follow their core clock edge by 3.1 to
-10.6 ns. At the line side the data therefore changes about one core cycle after the falling edge
+core cycle after ``line_tx_clk`` falls, and both pins follow their core clock edge by 3.2 to
+10.1 ns. At the line side the data therefore changes about one core cycle after the falling edge
 and about half a bit before the rising edge that samples it.
 
 Test mode
@@ -241,7 +247,7 @@ the scan input) to scan_chains.txt in the flow's report folder. The core flops a
 stripes of equal count from west to east, which go to chains 0 to 6 in the order of their scan
 input pads.
 
-.. list-table:: Chains, run 8
+.. list-table:: Chains, run 12
    :header-rows: 1
    :widths: 10 22 22 12 34
 
@@ -285,11 +291,11 @@ loads what the inputs drive.
 
 In shift the chain inputs may change from 0 to 20 ns after ``core_clk`` rises at its pin, and the
 chain outputs are valid from 30 ns after a rising edge until the next one (20 ns of input and
-output delay on a 50 ns clock, constraints/scan.sdc). Run 8's shift mode had +1.47 ns of setup
-slack at the slow corner and +0.028 ns of hold slack at the fast corner, and its shift simulation
-(tests/scan) passed through all eight chains of the final netlist. From run 9 the sign-off's
-shift mode leaves scan_en free, so it times capture as well as shift, and tests/scan runs two
-capture patterns after the shift.
+output delay on a 50 ns clock, constraints/scan.sdc). The sign-off's shift mode leaves scan_en
+free, so it times capture as well as shift. Run 12's shift mode has +2.867 ns of setup slack at
+the slow corner (``rst_n`` to a clock gate's scan enable) and +0.093 ns of hold slack at the
+fast corner, and tests/scan passed on its final netlist through all eight chains, with two
+capture patterns after the shift (23,260 captured bits, 0 wrong).
 
 Memory BIST
 -----------
@@ -346,7 +352,7 @@ clocks after the clock that takes START.
 
 All twelve take 56,428 core clocks, 483.8 us. Each test adds its start frame (24 SPI clocks, 2.4 us
 at 10 MHz), about 10 core clocks for the command to reach the controller, and the read that finds
-DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on run 10's
+DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on run 12's
 final netlist in the sign-off's gate-level simulation (release 1.0's sign-off, gatesim 8 of 8).
 
 Power pads
@@ -374,7 +380,7 @@ joins each spine to its pad.
      - 3.3 V
      - 3.0 V (slow), 3.3 V (typical), 3.6 V (fast)
 
-Release 1.0's sign-off (run 10, third ECO round) puts the peak workload's power at 108.3 mW at
+Release 1.0's sign-off (run 12, third ECO round) puts the peak workload's power at 108.3 mW at
 the typical corner. Its static IR solution leaves the pads' own current out and feeds the rest at
 the bond pads, and scripts/check_current_density.py on its current files gives 87.6 mA on each
 core net: 17.5 to 25.5 mA a VDD pad and 20.5 to 23.7 mA a VSS pad, or 21.9 to 31.9 mA at the 1.25
@@ -382,12 +388,7 @@ times the peak that sizes the grid. The worst static drop was 0.289% (3.47 mV, V
 (3.41 mV, VDD), against 1.6% at the workload's power, and the worst item on the grid a VSS Metal1
 rail at 23.8% of its DC current limit against the 56% bar (29.7% at 1.25 times the power).
 
-Run 8's sign-off had put the power at 105.7 mW, of which 2.55 mW is the pads' own. Taken all at
-1.2 V and spread evenly, that is 88.1 mA, 22.0 mA on each VDD and each VSS pad, and 27.5 mA at 1.25
-times the peak. Its IR solution fed 103.1 mW at the bond pads, and split it between the sides as
-follows; run 10's split was not recorded side by side:
-
-.. list-table:: Core supply current per pad, run 8 (second ECO round), workload peak
+.. list-table:: Core supply current per pad, run 12, workload peak
    :header-rows: 1
 
    * - Side
@@ -396,34 +397,34 @@ follows; run 10's split was not recorded side by side:
      - VDD at 1.25 times
      - VSS at 1.25 times
    * - west
-     - 19.2 mA
-     - 22.6 mA
-     - 24.0 mA
-     - 28.3 mA
+     - 23.0 mA
+     - 23.7 mA
+     - 28.8 mA
+     - 29.6 mA
    * - south
-     - 17.8 mA
-     - 20.6 mA
-     - 22.3 mA
-     - 25.8 mA
+     - 17.5 mA
+     - 20.5 mA
+     - 21.9 mA
+     - 25.6 mA
    * - north
-     - 23.4 mA
-     - 21.3 mA
-     - 29.3 mA
-     - 26.6 mA
+     - 21.7 mA
+     - 21.7 mA
+     - 27.1 mA
+     - 27.1 mA
    * - east
-     - 25.3 mA
-     - 21.3 mA
-     - 31.6 mA
-     - 26.6 mA
+     - 25.5 mA
+     - 21.8 mA
+     - 31.9 mA
+     - 27.3 mA
    * - all
-     - 85.8 mA
-     - 85.8 mA
-     - 107.3 mA
-     - 107.3 mA
+     - 87.6 mA
+     - 87.6 mA
+     - 109.5 mA
+     - 109.5 mA
 
-The north and east VDD pads carry the most, since they alone feed the quadrant around the keep-out.
-Run 8's worst static drop was 0.335% (4.02 mV). No pad pin or strap reached more than 8.0% of its
-DC current limit, and the worst item on the grid was a Metal1 rail at 28.7% against the 56% bar. The IOVDD and IOVSS currents were not analysed. They are set by
+These are scripts/check_current_density.py's currents at the feed points on each pad's TopMetal2
+pin (run 12's sign-off IR results). The east VDD pad carries the most and the south pads the
+least. The IOVDD and IOVSS currents were not analysed. They are set by
 the outputs' switching into the board's 10 pF.
 
 Process monitor keep-out
@@ -431,7 +432,7 @@ Process monitor keep-out
 
 A 350 x 350 um square at the northeast corner of the core is kept empty for the process monitor,
 which the analog group places after hand-off. Its east and north edges are the core's, so its
-place follows the core when the outline changes (run 10: from (2,546.32, 2,546.32) to
+place follows the core when the outline changes (runs 10 and 12: from (2,546.32, 2,546.32) to
 (2,896.32, 2,896.32) um from the die's lower left corner; run 8: from (2,512.72, 2,511.46) to
 (2,862.72, 2,861.46) um). flow/floorplan.tcl puts a placement
 blockage on it and a routing obstruction on every routing layer, Metal1 to Metal5, TopMetal1
@@ -444,9 +445,9 @@ west and south sides a pair of 20 um stripes (TopMetal1 on the west, TopMetal2 o
 joins the stripes that end at the square to the ring. The nearer of the pair, VDD, is 10 um away.
 The monitor's own supply and signals are for its integrator to connect.
 
-On run 8's database the square holds no instance, no signal wire or via and no supply shape on
-any layer, and its finished GDS holds no shape in it except the die's outline markers. On run
-10's final database scripts/check_floorplan.py finds the placement blockage, routing obstructed
+On run 8's database the square held no instance, no signal wire or via and no supply shape on
+any layer, and its finished GDS no shape in it except the die's outline markers. On run 12's
+final database scripts/check_floorplan.py finds the placement blockage, routing obstructed
 on every routing layer, no instance and no supply shape inside; its signal wires and its GDS were
 not searched for the square again.
 
@@ -500,7 +501,4 @@ Open points
 -----------
 
 * The IOVDD and IOVSS currents are not analysed.
-* The pin timing, the scan shift setup slack and the per-side supply current are run 8's, at the
-  earlier outline. ``make handoff`` now prints the pin timing of the database it reads
-  (readback_ports.tsv), so the next hand-off gives that table for the release database.
 * BIST's power and drop are run 9's (README, Status).

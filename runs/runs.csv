@@ -44,3 +44,6 @@ run10,b29b13a,whole sign-off of the second ECO round (SIGNOFF OPEN: slack),55096
 run10,406aa69,whole sign-off of the third ECO round (SIGNOFF PASS),55096,0.404,0,0.093,0,clean,1615210,52.72
 run11,5abdd27,detailed placement (repeat of run 10 from a clean checkout),55096,-4.571,-2376.966,-0.705,,,,47.87
 run11,5abdd27,detailed route,55096,,,,0,0,,
+run12,5deb08c,detailed placement (release run from a clean checkout),55096,-4.571,-2376.966,-0.705,,,,47.87
+run12,5deb08c,detailed route,55096,,,,0,0,,
+run12,5deb08c,whole sign-off of the third ECO round (SIGNOFF PASS),55096,0.404,0,0.093,0,clean,1615210,52.72

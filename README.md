@@ -6,29 +6,33 @@ a UTOPIA Level 1 port in each direction, and plays received cells back onto the 
 their clocks recovered by a per-line NCO. Software configures it over SPI. The chip is built flat
 in IHP SG13G2 at 116.64 MHz, with 12 SRAMs and 88 pads, in a 3,289.44 um square die.
 
-![Layout](runs/run10_routed.png)
+![Layout](runs/run12_routed.png)
 
-The picture is the flow's routing view of run 10's final database (runs/run10.rst): the two SRAM
+The picture is the flow's routing view of run 12's final database (runs/run12.rst): the two SRAM
 stacks 40 um in from the west and east core edges, the logic in the centre column and in the
 channels between the SRAMs, the empty keep-out at the northeast corner, and the pad ring.
 
 ## Status
 
-The chip is **signed off**: release 1.0. The whole sign-off of run 10's final database (third
-ECO round, variant base_eco3) at commit 406aa69 (`signoff run --record -j 14`, 06:41 to 07:59,
-out build/signoff) says **SIGNOFF PASS brodnica_ces: 29 passed**, and the project's own checks
-all pass on the same database (scan shift and capture, four-state reset, current density,
-floorplan). signoff/pending holds one row of the project's own, a tool row for the SRAM access
-power (below), which the sign-off does not judge; `signoff run --release` was not run, since
-that row is open.
+The chip is **signed off**: release 1.0, commit 5deb08c (git tag v1.0). Run 12 (runs/run12.rst)
+built it from a clean clone of that commit into an empty build folder with one command,
+`NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff`: the flow and its three ECO
+rounds to the finished GDS in 3 h 25 min, then the whole sign-off (65 minutes), which says
 
-Run 10 built the chip from a clean checkout at commit 7528fa0 to the finished GDS in 3 h 10 min,
-with two ECO rounds. The whole sign-off of that database (`signoff run --record -j 8` at
-b29b13a) said **SIGNOFF OPEN**: 28 checks pass, and slack stays open on one endpoint, -0.148 ns
-at the slow corner behind a chain of 50 buffers that the tree step's repair had strung on an NCO
-adder. A third ECO round that strips such chains (`ECO_STRIP_CHAINS=1`, flow/rebuffer_chains.tcl)
-took setup to +0.404 ns and hold to +0.093 ns, and is part of `flow/run_full.sh` since commit
-406aa69; with the variable unset the ECO script repeats the first two rounds exactly.
+    SIGNOFF PASS brodnica_ces: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+and then the project's own checks, which all pass (scan shift and capture, four-state reset,
+current density, floorplan). The lock check had nothing to compare in the clone's folder;
+`signoff run --only lock` in a checkout with the same signoff/ files passed. signoff/pending
+holds one row of the project's own, a tool row for the SRAM access power (below), which the
+sign-off does not judge; `signoff run --release` was not run, since that row is open.
+
+Run 12 gave run 10's database again, figure for figure, and the same sign-off figures. Run 10
+had built it from a clean checkout at commit 7528fa0 with two ECO rounds, whose sign-off said
+**SIGNOFF OPEN** (slack -0.148 ns at the slow corner behind a chain of 50 buffers that the tree
+step's repair had strung on an NCO adder); the third round that strips such chains
+(`ECO_STRIP_CHAINS=1`, flow/rebuffer_chains.tcl), run by hand there, took setup to +0.404 ns and
+hold to +0.093 ns, and is part of `flow/run_full.sh` since commit 406aa69.
 
 Closed by run 10, each against run 9: hold (+0.093 ns, run 9 -0.032 ns), clock-pin slew (81.4 ps
 at most against 150 ps, run 9 419.66 ps), the Metal5 notches at the SRAM grids (drc passes), the
@@ -44,8 +48,8 @@ Open:
   behind `TREE_STEP_FIXES=1` (flow/line_sync_clock.tcl, flow/cts_post.tcl), off by default,
   and have not been through a whole run.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
-  enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 9's
-  activity), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
+  enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 12's
+  activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
   `scripts/sram_access_power.py` in its place.
 * BIST draws 151.9 mW in its window against the workload's 108.4 mW (run 9), 1.40 times the
   workload, while the grid is sized for 1.25 times. The drop then is 0.36%, a quarter of the
@@ -56,55 +60,57 @@ Open:
 
 ## Targets and measured figures
 
-Figures from run 10's third ECO round (variant base_eco3) unless a row says otherwise.
+Figures from run 12 (variant base_eco3; the same figures as run 10's third ECO round) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.404 (func and bist; shift +2.089) ns (worst of func, shift and bist) | run 10, sign-off slack |
-| routed hold, every mode and corner | no negative slack | +0.093 (fast corner, func, shift and bist) ns | run 10, sign-off slack |
-| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 10, placement checks |
-| cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 10 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.72% (51.69% over the whole core) | run 10, `scripts/check_floorplan.py` and sign-off |
-| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 10, sign-off goals |
+| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.404 (func and bist; shift +2.867) ns (worst of func, shift and bist) | run 12, sign-off slack |
+| routed hold, every mode and corner | no negative slack | +0.093 (fast corner, func, shift and bist) ns | run 12, sign-off slack |
+| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 12, placement checks |
+| cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 12 |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.72% (51.69% over the whole core) | run 12, `scripts/check_floorplan.py` and sign-off |
+| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 12, sign-off goals |
 | rx cell cycles | at most 64 | 57 | bench workload run |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 10's sign-off |
-| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 10's sign-off |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VSS 0.289% (3.47 mV), VDD 0.284% (3.41 mV), fed at the core supply pads; 0.361% and 0.355% at 1.25 times the power | run 10, sign-off ir |
-| power | (workload's peak window, typical corner) | 108.3 mW, all eight loops updating inside the window | run 10, sign-off power |
-| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 23.8% on a VSS Metal1 rail (29.7% at 1.25 times the power); pad connections carry 17.5 to 25.5 mA a pad | run 10, `scripts/check_current_density.py` |
-| detailed-route violations | none | 0 after the route and after each ECO round | run 10 |
-| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 10 |
-| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 10, sign-off |
-| antennas | clean | 0 nets by the sign-off's check | run 10 |
-| clock-pin slew | 150 ps (typical corner) | 82.1 ps at most | run 10, sign-off clocks |
-| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,623 flops); 2 capture patterns, 23,260 captured bits, 0 wrong | run 10, `tests/scan` |
-| no unknown control output after reset | pass | pass on base_eco3's netlist | run 10, `tests/xcheck` |
-| BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all four runs pass on the final netlist from four initial states | run 10, sign-off gatesim |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 12's sign-off |
+| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 12's sign-off |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VSS 0.289% (3.47 mV), VDD 0.284% (3.41 mV), fed at the core supply pads; 0.361% and 0.355% at 1.25 times the power | run 12, sign-off ir |
+| power | (workload's peak window, typical corner) | 108.3 mW, all eight loops updating inside the window | run 12, sign-off power |
+| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 23.8% on a VSS Metal1 rail (29.7% at 1.25 times the power); pad connections carry 17.5 to 25.5 mA a pad | run 12, `scripts/check_current_density.py` |
+| detailed-route violations | none | 0 after the route and after each ECO round | run 12 |
+| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 12 |
+| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 12, sign-off |
+| antennas | clean | 0 nets by the sign-off's check | run 12 |
+| clock-pin slew | 150 ps (typical corner) | 82.1 ps at most | run 12, sign-off clocks |
+| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,623 flops); 2 capture patterns, 23,260 captured bits, 0 wrong | run 12, `tests/scan` |
+| no unknown control output after reset | pass | pass on base_eco3's netlist | run 12, `tests/xcheck` |
+| BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all four runs pass on the final netlist from four initial states | run 12, sign-off gatesim |
 
 ## Release 1.0
 
-Release 1.0 is the commit that brings this section (git tag v1.0). Its database is run 10's: the flow from a
-clean checkout at 7528fa0 with two ECO rounds, and the third round at 8a9368f. flow/run_full.sh
-at the release commit runs the same steps (the ECO script without ECO_STRIP_CHAINS does what it
-did in the first two rounds), so a clean `make signoff` there repeats run 10; that was not run
-again. The sign-off ran at 406aa69, whose later commits change records and documents only.
+Release 1.0 is commit 5deb08c (git tag v1.0). Run 12 (runs/run12.rst) is its release run: a
+clean clone of that commit, `make signoff` into an empty build folder from RTL to the finished
+GDS and the whole sign-off, **SIGNOFF PASS** (28 passed; lock, run beside it, passed), then
+`make handoff`. The commits after 5deb08c change records and documents only, no file that the
+flow, the sign-off or the tests read.
 
 | Check | Result |
 |---|---|
-| lock, design, size, placement, structure, equiv, crossings (14 of 14), parasitics, corners (15 of 15), exceptions, constrained (26 of 26), sdc (31 of 31), bench (9 of 9), coverage (8 of 8), gatesim (8 of 8), mutants, rtl, macros (15 of 15), routing (6 of 6), grid (11 of 11), antenna, electrical (28 of 28), goals (6 of 6) | pass |
+| lock (in its own run, see above), design, size, placement, structure, equiv, crossings (14 of 14), parasitics, corners (15 of 15), exceptions, constrained (26 of 26), sdc (31 of 31), bench (9 of 9), coverage (8 of 8), gatesim (8 of 8), mutants, rtl, macros (15 of 15), routing (6 of 6), grid (11 of 11), antenna, electrical (28 of 28), goals (6 of 6) | pass |
 | slack | pass, 60 of 60: setup +0.404 ns, hold +0.093 ns |
 | clocks | pass, 27 of 27: clock-pin slew 82.1 ps, port skew within every bar |
 | power, ir | pass: 108.3 mW; VSS 0.289%, VDD 0.284% |
 | drc, lvs | pass: main and density decks clean; LVS 26 of 26 |
 
-`make handoff RUN="run 10"` (156 s) wrote the hand-off views into build/handoff and read them back
+`make handoff RUN="run 12"` (180 s) wrote the hand-off views into build/handoff and read them back
 into OpenSTA: all 18 worst slacks (three modes, three corners, setup and hold) equal the
 sign-off's. The GDS, the abstract LEF and the LVS netlist's supply connections are not read
 back. doc/pin_list.rst comes from the same database, and its 88 pads agree with the interface's
-pin table. The layout picture, the congestion and the flow's IR views are runs/run10_*.png; the
-IR and current-density excerpts and the worst paths of each mode are in runs/run10.rst.
+pin table. The layout picture and the flow's IR view are runs/run12_*.png (run 10's congestion
+view, runs/run10_congestion.png, is of the same routes); the IR and current-density excerpts and
+the worst paths of each mode are in runs/run12.rst.
+
 ## Sign-off
 
 `signoff` is the project's sign-off command and a required tool. The chip is one flat level,
@@ -130,7 +136,7 @@ Each miss stands in signoff/pending with its figure. `make handoff` then writes 
 views into build/handoff (`flow/handoff.sh`): the GDS, an abstract LEF, a Liberty timing model
 for each corner (each written in an OpenROAD session of its own), the netlist and one with
 supplies for LVS, the sign-off's SPEF for each corner and one SDC for each mode, and reads them
-back into OpenSTA; on run 10's database the read-back gave all 18 worst slacks of the sign-off.
+back into OpenSTA; on run 12's database the read-back gave all 18 worst slacks of the sign-off.
 It also writes doc/pin_list.rst (`scripts/pin_list.py`), which it holds to the interface's pin
 table. Other analyses take the same configuration with variables: `-D power_test=control -D
 power_from=bist_start_ns -D power_to=bist_end_ns` gives the power of one BIST run.
