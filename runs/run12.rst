@@ -158,8 +158,13 @@ the workload's power is 70% at 1.25 times it):
    VSS feed points carry 87.6 mA in all (20.5 to 23.7 mA a pad: west 23.7, south 20.5, north 21.7, east 21.8)
    worst: VSS Metal1 followpin at (2057.11 740.88)-(2057.54 740.88), 23.8% of the limit, 29.7% at 1.25 times the power
 
-runs/run12_ir_vdd_flow.png is the flow's own VDD drop view of the final database, fed at the
-flow's points (its 2.03% is that view's, not the sign-off's).
+runs/run12_ir_vss.png and runs/run12_ir_vdd.png map the sign-off's own solution
+(``scripts/ir_map.py build/signoff VSS|VDD``, from its instance voltages): each square of the
+die takes the worst drop of the instances in it, from dark blue (none) to red (the net's worst,
+3.47 mV for VSS and 3.41 mV for VDD); SRAMs, pads and the keep-out are black. The drop peaks in
+the logic of the centre column, between the SRAM stacks, furthest from the pads.
+runs/run12_ir_vdd_flow.png is the flow's own VDD drop view, fed at the flow's points (its 2.03%
+is that view's, not the sign-off's).
 
 SRAM access power, the tool row tried again
 -------------------------------------------

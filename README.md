@@ -107,7 +107,7 @@ flow, the sign-off or the tests read.
 into OpenSTA: all 18 worst slacks (three modes, three corners, setup and hold) equal the
 sign-off's. The GDS, the abstract LEF and the LVS netlist's supply connections are not read
 back. doc/pin_list.rst comes from the same database, and its 88 pads agree with the interface's
-pin table. The layout picture and the flow's IR view are runs/run12_*.png (run 10's congestion
+pin table. The layout picture, the sign-off's IR maps (scripts/ir_map.py) and the flow's IR view are runs/run12_*.png (run 10's congestion
 view, runs/run10_congestion.png, is of the same routes); the IR and current-density excerpts and
 the worst paths of each mode are in runs/run12.rst.
 
@@ -181,7 +181,7 @@ global route of the placed database, `make signoff` the whole chip and sign-off 
 | model/ | Python reference model, Murphi models |
 | constraints/ | SDC by mode (func, shift, bist) and for the flow |
 | flow/ | OpenROAD-flow-scripts configuration and hooks, ECO and hand-off scripts |
-| scripts/ | floorplan, current-density, density-window, pin-list and feed-point scripts, GDS finishing, own checks |
+| scripts/ | floorplan, current-density, density-window, pin-list, feed-point and IR-map scripts, GDS finishing, own checks |
 | signoff/ | sign-off configuration, locked limits, coverage exclusions, pending list |
 | doc/ | specification (plan.rst), interface, pin list, integration notes, design review |
 | runs/ | run table and run records |
