@@ -501,4 +501,6 @@ Open points
 -----------
 
 * The IOVDD and IOVSS currents are not analysed.
-* BIST's power and drop are run 9's (README, Status).
+* BIST's window draws 1.40 times the workload's power (152.0 mW, run 12), more than the 1.25
+  times that the grid is sized for; its drop and current density stay under their bars
+  (README, Status).

@@ -198,3 +198,26 @@ Worst slack at each group of pins, func mode (slow setup, fast hold), as the han
    irq_n                setup   11.526 irq_n                  hold       - -
 
 doc/integration.rst takes its pin timing, scan slack and per-pad currents from this run.
+
+BIST power (finding R12)
+------------------------
+
+``signoff run signoff/brodnica_ces.toml -D power_test=control -D power_from=bist_start_ns -D
+power_to=bist_end_ns --only power,ir -j 6`` on run 12's database (out build/signoff_bist, 23:41
+to 00:02): the control run's window of one March C- of a 512 x 64 SRAM alone at the nominal
+clock draws **152.0 mW** at the typical corner (100% of 274,300 pins annotated), against 108.3 mW
+in the workload's peak window, 1.40 times. Its static drop is VSS 0.363% (4.36 mV, at an SRAM
+pin's diode, (1237.68, 1277.64)) and VDD 0.350% (4.19 mV), under the 1.6% bar.
+``scripts/check_current_density.py build/signoff_bist`` on the same database: 126.5 mA on each
+core net (VDD 24.6 to 35.2 mA a pad, VSS 28.6 to 34.9 mA), and the worst item a VDD Metal1
+followpin at (1599.90 2808.54)-(1600.16 2808.54), 46.1% of its DC limit, below the 56% bar that
+the script holds at the power it is given (57.6% at 1.25 times BIST's power). The window is
+over the 1.25 times the workload that the grid is sized for, so finding R12 stays open, with its
+drop and current density under their bars. Run 9 gave 151.9 mW and 0.362%.
+
+Density windows
+---------------
+
+``scripts/density_windows.py`` on the finished GDS (165 s): every layer within its limits in
+every 800 um window; Metal2 lowest 29.96% at (1600, 1200), Metal4 lowest 25.41% at (1600, 1600),
+the thinnest margin, as in run 10.

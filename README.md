@@ -41,7 +41,7 @@ scan data pins' bound (setup passes in func and bist) and the clock check's regi
 Open:
 
 * The tree step is not clean. It ends at setup -3.72 ns and hold -0.19 ns at the flow's
-  estimate, and the ECO rounds close both. Trials on run 10's placement (runs/run10.rst) found
+  estimate (runs 10 and 12), and the ECO rounds close both. Trials on run 10's placement (runs/run10.rst) found
   the causes: one synchronizer clocked too late for its input's hold window, hold delay cells
   legalised up to 240 um from where the repair put them, and the repair's buffer chains. Their
   fixes took the tree step to -0.58 ns and +0.05 ns on run 10's placement. They are in the flow
@@ -51,9 +51,10 @@ Open:
   enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 12's
   activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
   `scripts/sram_access_power.py` in its place.
-* BIST draws 151.9 mW in its window against the workload's 108.4 mW (run 9), 1.40 times the
-  workload, while the grid is sized for 1.25 times. The drop then is 0.36%, a quarter of the
-  bar, and the current density scales to about 35% of the LEF limit against 70%.
+* BIST draws 152.0 mW in its window against the workload's 108.3 mW (run 12), 1.40 times the
+  workload, while the grid is sized for 1.25 times. The drop then is 0.363% (VSS), under a
+  quarter of the bar, and the worst grid item carries 46.1% of its DC limit (a VDD Metal1 rail)
+  against the 56% that holds at the workload's power, with 24.6 to 35.2 mA a pad.
 * Metal4's lowest density window is 25.41% against 25%.
 * The bench's four runs take 128 s of simulation in the sign-off against a 40 s aim.
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
@@ -164,7 +165,9 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit 3889e36 it passed in 767 s with an ECO run sharing the machine (2,848 s before).
+On commit f7968d8 `.ci/run` passed in 688 s from a clean clone with an empty HOME and nothing
+else on the machine but one sign-off power run (767 s at 3889e36 with an ECO run sharing it,
+2,848 s before).
 
 Other targets: `make model` runs the Murphi models (outside CI), `make place` and `make early`
 the flow through detailed placement and the early sign-off on it, `make trial-route` a trial
