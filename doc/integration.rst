@@ -424,8 +424,42 @@ rail at 23.8% of its DC current limit against the 56% bar (29.7% at 1.25 times t
 
 These are scripts/check_current_density.py's currents at the feed points on each pad's TopMetal2
 pin (run 12's sign-off IR results). The east VDD pad carries the most and the south pads the
-least. The IOVDD and IOVSS currents were not analysed. They are set by
-the outputs' switching into the board's 10 pF.
+least.
+
+The IOVDD and IOVSS currents were not simulated or analysed on the layout. Their average is set
+by the 29 outputs charging the board's 10 pF, 33 pC a rising edge at 3.3 V, and the table below
+bounds it from the fastest rate at which each output can change. The pads' own pre-driver
+current is left out. At 3.6 V (fast corner) every figure is 9% higher.
+
+.. list-table:: Average IOVDD current into 10 pF at 3.3 V, outputs at their fastest rate
+   :header-rows: 1
+
+   * - Side
+     - Outputs
+     - Rising edges at most
+     - Current
+   * - north
+     - utp_out_data[7:0], utp_out_soc, utp_out_clav (irq_n apart)
+     - 12.5 MHz each (half of utopia_clk)
+     - 4.13 mA
+   * - west
+     - utp_in_clav, spi_miso
+     - 12.5 MHz and 5 MHz
+     - 0.58 mA
+   * - south, east
+     - line_tx_clk and line_tx_data of four lines
+     - 2.048 MHz and 1.024 MHz a line (E1)
+     - 0.41 mA each
+   * - all
+     -
+     -
+     - 5.51 mA
+
+The four IOVDD pads are joined in the pad ring, so they share this average, under 1.5 mA a pad.
+The peak is another matter: the ten north outputs can switch on one utopia_clk edge, and each
+16 mA driver charging 10 pF draws its current for a few nanoseconds. Simultaneous switching on
+the north side was not analysed, and the board's decoupling at the north I/O pads should allow
+for it.
 
 Process monitor keep-out
 ------------------------
@@ -500,7 +534,8 @@ Liberty models.
 Open points
 -----------
 
-* The IOVDD and IOVSS currents are not analysed.
+* The IOVDD and IOVSS currents are bounded by a hand estimate only (Power pads), and simultaneous
+  switching on the north side is not analysed.
 * BIST's window draws 1.40 times the workload's power (152.0 mW, run 12), more than the 1.25
   times that the grid is sized for; its drop and current density stay under their bars
   (README, Status).
