@@ -47,3 +47,6 @@ run11,5abdd27,detailed route,55096,,,,0,0,,
 run12,5deb08c,detailed placement (release run from a clean checkout),55096,-4.571,-2376.966,-0.705,,,,47.87
 run12,5deb08c,detailed route,55096,,,,0,0,,
 run12,5deb08c,whole sign-off of the third ECO round (SIGNOFF PASS),55096,0.404,0,0.093,0,clean,1615210,52.72
+run13,17151ae,clock tree (TREE_STEP_FIXES=1),55096,-0.58,,0.05,,,,
+run13,17151ae,detailed route,55096,,,,0,0,,
+run13,17151ae,whole sign-off of the third ECO round (SIGNOFF FAIL: electrical 1 pin),55096,0.211,0,0.094,0,clean,1658900,

@@ -40,13 +40,18 @@ scan data pins' bound (setup passes in func and bist) and the clock check's regi
 
 Open:
 
-* The tree step is not clean. It ends at setup -3.72 ns and hold -0.19 ns at the flow's
-  estimate (runs 10 and 12), and the ECO rounds close both. Trials on run 10's placement (runs/run10.rst) found
-  the causes: one synchronizer clocked too late for its input's hold window, hold delay cells
-  legalised up to 240 um from where the repair put them, and the repair's buffer chains. Their
-  fixes took the tree step to -0.58 ns and +0.05 ns on run 10's placement. They are in the flow
-  behind `TREE_STEP_FIXES=1` (flow/line_sync_clock.tcl, flow/cts_post.tcl), off by default,
-  and have not been through a whole run.
+* The tree step is not clean in the release flow. It ends at setup -3.72 ns and hold -0.19 ns at
+  the flow's estimate (runs 10 and 12), and the ECO rounds close both. The fixes found on run
+  10's placement (runs/run10.rst) are in the flow behind `TREE_STEP_FIXES=1`
+  (flow/line_sync_clock.tcl, flow/cts_post.tcl). Run 13 (runs/run13.rst) put them through a
+  whole run from a clean checkout: the tree step met hold (+0.05 ns) with setup at -0.58 ns, and
+  its sign-off failed on one check, electrical, below. The fixes stay off by default until a run
+  with them signs off.
+* The ECO rounds' design repair sizes a buffer that it inserts without its new net's wire, since
+  the sign-off's parasitics have none for that net. In run 13 the third round's `fanout25095`
+  (sg13g2_buf_1) drives 480 um of wire, 308.9 fF against its 300 fF limit at the slow corner.
+  Run 12's new nets stayed within their limits, but nothing in the flow checks them before the
+  sign-off.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 12's
   activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
@@ -165,8 +170,8 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit f7968d8 `.ci/run` passed in 688 s from a clean clone with an empty HOME and nothing
-else on the machine but one sign-off power run (767 s at 3889e36 with an ECO run sharing it,
+On commit 17151ae `.ci/run` passed in 605 s from a clean clone with an empty HOME, beside run
+13's flow (688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
 2,848 s before).
 
 Other targets: `make model` runs the Murphi models (outside CI), `make place` and `make early`
