@@ -12,8 +12,9 @@ empty build folder on a new machine, with
 
    TREE_STEP_FIXES=1 NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff
 
-started at 00:47 on an idle machine of 15 cores. CI (``.ci/run``) ran beside it from 01:04 to
-01:14 and passed in 605 s. Nothing else ran on the machine.
+started at 00:47 on an idle machine of 15 cores. Beside it ran CI (``.ci/run``, 01:04 to 01:14,
+605 s, and again from 06:23 during the own checks) and short OpenROAD sessions that read its
+databases. ``make signoff`` ended at 06:31, 5 h 44 min after the start.
 
 Flow
 ----
@@ -132,6 +133,28 @@ The fix has to act after legalisation in the last round, where the new nets' len
 estimate each new net's wire load from its pins' span and size its driver for it before the
 reroute, or check the rerouted database with the flow's own extraction and resize there. Neither
 was written or tried in this session.
+
+Own checks
+----------
+
+scripts/own_checks.sh on base_eco3 (06:18 to 06:31): the routed floorplan check fails, the rest
+pass.
+
+.. code-block:: text
+
+   PASS scan_shift
+   PASS reset_xcheck
+   PASS current_density
+   FIGURE current_density_pct 27.5
+   FAIL floorplan (see build/own_checks/floorplan.log)
+   FAIL utilization: 53.4% (1658902 um2 cells, 1622332 um2 SRAM), target 52.0% from -1.0 to +1.0 points at stage routed
+   FIGURE utilization_pct 53.43
+   FIGURE utilization_whole_core_pct 52.38
+
+The 43,690 um2 of cells over run 12 take the routed utilization from 52.72% to 53.43%, over the
+specification's 52% by more than the check's one point. Run 13 therefore misses two checks, the
+sign-off's electrical and the own floorplan check, and the tree-step fixes cost area that has to
+be found before they can be the default.
 
 Not done on this database: ``make handoff``, the layout picture, the BIST window's power and the
 stricter antenna deck, since the run did not sign off and the flow that it tried is not the

@@ -49,4 +49,4 @@ run12,5deb08c,detailed route,55096,,,,0,0,,
 run12,5deb08c,whole sign-off of the third ECO round (SIGNOFF PASS),55096,0.404,0,0.093,0,clean,1615210,52.72
 run13,17151ae,clock tree (TREE_STEP_FIXES=1),55096,-0.58,,0.05,,,,
 run13,17151ae,detailed route,55096,,,,0,0,,
-run13,17151ae,whole sign-off of the third ECO round (SIGNOFF FAIL: electrical 1 pin),55096,0.211,0,0.094,0,clean,1658900,
+run13,17151ae,whole sign-off of the third ECO round (SIGNOFF FAIL: electrical 1 pin; own floorplan check FAIL),55096,0.211,0,0.094,0,clean,1658900,53.43

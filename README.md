@@ -44,9 +44,10 @@ Open:
   the flow's estimate (runs 10 and 12), and the ECO rounds close both. The fixes found on run
   10's placement (runs/run10.rst) are in the flow behind `TREE_STEP_FIXES=1`
   (flow/line_sync_clock.tcl, flow/cts_post.tcl). Run 13 (runs/run13.rst) put them through a
-  whole run from a clean checkout: the tree step met hold (+0.05 ns) with setup at -0.58 ns, and
-  its sign-off failed on one check, electrical, below. The fixes stay off by default until a run
-  with them signs off.
+  whole run from a clean checkout: the tree step met hold (+0.05 ns) with setup at -0.58 ns, but
+  the sign-off failed on one check, electrical (below), and the own floorplan check on the routed
+  utilization, 53.43% against 52% +-1 point, from 43,690 um2 more cells than run 12. The fixes
+  stay off by default until a run with them signs off.
 * The ECO rounds' design repair sizes a buffer that it inserts without its new net's wire, since
   the sign-off's parasitics have none for that net. In run 13 the third round's `fanout25095`
   (sg13g2_buf_1) drives 480 um of wire, 308.9 fF against its 300 fF limit at the slow corner.
