@@ -42,7 +42,7 @@ detailed_placement
 # the rows, so legalisation moved them up to 240 um (run 10's placement: setup +0.01 ns
 # before it, -1.91 ns after). Setup is repaired once more on the legal placement by sizing
 # and swaps only, since buffering here strung 49 single buffers on an NCO adder's side path.
-# Only with TREE_STEP_FIXES=1: tried on run 10's placement, not yet in a whole run.
+# Only with TREE_STEP_FIXES=1, with the line synchronizers' one target.
 if {[info exists ::env(TREE_STEP_FIXES)] && $::env(TREE_STEP_FIXES) == 1} {
   estimate_parasitics -placement
   repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose

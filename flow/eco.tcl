@@ -114,72 +114,182 @@ report_slack "repaired, changed nets estimated"
 
 # Only new and resized cells move in legalisation: every other cell is locked for it, so
 # that the routes of the untouched nets stand
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 2] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-puts "eco: [llength $locked] cells locked in legalisation"
-check_placement -verbose
-
-# nets whose pins were added, moved or changed lose their wires
-set touched {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    continue
-  }
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [instance_state $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+proc legalise_changed {} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::before($name)] && [lindex $::before($name) 2] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-set wires 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr wires
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [dict size $touched] nets touched, $wires wires removed"
-
-# the touched nets routed, with decap back in the free sites first
-global_route -end_incremental -allow_congestion
-source $::env(PROJECT_DIR)/flow/decap.tcl
-set_thread_count $::env(DETAILED_ROUTE_THREADS)
-detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-
-# The reroute can break the antenna rule again on nets that the repair above never saw
-# (run 8's second round: 4 nets, up to a ratio of 242.7). Those take diodes and are routed
-# once more, up to ECO_ANTENNA_ROUNDS times (flow/run_full.sh sets 0 for its first round,
-# whose leftovers the second round repairs).
-set antenna_rounds 3
-if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
-  set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
-}
-for {set round 1} {$round <= $antenna_rounds} {incr round} {
-  set antenna_nets [check_antennas -report_file $reports/eco_antennas_routed_$round.log]
-  puts "eco: $antenna_nets antenna nets after detailed route, check $round"
-  if {$antenna_nets == 0} {
-    break
-  }
-  repair_antennas -ratio_margin 30
+  puts "eco: [llength $locked] cells locked in legalisation"
   check_placement -verbose
-  detailed_route -output_drc $reports/eco_route_drc_antenna_$round.rpt -verbose 1
+}
+
+# nets whose pins were added, moved or changed lose their wires
+proc remove_touched_wires {} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set name [$inst getName]
+    if {[info exists ::before($name)] && $::before($name) eq [instance_state $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  set wires 0
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr wires
+    }
+  }
+  puts "eco: [dict size $touched] nets touched, $wires wires removed"
+  return [dict size $touched]
+}
+
+# The touched nets are routed with decap back in the free sites first. The reroute can
+# break the antenna rule again on nets that the repair never saw (run 8's second round: 4
+# nets, up to a ratio of 242.7). Those take diodes and are routed once more, up to
+# ECO_ANTENNA_ROUNDS times (flow/run_full.sh sets 0 for its first round, whose leftovers the
+# second round repairs).
+proc route_touched {tag} {
+  set reports $::env(REPORTS_DIR)
+  global_route -end_incremental -allow_congestion
+  source $::env(PROJECT_DIR)/flow/decap.tcl
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
+  detailed_route -output_drc $reports/eco_route_drc$tag.rpt -verbose 1
+
+  set antenna_rounds 3
+  if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+    set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+  }
+  for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    set antenna_nets [check_antennas -report_file $reports/eco_antennas_routed${tag}_$round.log]
+    puts "eco: $antenna_nets antenna nets after detailed route, check $round"
+    if {$antenna_nets == 0} {
+      break
+    }
+    repair_antennas -ratio_margin 30
+    check_placement -verbose
+    detailed_route -output_drc $reports/eco_route_drc_antenna${tag}_$round.rpt -verbose 1
+  }
+}
+
+legalise_changed
+remove_touched_wires
+route_touched ""
+
+# A net that the repair creates has no parasitics in it, so its driver was sized for the
+# pins alone. In run 13 the third round's fanout25095 (sg13g2_buf_1) was rerouted over 1.39
+# mm for an 0.49 mm span and carried 308.9 fF at the sign-off against 300 fF. The last round
+# (ECO_ROUTED_REPAIR=1) therefore extracts its own wires and upsizes the driver of every net
+# over a slew or capacitance limit there. repair_design cannot do this, since it sizes from
+# its own estimate of the net's span. The kit's extraction read that net 10% below the
+# sign-off, so its capacitances are scaled by 1.2 first.
+proc upsize_driver {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_(\d+)$} $master -> base size]} {
+    return 0
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size} {
+      continue
+    }
+    set candidate [[ord::get_db] findMaster ${base}_$larger]
+    if {$candidate eq "NULL"} {
+      continue
+    }
+    set excluded 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern ${base}_$larger]} {
+        set excluded 1
+      }
+    }
+    if {!$excluded} {
+      $inst swapMaster $candidate
+      return 1
+    }
+  }
+  return 0
+}
+
+proc upsize_violating_drivers {} {
+  with_output_to_variable report {report_check_types -max_slew -max_capacitance -violators}
+  set drivers {}
+  foreach line [split $report \n] {
+    if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getType] eq "CORE"} {
+      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+  set resized 0
+  dict for {name inst} $drivers {
+    if {[upsize_driver $inst]} {
+      puts "eco: $name upsized to [[$inst getMaster] getName]"
+      incr resized
+    } else {
+      puts "eco: $name ([[$inst getMaster] getName]) has no larger size"
+    }
+  }
+  return $resized
+}
+
+if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor 1.2 -gndc_factor 1.2
+  write_spef $results/eco_routed.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $results/eco_routed.spef
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_drv_routed.rpt
+  report_slack "rerouted, extracted, capacitance times 1.2"
+
+  array unset before
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+      set before([$inst getName]) [instance_state $inst]
+    }
+  }
+  global_route -start_incremental
+  remove_fillers
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {[upsize_violating_drivers] == 0} {
+      break
+    }
+  }
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_drv_upsized.rpt
+  legalise_changed
+  if {[remove_touched_wires] > 0} {
+    route_touched "_upsized"
+  } else {
+    global_route -end_incremental -allow_congestion
+    source $::env(PROJECT_DIR)/flow/decap.tcl
+  }
 }
 
 filler_placement $::env(FILL_CELLS)

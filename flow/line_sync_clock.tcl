@@ -58,8 +58,8 @@ utl::info FLW 81 "[llength $taps] taps in the free-running tree below [$root_net
 # three times slower at the slow corner than at the fast one, so a first stage clocked after
 # about 3.9 ns (slow) cannot meet both the 8.5734 ns bound and fast-corner hold. Run 10's tree
 # step aimed each synchronizer 2 ns ahead of its own arrival, and line 5's clock synchronizer,
-# the latest, ended at 4.30 ns and missed hold by 0.19 ns. The one target was tried on run
-# 10's placement only; unset, each synchronizer keeps its own target, as run 10 was built.
+# the latest, ended at 4.30 ns and missed hold by 0.19 ns. Unset, each synchronizer keeps its
+# own target and its leaf hangs on the tap directly, as run 12 (release 1.0) was built.
 set one_target [expr {[info exists ::env(TREE_STEP_FIXES)] && $::env(TREE_STEP_FIXES) == 1}]
 if {$one_target} {
   set earliest 1e9
@@ -104,9 +104,24 @@ foreach sync [lsort [array names line_flops]] {
 
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_leaf_$leaf_index]
   set leaf_net [odb::dbNet_create $block line_sync_clk_leaf_${leaf_index}_clk]
-  incr leaf_index
   $leaf_net setSigType CLOCK
-  [$leaf findITerm A] connect [lindex $best 0]
+  if {$one_target} {
+    # A branch of up to 1.7 mm hung on a net of the tree slows every register below that
+    # net: run 13's one target took taps near the root, the registers' mean arrival went
+    # from 5.02 to 5.35 ns (slow) and the hold repair added 40,000 um2 of delay cells. A
+    # buffer beside the tap's driver keeps the branch off the tree.
+    set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_branch_$leaf_index]
+    set branch_net [odb::dbNet_create $block line_sync_clk_branch_${leaf_index}_clk]
+    $branch_net setSigType CLOCK
+    [$branch findITerm A] connect [lindex $best 0]
+    [$branch findITerm X] connect $branch_net
+    [$leaf findITerm A] connect $branch_net
+    $branch setLocation [lindex $best 1] [lindex $best 2]
+    $branch setPlacementStatus PLACED
+  } else {
+    [$leaf findITerm A] connect [lindex $best 0]
+  }
+  incr leaf_index
   [$leaf findITerm X] connect $leaf_net
   foreach flop $flops {
     set clock_pin [$flop findITerm CLK]

@@ -34,11 +34,12 @@ set -e
 # first's, where the nets that the first changed had only estimates (run 8: after one round
 # 21 antenna nets, slew over the limit on 10 pins and 3 capacitances; after two, no slack,
 # slew or capacitance miss and 4 antenna nets). The third strips the repair's buffer chains
-# and repairs without buffering (run 10: -0.148 ns after two rounds, behind a chain of 50).
+# and repairs without buffering (run 10: -0.148 ns after two rounds, behind a chain of 50),
+# then repairs the design rules once more on its own extraction of the rerouted wires.
 # The finished GDS of the third round is build/final_${variant}_eco3/brodnica_ces.gds.
 ECO_ANTENNA_ROUNDS=0 flow/run_eco.sh "$variant" "${variant}_eco" none
 flow/run_eco.sh "${variant}_eco" "${variant}_eco2" none
-ECO_STRIP_CHAINS=1 flow/run_eco.sh "${variant}_eco2" "${variant}_eco3"
+ECO_STRIP_CHAINS=1 ECO_ROUTED_REPAIR=1 flow/run_eco.sh "${variant}_eco2" "${variant}_eco3"
 
 if [ "$place_status" -ne 0 ]; then
   echo "placement checks failed (see above); the flow went on to GDS"
