@@ -335,15 +335,19 @@ slow corner than at the fast one. Hold in capture at the fast corner then needs 
 delay from the pad, which comes to about 8 ns at the slow corner and breaks the 8.21 ns that the
 bound leaves after setup. The tree step of the committed flow stopped at -0.77 ns of hold on 43
 such endpoints (RSZ-0064) for that reason. Both stages of every line synchronizer are therefore
-fed from a tap of the free-running tree about 2 ns (slow) ahead of the other registers, one leaf
-buffer for each line (flow/line_sync_clock.tcl), and the paths out of the second stage take the
-hold delay instead, where nothing bounds them. The sign-off's port-register skew check lists
-those first stages as registers clocked apart for pin timing. A line input that is also a chain's
-scan input reaches that chain's first scan data pin, which passes nothing in functional mode, so
-the core clock's launch is cut from those pins in the flow's SDC; timed at the core period it
-had stopped hold repair there at -0.62 ns. Endpoints that repair_timing still leaves under the
-hold margin get a delay cell at the pin, pass after pass, where their setup slack allows it
-(flow/hold_mend.tcl).
+fed from a tap of the free-running tree, one leaf buffer for each synchronizer
+(flow/line_sync_clock.tcl), all aimed at one clock arrival, 2 ns (slow) ahead of the earliest
+synchronizer's own, and the paths out of the second stage take the hold delay instead, where
+nothing bounds them. The taps that meet such an early target lie near the root, up to 1.7 mm from
+the synchronizers, so each branch starts at a buffer beside its tap's driver. Hung on the tap net
+directly, the branches slowed the registers below those nets by 0.33 ns on average and unevenly,
+and the hold repair that followed took 40,000 um2 more delay cells (runs/run14.rst). The
+sign-off's port-register skew check lists those first stages as registers clocked apart for pin
+timing. A line input that is also a chain's scan input reaches that chain's first scan data pin,
+which passes nothing in functional mode, so the core clock's launch is cut from those pins in the
+flow's SDC; timed at the core period it had stopped hold repair there at -0.62 ns. Endpoints that
+repair_timing still leaves under the hold margin get a delay cell at the pin, pass after pass,
+where their setup slack allows it (flow/hold_mend.tcl).
 
 The line outputs are timed as a three-cycle multicycle with a 4.0 ns output delay. A line clock
 toggles at most every 28 core cycles, and ``line_tx_data`` changes only in the cycle after
@@ -435,24 +439,27 @@ cells (sg13g2_decap_8 and sg13g2_decap_4), which hold about 37% Activ and 40% Me
 router routes around their Metal1. What is left after routing takes sg13g2_fill_1 and
 sg13g2_fill_2. The decap also adds some 2 mm2 of local decoupling.
 
-The last timing misses are closed by an ECO on the routed database (flow/eco.tcl). It reads
-the sign-off's own parasitics of the routed database at each corner (``signoff run --only
-parasitics`` on the flow's variant), since the flow's extraction read run 7's worst setup path
-0.8 ns better than the sign-off did, and the committed SDC afresh. It repairs antennas on the
-detailed wires (a diode for every net within 30% of the ratio, since run 7's ECO left 39 of its
-rerouted nets over it), then design rules (at 40% slew and 30% capacitance margins, since the
-rerouted and diode-loaded nets come out longer than the repair saw), setup and hold, reroutes
-only the nets whose pins changed,
-puts decap back into the free sites before the incremental detailed route, and writes a flow
-variant of its own. It runs twice (flow/run_eco.sh): the nets that a round changes have no
-wire parasitics in that round (a wire buffer of the first round in run 8, a sg13g2_buf_1, drove
-1,254 um into an SRAM address pin at 1.79 ns of slew), and rerouted nets can break the antenna
-rule again, so the second round repairs from the sign-off's parasitics of the first. After its
-reroute the second round checks the antenna rule once more and, for each net that breaks it,
-adds a diode and routes again, up to three times (run 8's second round had left 4 such nets). The
-second round's database is the final one, from which the final report, the GDS and the
-hand-off views are made. The seal ring and the density fill are added to that GDS by
-scripts/finish_gds.py.
+The last timing misses are closed by an ECO on the routed database (flow/eco.tcl). It reads the
+sign-off's own parasitics of the routed database at each corner (``signoff run --only parasitics``
+on the flow's variant), since the flow's extraction read run 7's worst setup path 0.8 ns better
+than the sign-off did, and the committed SDC afresh. It repairs antennas on the detailed wires (a
+diode for every net within 30% of the ratio, since run 7's ECO left 39 of its rerouted nets over
+it), then design rules (at 40% slew and 30% capacitance margins, since the rerouted and
+diode-loaded nets come out longer than the repair saw), setup and hold, reroutes only the nets
+whose pins changed, puts decap back into the free sites before the incremental detailed route, and
+writes a flow variant of its own. It runs three times (flow/run_eco.sh, flow/run_full.sh). The
+nets that a round changes have no wire parasitics in that round (a wire buffer of the first round
+in run 8, a sg13g2_buf_1, drove 1,254 um into an SRAM address pin at 1.79 ns of slew), and
+rerouted nets can break the antenna rule again, so each round repairs from the sign-off's
+parasitics of the one before. After their reroute the second and third rounds check the antenna
+rule once more and, for each net that breaks it, add a diode and route again, up to three times
+(run 8's second round had left 4 such nets). The third round first strips the chains of single
+buffers that setup repair can string on a side path (flow/rebuffer_chains.tcl) and repairs setup
+without buffering. After its reroute it extracts its own wires with the kit's rules, scales the
+capacitances by 1.2 (the extraction read run 13's worst net 10% below the sign-off) and upsizes
+the driver of every net over a slew or capacitance limit, then routes those nets again. The third
+round's database is the final one, from which the final report, the GDS and the hand-off views are
+made. The seal ring and the density fill are added to that GDS by scripts/finish_gds.py.
 
 Test
 ----

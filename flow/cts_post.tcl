@@ -42,13 +42,10 @@ detailed_placement
 # the rows, so legalisation moved them up to 240 um (run 10's placement: setup +0.01 ns
 # before it, -1.91 ns after). Setup is repaired once more on the legal placement by sizing
 # and swaps only, since buffering here strung 49 single buffers on an NCO adder's side path.
-# Only with TREE_STEP_FIXES=1, with the line synchronizers' one target.
-if {[info exists ::env(TREE_STEP_FIXES)] && $::env(TREE_STEP_FIXES) == 1} {
-  estimate_parasitics -placement
-  repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  detailed_placement
-}
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -7,8 +7,8 @@
 # that fast-corner hold needs took the slow path 1.9 ns past the bound (run 8's tree step on
 # the placement of CI, RSZ-0064 at -0.77 ns). Both stages of every line synchronizer, one
 # leaf buffer for each synchronizer, are fed from a tap of the free-running tree about 2 ns
-# ahead of their present arrival; the paths out of the second stage take the hold repair
-# instead. Run 9 hung each line's six flops on one leaf, whose wire to flops 100 um apart gave
+# ahead of the earliest synchronizer's arrival, and the paths out of the second stage take the
+# hold repair instead. Run 9 hung each line's six flops on one leaf, whose wire to flops 100 um apart gave
 # 420 ps of clock slew.
 
 source $::env(PROJECT_DIR)/flow/clock_taps.tcl
@@ -53,25 +53,22 @@ foreach tap [free_clock_taps $root_net] {
 }
 utl::info FLW 81 "[llength $taps] taps in the free-running tree below [$root_net getName]"
 
-# With TREE_STEP_FIXES=1 every synchronizer gets one target, the earliest arrival less the
-# lead. The hold window of a line input is set by its clock arrival alone: delay cells are
-# three times slower at the slow corner than at the fast one, so a first stage clocked after
-# about 3.9 ns (slow) cannot meet both the 8.5734 ns bound and fast-corner hold. Run 10's tree
-# step aimed each synchronizer 2 ns ahead of its own arrival, and line 5's clock synchronizer,
-# the latest, ended at 4.30 ns and missed hold by 0.19 ns. Unset, each synchronizer keeps its
-# own target and its leaf hangs on the tap directly, as run 12 (release 1.0) was built.
-set one_target [expr {[info exists ::env(TREE_STEP_FIXES)] && $::env(TREE_STEP_FIXES) == 1}]
-if {$one_target} {
-  set earliest 1e9
-  foreach sync [array names line_flops] {
-    set sum_arrival 0.0
-    foreach flop $line_flops($sync) {
-      set sum_arrival [expr {$sum_arrival + [slow_arrival [get_pins [$flop getName]/CLK]]}]
-    }
-    set earliest [expr {min($earliest, $sum_arrival / max(1, [llength $line_flops($sync)]))}]
+# One target for every synchronizer, the earliest arrival less the lead. The hold window of
+# a line input is set by its clock arrival alone: delay cells are three times slower at the
+# slow corner than at the fast one, so a first stage clocked after about 3.9 ns (slow) cannot
+# meet both the 8.5734 ns bound and fast-corner hold. Run 10's tree step aimed each
+# synchronizer 2 ns ahead of its own arrival, and line 5's clock synchronizer, the latest,
+# ended at 4.30 ns and missed hold by 0.19 ns.
+set earliest 1e9
+foreach sync [array names line_flops] {
+  set sum_arrival 0.0
+  foreach flop $line_flops($sync) {
+    set sum_arrival [expr {$sum_arrival + [slow_arrival [get_pins [$flop getName]/CLK]]}]
   }
-  utl::info FLW 87 [format "one target for every synchronizer: %.3f ns slow" [expr {$earliest - $lead}]]
+  set earliest [expr {min($earliest, $sum_arrival / max(1, [llength $line_flops($sync)]))}]
 }
+set target [expr {$earliest - $lead}]
+utl::info FLW 87 [format "one target for every synchronizer: %.3f ns slow" $target]
 
 set moved_nets {}
 set leaf_index 0
@@ -95,7 +92,6 @@ foreach sync [lsort [array names line_flops]] {
   set centre_x [expr {$sum_x / $count}]
   set centre_y [expr {$sum_y / $count}]
   set arrival [expr {$sum_arrival / $count}]
-  set target [expr {($one_target ? $earliest : $arrival) - $lead}]
 
   set best [nearest_clock_tap $taps $centre_x $centre_y $target $wire_delay_per_mm $fanout_limit]
   if {$best eq ""} {
@@ -105,22 +101,19 @@ foreach sync [lsort [array names line_flops]] {
   set leaf [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_leaf_$leaf_index]
   set leaf_net [odb::dbNet_create $block line_sync_clk_leaf_${leaf_index}_clk]
   $leaf_net setSigType CLOCK
-  if {$one_target} {
-    # A branch of up to 1.7 mm hung on a net of the tree slows every register below that
-    # net: run 13's one target took taps near the root, the registers' mean arrival went
-    # from 5.02 to 5.35 ns (slow) and the hold repair added 40,000 um2 of delay cells. A
-    # buffer beside the tap's driver keeps the branch off the tree.
-    set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_branch_$leaf_index]
-    set branch_net [odb::dbNet_create $block line_sync_clk_branch_${leaf_index}_clk]
-    $branch_net setSigType CLOCK
-    [$branch findITerm A] connect [lindex $best 0]
-    [$branch findITerm X] connect $branch_net
-    [$leaf findITerm A] connect $branch_net
-    $branch setLocation [lindex $best 1] [lindex $best 2]
-    $branch setPlacementStatus PLACED
-  } else {
-    [$leaf findITerm A] connect [lindex $best 0]
-  }
+
+  # A branch of up to 1.7 mm hung on a net of the tree slows every register below that net.
+  # In run 13 the taps were near the root, the registers' mean arrival went from 5.02 to 5.35
+  # ns (slow) and the hold repair added 40,000 um2 of delay cells. A buffer beside the tap's
+  # driver keeps the branch off the tree.
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] line_sync_clk_branch_$leaf_index]
+  set branch_net [odb::dbNet_create $block line_sync_clk_branch_${leaf_index}_clk]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect [lindex $best 0]
+  [$branch findITerm X] connect $branch_net
+  [$leaf findITerm A] connect $branch_net
+  $branch setLocation [lindex $best 1] [lindex $best 2]
+  $branch setPlacementStatus PLACED
   incr leaf_index
   [$leaf findITerm X] connect $leaf_net
   foreach flop $flops {
