@@ -50,3 +50,7 @@ run12,5deb08c,whole sign-off of the third ECO round (SIGNOFF PASS),55096,0.404,0
 run13,17151ae,clock tree (TREE_STEP_FIXES=1),55096,-0.58,,0.05,,,,
 run13,17151ae,detailed route,55096,,,,0,0,,
 run13,17151ae,whole sign-off of the third ECO round (SIGNOFF FAIL: electrical 1 pin; own floorplan check FAIL),55096,0.211,0,0.094,0,clean,1658900,53.43
+run14,18e6c47,clock tree on run 13's placement (branch buffers),55096,0.01,,0.05,,,1588304,
+run14,18e6c47,detailed route from that tree,55096,,,,0,0,,
+run14,18e6c47,partial sign-off of the third ECO round (slack electrical antenna clocks pass; not a whole sign-off),55096,0.233,0,0.088,0,0,1625949,52.89
+run14,18e6c47,whole sign-off of run 13's second round with the new third round (FAIL: record only),55096,0.211,0,0.094,0,clean,1658913,

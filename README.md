@@ -40,19 +40,20 @@ scan data pins' bound (setup passes in func and bist) and the clock check's regi
 
 Open:
 
-* The tree step is not clean in the release flow. It ends at setup -3.72 ns and hold -0.19 ns at
-  the flow's estimate (runs 10 and 12), and the ECO rounds close both. The fixes found on run
-  10's placement (runs/run10.rst) are in the flow behind `TREE_STEP_FIXES=1`
-  (flow/line_sync_clock.tcl, flow/cts_post.tcl). Run 13 (runs/run13.rst) put them through a
-  whole run from a clean checkout: the tree step met hold (+0.05 ns) with setup at -0.58 ns, but
-  the sign-off failed on one check, electrical (below), and the own floorplan check on the routed
-  utilization, 53.43% against 52% +-1 point, from 43,690 um2 more cells than run 12. The fixes
-  stay off by default until a run with them signs off.
-* The ECO rounds' design repair sizes a buffer that it inserts without its new net's wire, since
-  the sign-off's parasitics have none for that net. In run 13 the third round's `fanout25095`
-  (sg13g2_buf_1) drives 480 um of wire, 308.9 fF against its 300 fF limit at the slow corner.
-  Run 12's new nets stayed within their limits, but nothing in the flow checks them before the
-  sign-off.
+* HEAD's flow is not yet signed off. It differs from release 1.0 in the clock tree step and the
+  third ECO round (runs/run14.rst). The tree step gives all 24 line synchronizers one clock
+  target, hangs each synchronizer's branch on a buffer beside its tap, and repairs setup and
+  hold once more on the legal placement. On run 13's placement it ends at setup +0.01 ns and
+  hold +0.05 ns at the flow's estimate, where the release flow ends at -3.72 ns and -0.19 ns.
+  Its cells are 1,588,304 um2 against the release flow's 1,579,118 um2. Run 13 had tried the
+  same tree step without the branch buffers. Its branches, hung on nets near the root, slowed
+  the register tree and cost 40,187 um2 of delay cells, and that run ended at 53.43% routed
+  utilization. The third ECO round now extracts its rerouted wires and upsizes every driver
+  over a slew or capacitance limit, which run 13's one electrical miss (a buffer at 308.9 fF
+  against 300 fF) needed. From that tree the trial ran the rest of the flow: partial sign-off slack, electrical,
+  antenna and clocks pass (setup +0.233 ns, hold +0.088 ns) and the routed utilization is
+  52.89%. On run 13's own databases the new third round passes the whole sign-off but its
+  record check (29 passed). A run of HEAD's flow from a clean checkout has not been made.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 12's
   activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
@@ -99,8 +100,8 @@ Figures from run 12 (variant base_eco3; the same figures as run 10's third ECO r
 Release 1.0 is commit 5deb08c (git tag v1.0). Run 12 (runs/run12.rst) is its release run: a
 clean clone of that commit, `make signoff` into an empty build folder from RTL to the finished
 GDS and the whole sign-off, **SIGNOFF PASS** (28 passed; lock, run beside it, passed), then
-`make handoff`. The commits after 5deb08c change records and documents only, no file that the
-flow, the sign-off or the tests read.
+`make handoff`. The commits from 5deb08c to 73035ce change records and documents only. From
+18e6c47 on, the flow's tree step and third ECO round differ from the release's (see Status).
 
 | Check | Result |
 |---|---|
@@ -126,7 +127,8 @@ release of a design over 10,000 cells: on run 6's GDS each of them took over two
 core. `make signoff` builds the chip from RTL to the finished GDS (`flow/run_full.sh`: the flow
 with decap in the free sites before detailed routing, then three rounds of the timing ECO on
 the routed database, each in a flow variant of its own (`flow/run_eco.sh`, `flow/eco.tcl`:
-base_eco, base_eco2, then base_eco3, which first strips the repair's buffer chains), then
+base_eco, base_eco2, then base_eco3, which first strips the repair's buffer chains and last
+upsizes the drivers that its own extraction finds over a limit), then
 `scripts/finish_gds.py` for the seal ring and density fill into build/final_base_eco3), runs
 `signoff run signoff/brodnica_ces.toml` on base_eco3
 (`SIGNOFF_FLAGS=--record` writes its figures to runs/signoff.csv, which the record check compares
@@ -171,9 +173,9 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit 17151ae `.ci/run` passed in 605 s from a clean clone with an empty HOME, beside run
-13's flow (688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
-2,848 s before).
+On commit 52061da `.ci/run` passed in 513 s from a clean clone with an empty HOME, beside a
+partial sign-off (605 s at 17151ae beside run 13's flow, 688 s at f7968d8 beside one sign-off
+power run, 767 s at 3889e36 beside an ECO run, 2,848 s before).
 
 Other targets: `make model` runs the Murphi models (outside CI), `make place` and `make early`
 the flow through detailed placement and the early sign-off on it, `make trial-route` a trial
