@@ -11,7 +11,9 @@ decap or fill, and other logic. Buffers and inverters whose instance names the c
 gives (clkbuf_, clkload, line_sync_clk_) count as the clock tree. Units come from the
 instance's hierarchical name, to the depth given by --depth (u_core.u_rx at depth 2); the
 clock tree is a unit of its own, and the synthesized logic cells and the repair buffers have
-flat names (_123456_, wire123) and count as "(flat logic)".
+flat names (_123456_, wire123) and count as "(flat logic)". The clock tree is also broken
+down by the clock net that each of its buffers serves, which the tree step writes into the
+buffer's name (clkbuf_3_5_0_NET).
 
 A line that does not parse, a missing column or an empty table is an error.
 """
@@ -78,29 +80,48 @@ def read_table(path):
     return rows
 
 
+def clock_net_of(inst):
+    # clkbuf_<level>_<index>_<n>_<net>, clkbuf_<level>_<index>__f_<net>, clkbuf_leaf_<n>_<net>,
+    # clkbuf_<n>_<net> (a one-buffer tree), clkbuf_regs_<n>_<net>
+    m = re.match(r"^clkbuf_(?:leaf_\d+_|\d+_\d+_(?:\d+_|_f_)|regs_\d+_|\d+_)(.+)$", inst)
+    if m:
+        return re.sub(r"\[\d+\]", "[*]", m.group(1))
+    if inst.startswith("clkload"):
+        return "(clkload: the tree's dummy loads)"
+    if inst.startswith("line_sync_clk_"):
+        return "(line synchronizer branches)"
+    sys.exit(f"clock-tree buffer {inst}: no clock net in its name")
+
+
 def groups(rows, depth):
     by_kind = defaultdict(float)
     by_unit = defaultdict(float)
+    by_clock = defaultdict(float)
+    by_sram = defaultdict(float)
     total = 0.0
     for inst, cell, _i, _s, _l, tot in rows:
         kind = kind_of(inst, cell)
         by_kind[kind] += tot
         by_unit[unit_of(inst, kind, depth)] += tot
+        if kind == "clock tree":
+            by_clock[clock_net_of(inst)] += tot
+        if kind == "sram":
+            by_sram[inst] += tot
         total += tot
-    return by_kind, by_unit, total
+    return by_kind, by_unit, by_clock, by_sram, total
 
 
 def show(title, tables, labels):
     keys = sorted(set().union(*[t.keys() for t in tables]),
                   key=lambda k: -max(t.get(k, 0.0) for t in tables))
     print(title)
-    head = f"  {'':34s}" + "".join(f"{l:>14s}" for l in labels)
+    head = f"  {'':54s}" + "".join(f"{l:>14s}" for l in labels)
     if len(tables) == 2:
         head += f"{'ratio':>9s}"
     print(head)
     for k in keys:
         vals = [t.get(k, 0.0) * 1e3 for t in tables]
-        line = f"  {k:34s}" + "".join(f"{v:14.3f}" for v in vals)
+        line = f"  {k:54s}" + "".join(f"{v:14.3f}" for v in vals)
         if len(tables) == 2:
             line += f"{(vals[1] / vals[0]) if vals[0] else float('inf'):9.2f}"
         print(line)
@@ -118,9 +139,11 @@ def main():
     if len(labels) != len(args.tables):
         sys.exit("one label per table")
     results = [groups(read_table(p), args.depth) for p in args.tables]
-    print("mW, total: " + ", ".join(f"{l} {r[2] * 1e3:.3f}" for l, r in zip(labels, results)))
+    print("mW, total: " + ", ".join(f"{l} {r[4] * 1e3:.3f}" for l, r in zip(labels, results)))
     show("by kind of cell", [r[0] for r in results], labels)
     show("by unit (hierarchical names)", [r[1] for r in results], labels)
+    show("clock tree by the net that it buffers", [r[2] for r in results], labels)
+    show("SRAMs", [r[3] for r in results], labels)
 
 
 if __name__ == "__main__":
