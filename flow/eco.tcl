@@ -258,11 +258,12 @@ proc upsize_violating_drivers {} {
   return $resized
 }
 
+# The extraction runs in an OpenROAD session of its own (flow/extract_session.tcl), since
+# extract_parasitics drops the router's patches from the database that it reads.
+source $::env(PROJECT_DIR)/flow/extract_session.tcl
+
 if {[info exists ::env(ECO_ROUTED_REPAIR)] && $::env(ECO_ROUTED_REPAIR)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor 1.2 -gndc_factor 1.2
-  write_spef $results/eco_routed.spef
+  extract_in_own_session $results/eco_routed.spef
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $results/eco_routed.spef
   }
