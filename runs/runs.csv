@@ -54,3 +54,6 @@ run14,18e6c47,clock tree on run 13's placement (branch buffers),55096,0.01,,0.05
 run14,18e6c47,detailed route from that tree,55096,,,,0,0,,
 run14,18e6c47,partial sign-off of the third ECO round (slack electrical antenna clocks pass; not a whole sign-off),55096,0.233,0,0.088,0,0,1625949,52.89
 run14,18e6c47,whole sign-off of run 13's second round with the new third round (FAIL: record only),55096,0.211,0,0.094,0,clean,1658913,
+run15,e76d6c1,clock tree,55096,0.01,,0.05,,,1588304,
+run15,e76d6c1,detailed route,55096,,,,0,0,,
+run15,e76d6c1,whole sign-off of the third ECO round (SIGNOFF FAIL: routing min-area and Metal2 spacing and drc M2.b from patches dropped by the round's extraction; own checks pass),55096,0.233,0,0.088,0,4 M2.b,1625949,52.89

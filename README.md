@@ -41,29 +41,36 @@ scan data pins' bound (setup passes in func and bist) and the clock check's regi
 Open:
 
 * HEAD's flow is not yet signed off. It differs from release 1.0 in the clock tree step and the
-  third ECO round (runs/run14.rst). The tree step gives all 24 line synchronizers one clock
-  target, hangs each synchronizer's branch on a buffer beside its tap, and repairs setup and
-  hold once more on the legal placement. On run 13's placement it ends at setup +0.01 ns and
-  hold +0.05 ns at the flow's estimate, where the release flow ends at -3.72 ns and -0.19 ns.
-  Its cells are 1,588,304 um2 against the release flow's 1,579,118 um2. Run 13 had tried the
-  same tree step without the branch buffers. Its branches, hung on nets near the root, slowed
-  the register tree and cost 40,187 um2 of delay cells, and that run ended at 53.43% routed
-  utilization. The third ECO round now extracts its rerouted wires and upsizes every driver
-  over a slew or capacitance limit, which run 13's one electrical miss (a buffer at 308.9 fF
-  against 300 fF) needed. From that tree the trial ran the rest of the flow: partial sign-off slack, electrical,
-  antenna and clocks pass (setup +0.233 ns, hold +0.088 ns) and the routed utilization is
-  52.89%. On run 13's own databases the new third round passes the whole sign-off but its
-  record check (29 passed). A run of HEAD's flow from a clean checkout has not been made.
+  third ECO round. Run 15 (runs/run15.rst) ran it whole from a clean clone of e76d6c1 with
+  `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff` in 4 h 44 min. The tree
+  step met setup and hold at the flow's estimate (+0.01 ns, +0.05 ns; release flow -3.72 ns,
+  -0.19 ns). The sign-off said
+
+      SIGNOFF FAIL brodnica_ces (not signed off): 26 passed; failed: routing, drc; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+  with slack (setup +0.233 ns, hold +0.088 ns), electrical, clocks, antenna, LVS, IR and power
+  passing, and all four own checks passing (routed utilization 52.89%). Both failures come
+  from the third round's extraction, which drops the router's patches from the database
+  that it reads: 18,902 minimum-area errors and 12 Metal2 spacing errors at the routing
+  check, and 4 M2.b notches in the GDS at the places of those spacing errors. Commit 338ac3e
+  runs that extraction in an OpenROAD session of its own on a copy of the database (all
+  132,407 patches kept in a test on run 15's base_eco2). It has not been through a whole run.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 12's
-  activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in signoff/pending as a tool row, with
-  `scripts/sram_access_power.py` in its place.
+  activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in
+  signoff/pending as a tool row, with `scripts/sram_access_power.py` in its place.
 * BIST draws 152.0 mW in its window against the workload's 108.3 mW (run 12), 1.40 times the
   workload, while the grid is sized for 1.25 times. The drop then is 0.363% (VSS), under a
   quarter of the bar, and the worst grid item carries 46.1% of its DC limit (a VDD Metal1 rail)
   against the 56% that holds at the workload's power, with 24.6 to 35.2 mA a pad.
+  runs/bist_power.rst breaks the extra power down on run 14's database
+  (scripts/power_breakdown.py). About 30 mW comes from the datapath clock gates, which the
+  datapath reset holds open during BIST. Another 9.8 mW comes from the shared March address and
+  data, which toggle the ten idle SRAMs' BIST pins. Both causes are in the frozen RTL and are
+  not changed.
 * Metal4's lowest density window is 25.41% against 25%.
-* The bench's four runs take 128 s of simulation in the sign-off against a 40 s aim.
+* The bench's four runs take 105 s of simulation in the sign-off against a 40 s aim (run 15's
+  sign-off, bench check).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 
 ## Targets and measured figures
@@ -173,9 +180,10 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit 52061da `.ci/run` passed in 513 s from a clean clone with an empty HOME, beside a
-partial sign-off (605 s at 17151ae beside run 13's flow, 688 s at f7968d8 beside one sign-off
-power run, 767 s at 3889e36 beside an ECO run, 2,848 s before).
+On commit df7285b `.ci/run` passed in 615 s from a clean clone with an empty HOME, beside run
+15's first ECO round (513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
+13's flow, 688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
+2,848 s before).
 
 Other targets: `make model` runs the Murphi models (outside CI), `make place` and `make early`
 the flow through detailed placement and the early sign-off on it, `make trial-route` a trial
