@@ -154,6 +154,9 @@ own, on a copy of the database (flow/extract_session.tcl), and the ECO's session
 SPEF. The same test with that procedure in place of the in-session extraction left the DEF
 identical, with all 132,407 patches.
 
+As a control, ``signoff run --only routing -D stage=base_eco2`` on the same run's second-round
+database, which was written straight after its detailed route, passed (6 of 6, 2,750 s).
+
 That fix has not been through a whole run. It also leaves the DRC's M2.b notches to the
 restored patches, which is inferred from their places, not checked on a GDS.
 
