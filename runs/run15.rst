@@ -157,6 +157,11 @@ identical, with all 132,407 patches.
 As a control, ``signoff run --only routing -D stage=base_eco2`` on the same run's second-round
 database, which was written straight after its detailed route, passed (6 of 6, 2,750 s).
 
+With the fix, the third round was run again on run 15's base_eco2 (flow/run_eco.sh with
+``ECO_STRIP_CHAINS=1 ECO_ROUTED_REPAIR=1``, 8 threads, 17:57 to 18:58). Its own-session extraction
+gave the same figures as run 15's (setup -0.051 ns, hold +0.058 ns, nothing upsized), and its
+database (6_1_fill.odb) holds 132,441 patches. Neither the sign-off nor the GDS was run on it.
+
 That fix has not been through a whole run. It also leaves the DRC's M2.b notches to the
 restored patches, which is inferred from their places, not checked on a GDS.
 

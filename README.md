@@ -54,7 +54,8 @@ Open:
   that it reads: 18,902 minimum-area errors and 12 Metal2 spacing errors at the routing
   check, and 4 M2.b notches in the GDS at the places of those spacing errors. Commit 338ac3e
   runs that extraction in an OpenROAD session of its own on a copy of the database (all
-  132,407 patches kept in a test on run 15's base_eco2). It has not been through a whole run.
+  132,407 patches kept in a test on run 15's base_eco2; the third round run again with it wrote
+  132,441). It has not been through a whole run or a sign-off.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 12's
   activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in
