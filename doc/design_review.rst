@@ -76,7 +76,8 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - The project's current-density check uses 56% of the LEF limit at the workload's power.
      - ``scripts/check_current_density.py`` on the sign-off's current files (seen to fail on
        currents times three); at a 250 mW stand-in the present grid uses at most 20.6% of a
-       limit (runs/run5_power_grid.rst); not yet run on a routed database. The workload's
+       limit (runs/run5_power_grid.rst); on run 16's routed database the worst item uses 28.7%
+       (35.9% at 1.25 times the workload's power, runs/run16.rst). The workload's
        peak window, from which the power figure comes, holds the first update of all eight
        clock-recovery loops (frame 128 after the release), a delay-variation burst, cell-in
        back to back and a completion burst of 123 one-slot circuits on cell-out, and the bench

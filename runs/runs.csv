@@ -57,3 +57,6 @@ run14,18e6c47,whole sign-off of run 13's second round with the new third round (
 run15,e76d6c1,clock tree,55096,0.01,,0.05,,,1588304,
 run15,e76d6c1,detailed route,55096,,,,0,0,,
 run15,e76d6c1,whole sign-off of the third ECO round (SIGNOFF FAIL: routing min-area and Metal2 spacing and drc M2.b from patches dropped by the round's extraction; own checks pass),55096,0.233,0,0.088,0,4 M2.b,1625949,52.89
+run16,e471e5a,clock tree,55096,0.01,,0.05,,,,
+run16,e471e5a,detailed route,55096,,,,0,0,,
+run16,e471e5a,whole sign-off of the third ECO round (SIGNOFF FAIL: routing and drc clean but three stale pending rows from run 15; own checks pass),55096,0.233,0,0.088,0,clean,1625949,52.89
