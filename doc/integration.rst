@@ -11,11 +11,10 @@ and in the registers, and this note adds what the board and the integrator of th
 around it.
 
 Unless a run is named, figures here come from the committed RTL, constraints and flow. Each
-figure from a run names it. Run 12's final database (third ECO round, flow variant base_eco3),
-built from a clean checkout of release 1.0, is the one that release 1.0's sign-off judged: a
-3,289.44 um square die with the core from (393.12, 393.12) to (2,896.32, 2,896.32) um. It is
-run 10's database again, figure for figure. Every place below that depends on the outline is
-given relative to the core or the die.
+figure from a run names it. Run 16's final database (third ECO round, flow variant base_eco3),
+built from a clean checkout of release 1.1, is the one that release 1.1's sign-off judged: a
+3,289.44 um square die with the core from (393.12, 393.12) to (2,896.32, 2,896.32) um. Every
+place below that depends on the outline is given relative to the core or the die.
 
 Clocks
 ------
@@ -183,18 +182,18 @@ each output pad to the range of its tables instead.
      -
      - bound of 17 ns from its register
 
-The figures at the pins below follow from run 12's worst slack at each group of pins, which
+The figures at the pins below follow from run 16's worst slack at each group of pins, which
 ``make handoff`` reads back from the hand-off views with the sign-off's parasitics
 (readback_ports.tsv), at the slow corner for the latest change and at the fast corner for the
 earliest. An output's delay is the clock period (or three for the line outputs) less its output
 delay, the setup uncertainty and the slack; its earliest change is the hold slack and the hold
-uncertainty. For example, the UTOPIA outputs' worst setup slack of 14.475 ns gives 40 - 16 - 1.0
-- 14.475 = 8.525 ns
+uncertainty. For example, the UTOPIA outputs' worst setup slack of 14.208 ns gives 40 - 16 - 1.0
+- 14.208 = 8.792 ns
 from ``utopia_clk`` rising to the new value at the pin, into 10 pF. An input's setup time at the
 pin is the period less its input delay and the slack, and its hold slack is what the input may
 change ahead of the edge.
 
-.. list-table:: Run 12, func mode
+.. list-table:: Run 16, func mode
    :header-rows: 1
    :widths: 24 18 18 40
 
@@ -203,38 +202,38 @@ change ahead of the edge.
      - Hold slack, fast
      - At the pins
    * - UTOPIA outputs
-     - +14.475 ns (``utp_in_clav``)
-     - +2.730 ns (``utp_out_soc``)
-     - valid 2.8 to 8.5 ns after ``utopia_clk`` rises
+     - +14.208 ns (``utp_in_clav``)
+     - +2.922 ns (``utp_out_soc``)
+     - valid 3.0 to 8.8 ns after ``utopia_clk`` rises
    * - UTOPIA inputs
-     - +14.646 ns (``utp_out_enb_n``)
-     - +0.770 ns (``utp_in_enb_n``)
-     - setup 7.4 ns, hold 0 ns
+     - +14.898 ns (``utp_out_enb_n``)
+     - +0.537 ns (``utp_in_data[7]``)
+     - setup 7.1 ns, hold 0 ns
    * - ``spi_miso``
-     - +49.341 ns
-     - +2.769 ns
-     - valid 2.8 to 8.2 ns after ``spi_sclk`` rises
+     - +49.228 ns
+     - +2.831 ns
+     - valid 2.9 to 8.3 ns after ``spi_sclk`` rises
    * - ``spi_cs_n``, ``spi_mosi``
-     - +48.454 ns (``spi_mosi``)
-     - +0.583 ns (``spi_mosi``)
-     - setup 6.5 ns, hold 0 ns
+     - +49.055 ns (``spi_cs_n``)
+     - +0.509 ns (``spi_mosi``)
+     - setup 5.9 ns, hold 0 ns
    * - line outputs
-     - +11.388 ns (``line_tx_clk[3]``)
-     - +3.115 ns (``line_tx_clk[6]``)
-     - valid 3.2 to 10.1 ns after a ``core_clk`` edge
+     - +11.227 ns (``line_tx_clk[2]``)
+     - +3.144 ns (``line_tx_clk[6]``)
+     - valid 3.2 to 10.2 ns after a ``core_clk`` edge
    * - line inputs
-     - +0.769 ns (``line_rx_clk[3]``)
+     - +1.068 ns (``line_rx_data[6]``)
      - not timed
      - on the bound alone
    * - ``irq_n``
-     - +11.526 ns
+     - +11.471 ns
      - not timed
      - a level
 
 The line inputs' bound holds the three pins of a line within one core cycle of each other at
 their synchronizers, and is no board requirement. Inside the chip ``line_tx_data`` changes one
 core cycle after ``line_tx_clk`` falls, and both pins follow their core clock edge by 3.2 to
-10.1 ns. At the line side the data therefore changes about one core cycle after the falling edge
+10.2 ns. At the line side the data therefore changes about one core cycle after the falling edge
 and about half a bit before the rising edge that samples it.
 
 Test mode
@@ -247,7 +246,7 @@ the scan input) to scan_chains.txt in the flow's report folder. The core flops a
 stripes of equal count from west to east, which go to chains 0 to 6 in the order of their scan
 input pads.
 
-.. list-table:: Chains, run 12
+.. list-table:: Chains, run 16
    :header-rows: 1
    :widths: 10 22 22 12 34
 
@@ -292,8 +291,8 @@ loads what the inputs drive.
 In shift the chain inputs may change from 0 to 20 ns after ``core_clk`` rises at its pin, and the
 chain outputs are valid from 30 ns after a rising edge until the next one (20 ns of input and
 output delay on a 50 ns clock, constraints/scan.sdc). The sign-off's shift mode leaves scan_en
-free, so it times capture as well as shift. Run 12's shift mode has +2.867 ns of setup slack at
-the slow corner (``rst_n`` to a clock gate's scan enable) and +0.093 ns of hold slack at the
+free, so it times capture as well as shift. Run 16's shift mode has +0.499 ns of setup slack at
+the slow corner (``rst_n`` to a clock gate's scan enable) and +0.088 ns of hold slack at the
 fast corner, and tests/scan passed on its final netlist through all eight chains, with two
 capture patterns after the shift (23,260 captured bits, 0 wrong).
 
@@ -352,8 +351,8 @@ clocks after the clock that takes START.
 
 All twelve take 56,428 core clocks, 483.8 us. Each test adds its start frame (24 SPI clocks, 2.4 us
 at 10 MHz), about 10 core clocks for the command to reach the controller, and the read that finds
-DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on run 12's
-final netlist in the sign-off's gate-level simulation (release 1.0's sign-off, gatesim 8 of 8).
+DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on run 16's
+final netlist in the sign-off's gate-level simulation (release 1.1's sign-off, gatesim 8 of 8).
 
 Power pads
 ----------
@@ -380,15 +379,15 @@ joins each spine to its pad.
      - 3.3 V
      - 3.0 V (slow), 3.3 V (typical), 3.6 V (fast)
 
-Release 1.0's sign-off (run 12, third ECO round) puts the peak workload's power at 108.3 mW at
+Release 1.1's sign-off (run 16, third ECO round) puts the peak workload's power at 109.6 mW at
 the typical corner. Its static IR solution leaves the pads' own current out and feeds the rest at
-the bond pads, and scripts/check_current_density.py on its current files gives 87.6 mA on each
-core net: 17.5 to 25.5 mA a VDD pad and 20.5 to 23.7 mA a VSS pad, or 21.9 to 31.9 mA at the 1.25
-times the peak that sizes the grid. The worst static drop was 0.289% (3.47 mV, VSS) and 0.284%
-(3.41 mV, VDD), against 1.6% at the workload's power, and the worst item on the grid a VSS Metal1
-rail at 23.8% of its DC current limit against the 56% bar (29.7% at 1.25 times the power).
+the bond pads, and scripts/check_current_density.py on its current files gives 88.6 mA on each
+core net: 17.6 to 25.9 mA a VDD pad and 20.6 to 23.9 mA a VSS pad, or 22.0 to 32.4 mA at the 1.25
+times the peak that sizes the grid. The worst static drop was 0.355% (4.26 mV, VDD) and 0.309%
+(3.71 mV, VSS), against 1.6% at the workload's power, and the worst item on the grid a VDD Metal1
+rail at 28.7% of its DC current limit against the 56% bar (35.9% at 1.25 times the power).
 
-.. list-table:: Core supply current per pad, run 12, workload peak
+.. list-table:: Core supply current per pad, run 16, workload peak
    :header-rows: 1
 
    * - Side
@@ -397,33 +396,33 @@ rail at 23.8% of its DC current limit against the 56% bar (29.7% at 1.25 times t
      - VDD at 1.25 times
      - VSS at 1.25 times
    * - west
-     - 23.0 mA
-     - 23.7 mA
-     - 28.8 mA
-     - 29.6 mA
+     - 23.2 mA
+     - 23.9 mA
+     - 29.0 mA
+     - 29.9 mA
    * - south
-     - 17.5 mA
-     - 20.5 mA
-     - 21.9 mA
-     - 25.6 mA
+     - 17.6 mA
+     - 20.6 mA
+     - 22.0 mA
+     - 25.8 mA
    * - north
-     - 21.7 mA
-     - 21.7 mA
-     - 27.1 mA
-     - 27.1 mA
+     - 21.9 mA
+     - 22.0 mA
+     - 27.4 mA
+     - 27.5 mA
    * - east
-     - 25.5 mA
-     - 21.8 mA
-     - 31.9 mA
-     - 27.3 mA
+     - 25.9 mA
+     - 22.1 mA
+     - 32.4 mA
+     - 27.6 mA
    * - all
-     - 87.6 mA
-     - 87.6 mA
-     - 109.5 mA
-     - 109.5 mA
+     - 88.6 mA
+     - 88.6 mA
+     - 110.8 mA
+     - 110.8 mA
 
 These are scripts/check_current_density.py's currents at the feed points on each pad's TopMetal2
-pin (run 12's sign-off IR results). The east VDD pad carries the most and the south pads the
+pin (run 16's sign-off IR results). The east VDD pad carries the most and the south pads the
 least.
 
 The IOVDD and IOVSS currents were not simulated or analysed on the layout. Their average is set
@@ -480,7 +479,7 @@ joins the stripes that end at the square to the ring. The nearer of the pair, VD
 The monitor's own supply and signals are for its integrator to connect.
 
 On run 8's database the square held no instance, no signal wire or via and no supply shape on
-any layer, and its finished GDS no shape in it except the die's outline markers. On run 12's
+any layer, and its finished GDS no shape in it except the die's outline markers. On run 16's
 final database scripts/check_floorplan.py finds the placement blockage, routing obstructed
 on every routing layer, no instance and no supply shape inside; its signal wires and its GDS were
 not searched for the square again.

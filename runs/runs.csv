@@ -60,3 +60,4 @@ run15,e76d6c1,whole sign-off of the third ECO round (SIGNOFF FAIL: routing min-a
 run16,e471e5a,clock tree,55096,0.01,,0.05,,,,
 run16,e471e5a,detailed route,55096,,,,0,0,,
 run16,e471e5a,whole sign-off of the third ECO round (SIGNOFF FAIL: routing and drc clean but three stale pending rows from run 15; own checks pass),55096,0.233,0,0.088,0,clean,1625949,52.89
+run16,f1b05d5,whole sign-off again on run 16's database without run 15's stale pending rows (SIGNOFF PASS: 28 passed),55096,0.233,0,0.088,0,clean,1625949,52.89

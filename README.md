@@ -6,60 +6,44 @@ a UTOPIA Level 1 port in each direction, and plays received cells back onto the 
 their clocks recovered by a per-line NCO. Software configures it over SPI. The chip is built flat
 in IHP SG13G2 at 116.64 MHz, with 12 SRAMs and 88 pads, in a 3,289.44 um square die.
 
-![Layout](runs/run12_routed.png)
+![Layout](runs/run16_routed.png)
 
-The picture is the flow's routing view of run 12's final database (runs/run12.rst): the two SRAM
+The picture is the flow's routing view of run 16's final database (runs/run16.rst): the two SRAM
 stacks 40 um in from the west and east core edges, the logic in the centre column and in the
 channels between the SRAMs, the empty keep-out at the northeast corner, and the pad ring.
 
 ## Status
 
-The chip is **signed off**: release 1.0, commit 5deb08c (git tag v1.0). Run 12 (runs/run12.rst)
-built it from a clean clone of that commit into an empty build folder with one command,
-`NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff`: the flow and its three ECO
-rounds to the finished GDS in 3 h 25 min, then the whole sign-off (65 minutes), which says
+The chip is **signed off**: release 1.1, commit e471e5a (git tag v1.1). Run 16
+(runs/run16.rst) built it from a clean clone of that commit into an empty build folder with one
+command, `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff`. The flow and its
+three ECO rounds reached the finished GDS in 3 h 40 min, with the tree step meeting setup and
+hold before routing (+0.01 ns and +0.05 ns at the flow's estimate). The sign-off in that run
+found every check clean, but failed routing and drc because signoff/pending still held run 15's
+three rows for them ("nothing fails under the pending row: remove the row"). Commit f1b05d5
+removes those rows and changes nothing else that the sign-off reads. The whole sign-off, run
+again on run 16's database from a clean clone of f1b05d5, says
 
     SIGNOFF PASS brodnica_ces: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-and then the project's own checks, which all pass (scan shift and capture, four-state reset,
-current density, floorplan). The lock check had nothing to compare in the clone's folder;
-`signoff run --only lock` in a checkout with the same signoff/ files passed. signoff/pending
-holds one row of the project's own, a tool row for the SRAM access power (below), which the
-sign-off does not judge; `signoff run --release` was not run, since that row is open.
+The project's own checks all pass on the same database (scan shift and capture, four-state
+reset, current density, floorplan). The lock check had nothing to compare in the clones'
+folders, and `signoff run --only lock,design` in a checkout with the same signoff/ files passed.
+signoff/pending holds one row, a tool row for the SRAM access power (below), which the sign-off
+does not judge, so `signoff run --release` was not run.
 
-Run 12 gave run 10's database again, figure for figure, and the same sign-off figures. Run 10
-had built it from a clean checkout at commit 7528fa0 with two ECO rounds, whose sign-off said
-**SIGNOFF OPEN** (slack -0.148 ns at the slow corner behind a chain of 50 buffers that the tree
-step's repair had strung on an NCO adder); the third round that strips such chains
-(`ECO_STRIP_CHAINS=1`, flow/rebuffer_chains.tcl), run by hand there, took setup to +0.404 ns and
-hold to +0.093 ns, and is part of `flow/run_full.sh` since commit 406aa69.
-
-Closed by run 10, each against run 9: hold (+0.093 ns, run 9 -0.032 ns), clock-pin slew (81.4 ps
-at most against 150 ps, run 9 419.66 ps), the Metal5 notches at the SRAM grids (drc passes), the
-scan data pins' bound (setup passes in func and bist) and the clock check's register list.
+Release 1.0 (commit 5deb08c, run 12) was signed off the same way with the earlier tree step,
+which left setup at -3.72 ns and hold at -0.19 ns before routing. Run 15, the first whole run of
+the new tree step, failed routing and DRC because the third ECO round's extraction dropped the
+router's patches from its database; commit 338ac3e runs that extraction in a session of its own,
+and run 16 is the first whole run with it.
 
 Open:
 
-* HEAD's flow is not yet signed off. It differs from release 1.0 in the clock tree step and the
-  third ECO round. Run 15 (runs/run15.rst) ran it whole from a clean clone of e76d6c1 with
-  `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff` in 4 h 44 min. The tree
-  step met setup and hold at the flow's estimate (+0.01 ns, +0.05 ns; release flow -3.72 ns,
-  -0.19 ns). The sign-off said
-
-      SIGNOFF FAIL brodnica_ces (not signed off): 26 passed; failed: routing, drc; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-  with slack (setup +0.233 ns, hold +0.088 ns), electrical, clocks, antenna, LVS, IR and power
-  passing, and all four own checks passing (routed utilization 52.89%). Both failures come
-  from the third round's extraction, which drops the router's patches from the database
-  that it reads: 18,902 minimum-area errors and 12 Metal2 spacing errors at the routing
-  check, and 4 M2.b notches in the GDS at the places of those spacing errors. Commit 338ac3e
-  runs that extraction in an OpenROAD session of its own on a copy of the database (all
-  132,407 patches kept in a test on run 15's base_eco2; the third round run again with it wrote
-  132,441). It has not been through a whole run or a sign-off.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
-  enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 12's
-  activity, with signoff 1.6d; run 9 gave the same), 0.6% of the workload's power. It stands in
-  signoff/pending as a tool row, with `scripts/sram_access_power.py` in its place.
+  enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 16's
+  activity, with signoff 1.6d; runs 9 and 12 gave the same), 0.6% of the workload's power. It
+  stands in signoff/pending as a tool row, with `scripts/sram_access_power.py` in its place.
 * BIST draws 152.0 mW in its window against the workload's 108.3 mW (run 12), 1.40 times the
   workload, while the grid is sized for 1.25 times. The drop then is 0.363% (VSS), under a
   quarter of the bar, and the worst grid item carries 46.1% of its DC limit (a VDD Metal1 rail)
@@ -68,64 +52,74 @@ Open:
   (scripts/power_breakdown.py). About 30 mW comes from the datapath clock gates, which the
   datapath reset holds open during BIST. Another 9.8 mW comes from the shared March address and
   data, which toggle the ten idle SRAMs' BIST pins. Both causes are in the frozen RTL and are
-  not changed.
-* Metal4's lowest density window is 25.41% against 25%.
+  not changed. The BIST window was not run again on run 16's database.
+* Setup margin at the slow corner is +0.233 ns. The worst path is the datapath reset's fanout to
+  the playout clock gates' scan enables, through single-strength repair buffers on long wires
+  (runs/run16.rst, Worst paths).
+* Metal4's lowest density window is 25.85% against 25% (run 16's GDS, `scripts/density_windows.py`;
+  run 12: 25.41%).
 * The bench's four runs take 105 s of simulation in the sign-off against a 40 s aim (run 15's
   sign-off, bench check).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 
 ## Targets and measured figures
 
-Figures from run 12 (variant base_eco3; the same figures as run 10's third ECO round) unless a row says otherwise.
+Figures from run 16 (variant base_eco3, runs/run16.rst) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.404 (func and bist; shift +2.867) ns (worst of func, shift and bist) | run 12, sign-off slack |
-| routed hold, every mode and corner | no negative slack | +0.093 (fast corner, func, shift and bist) ns | run 12, sign-off slack |
-| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 12, placement checks |
-| cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 12 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.72% (51.69% over the whole core) | run 12, `scripts/check_floorplan.py` and sign-off |
-| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 12, sign-off goals |
+| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.233 ns (func and bist; shift +0.499 ns) | run 16, sign-off slack |
+| routed hold, every mode and corner | no negative slack | +0.088 ns (fast corner, func, shift and bist) | run 16, sign-off slack |
+| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 12, placement checks (not run on run 16) |
+| tree step (before routing) | setup and hold met | +0.01 ns setup, +0.05 ns hold at the flow's estimate | run 16, flow |
+| cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 16 |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.89% (51.86% over the whole core) | run 16, `scripts/check_floorplan.py` and sign-off |
+| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 16, sign-off goals |
 | rx cell cycles | at most 64 | 57 | bench workload run |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 12's sign-off |
-| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 12's sign-off |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VSS 0.289% (3.47 mV), VDD 0.284% (3.41 mV), fed at the core supply pads; 0.361% and 0.355% at 1.25 times the power | run 12, sign-off ir |
-| power | (workload's peak window, typical corner) | 108.3 mW, all eight loops updating inside the window | run 12, sign-off power |
-| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 23.8% on a VSS Metal1 rail (29.7% at 1.25 times the power); pad connections carry 17.5 to 25.5 mA a pad | run 12, `scripts/check_current_density.py` |
-| detailed-route violations | none | 0 after the route and after each ECO round | run 12 |
-| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 12 |
-| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 12, sign-off |
-| antennas | clean | 0 nets by the sign-off's check | run 12 |
-| clock-pin slew | 150 ps (typical corner) | 82.1 ps at most | run 12, sign-off clocks |
-| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,623 flops); 2 capture patterns, 23,260 captured bits, 0 wrong | run 12, `tests/scan` |
-| no unknown control output after reset | pass | pass on base_eco3's netlist | run 12, `tests/xcheck` |
-| BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all four runs pass on the final netlist from four initial states | run 12, sign-off gatesim |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 16's sign-off |
+| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 16's sign-off |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VDD 0.355% (4.26 mV), VSS 0.309% (3.71 mV), fed at the core supply pads; 0.444% and 0.386% at 1.25 times the power | run 16, sign-off ir |
+| power | (workload's peak window, typical corner) | 109.56 mW, all eight loops updating inside the window | run 16, sign-off power |
+| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 28.7% on a VDD Metal1 rail (35.9% at 1.25 times the power); pad connections carry 17.6 to 25.9 mA a pad | run 16, `scripts/check_current_density.py` |
+| detailed-route violations | none | 0 after the route and after each ECO round | run 16 |
+| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 16 |
+| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 16, sign-off |
+| antennas | clean | 0 nets by the sign-off's check | run 16 |
+| clock-pin slew | 150 ps (typical corner) | 76.4 ps at most | run 16, sign-off clocks |
+| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,623 flops); 2 capture patterns, 23,260 captured bits, 0 wrong | run 16, `tests/scan` |
+| no unknown control output after reset | pass | pass on base_eco3's netlist | run 16, `tests/xcheck` |
+| BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all four runs pass on the final netlist from four initial states | run 16, sign-off gatesim |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5deb08c (git tag v1.0). Run 12 (runs/run12.rst) is its release run: a
+Release 1.1 is commit e471e5a (git tag v1.1). Run 16 (runs/run16.rst) is its release run: a
 clean clone of that commit, `make signoff` into an empty build folder from RTL to the finished
-GDS and the whole sign-off, **SIGNOFF PASS** (28 passed; lock, run beside it, passed), then
-`make handoff`. The commits from 5deb08c to 73035ce change records and documents only. From
-18e6c47 on, the flow's tree step and third ECO round differ from the release's (see Status).
+GDS, the whole sign-off and the own checks, then `make handoff`. Its sign-off verdict is the one
+of the second sign-off above, on the same database, from commit f1b05d5, which removes the
+three stale pending rows. The commits after e471e5a change records, documents and that pending
+file only.
 
 | Check | Result |
 |---|---|
-| lock (in its own run, see above), design, size, placement, structure, equiv, crossings (14 of 14), parasitics, corners (15 of 15), exceptions, constrained (26 of 26), sdc (31 of 31), bench (9 of 9), coverage (8 of 8), gatesim (8 of 8), mutants, rtl, macros (15 of 15), routing (6 of 6), grid (11 of 11), antenna, electrical (28 of 28), goals (6 of 6) | pass |
-| slack | pass, 60 of 60: setup +0.404 ns, hold +0.093 ns |
-| clocks | pass, 27 of 27: clock-pin slew 82.1 ps, port skew within every bar |
-| power, ir | pass: 108.3 mW; VSS 0.289%, VDD 0.284% |
+| design, size, placement, structure, equiv, crossings (14 of 14), parasitics, corners (15 of 15), exceptions, constrained (26 of 26), sdc (31 of 31), bench (9 of 9), coverage (8 of 8), gatesim (8 of 8), mutants, rtl, macros (15 of 15), routing, grid (11 of 11), antenna, electrical (28 of 28), goals (6 of 6) | pass |
+| slack | pass, 60 of 60: setup +0.233 ns, hold +0.088 ns |
+| clocks | pass, 27 of 27: clock-pin slew 76.4 ps, port skew within every bar |
+| power, ir | pass: 109.56 mW; VDD 0.355%, VSS 0.309% |
 | drc, lvs | pass: main and density decks clean; LVS 26 of 26 |
 
-`make handoff RUN="run 12"` (180 s) wrote the hand-off views into build/handoff and read them back
+`make handoff RUN="run 16"` (228 s) wrote the hand-off views into build/handoff and read them back
 into OpenSTA: all 18 worst slacks (three modes, three corners, setup and hold) equal the
 sign-off's. The GDS, the abstract LEF and the LVS netlist's supply connections are not read
-back. doc/pin_list.rst comes from the same database, and its 88 pads agree with the interface's
-pin table. The layout picture, the sign-off's IR maps (scripts/ir_map.py) and the flow's IR view are runs/run12_*.png (run 10's congestion
-view, runs/run10_congestion.png, is of the same routes); the IR and current-density excerpts and
-the worst paths of each mode are in runs/run12.rst.
+back. doc/pin_list.rst comes from the same database, and its 88 pads agree with the
+interface's pin table. The layout picture and the sign-off's IR maps (scripts/ir_map.py) are
+runs/run16_*.png; the IR and current-density excerpts and the worst paths of each mode are in
+runs/run16.rst.
+
+Release 1.0 (commit 5deb08c, git tag v1.0, run 12) was the first signed-off build, with the
+earlier tree step: SIGNOFF PASS, 28 passed, setup +0.404 ns, hold +0.093 ns (runs/run12.rst).
+doc/integration.rst takes its pin timing, scan slack and per-pad currents from run 16.
 
 ## Sign-off
 
@@ -149,11 +143,13 @@ with), and then the project's own checks (`scripts/own_checks.sh`):
 | current density at 56% of the LEF limit on every strap, via, ring segment and pad connection | `scripts/check_current_density.py` |
 | floorplan and pads: utilization, square core, empty keep-out, pads per side, SRAM stacks and orientation, scan chains, routing layers | `scripts/check_floorplan.py` |
 
-Each miss stands in signoff/pending with its figure. `make handoff` then writes the hand-off
+Each miss stands in signoff/pending with its figure. The sign-off also fails a pending row
+under which nothing fails, so a row is removed once a run shows its check clean, and the
+sign-off is run again without it (run 16). `make handoff` then writes the hand-off
 views into build/handoff (`flow/handoff.sh`): the GDS, an abstract LEF, a Liberty timing model
 for each corner (each written in an OpenROAD session of its own), the netlist and one with
 supplies for LVS, the sign-off's SPEF for each corner and one SDC for each mode, and reads them
-back into OpenSTA; on run 12's database the read-back gave all 18 worst slacks of the sign-off.
+back into OpenSTA; on run 16's database the read-back gave all 18 worst slacks of the sign-off.
 It also writes doc/pin_list.rst (`scripts/pin_list.py`), which it holds to the interface's pin
 table. Other analyses take the same configuration with variables: `-D power_test=control -D
 power_from=bist_start_ns -D power_to=bist_end_ns` gives the power of one BIST run.
@@ -181,8 +177,8 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit df7285b `.ci/run` passed in 615 s from a clean clone with an empty HOME, beside run
-15's first ECO round (513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
+On commit e471e5a `.ci/run` passed in 681 s from a clean clone with an empty HOME, beside run
+16's synthesis and placement (615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
 13's flow, 688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
 2,848 s before).
 
