@@ -4,8 +4,8 @@ Run 16: HEAD's flow and its sign-off from a clean checkout, with the third round
 Run 16 is the whole run of the flow as it stands since commit 338ac3e, whose third ECO round
 extracts its rerouted database in an OpenROAD session of its own (flow/extract_session.tcl), so
 that the router's patches stay in the database that the round writes (runs/run15.rst). It is a
-clean clone of commit e471e5a into an empty build folder on a newly set-up machine (its build
-cache was empty too), with
+clean clone of commit e471e5a into an empty build folder, on a machine whose build cache held
+nothing from earlier runs, with
 
 .. code-block:: text
 
