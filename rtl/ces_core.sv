@@ -78,7 +78,20 @@ module ces_core #(
     .rst_n(datapath_rst_n)
   );
 
-  assign utopia_rst_request_n = rst_n & ~ctrl_utopia_reset;
+  // CTRL.UTOPIA_RESET enters the UTOPIA domain through a synchronizer, so that the domain
+  // goes into reset just after a utopia_clk edge. An assertion at any other phase could
+  // pulse the enables of the cell-in byte clock gates while utopia_clk is low, and clock a
+  // byte of the cell that the core side is reading.
+  logic utopia_reset_request;
+
+  sync_2ff u_utopia_reset_request (
+    .clk(utopia_root_clk),
+    .rst_n(rst_n),
+    .d(ctrl_utopia_reset),
+    .q(utopia_reset_request)
+  );
+
+  assign utopia_rst_request_n = rst_n & ~utopia_reset_request;
 
   reset_sync u_utopia_reset (
     .clk(utopia_root_clk),

@@ -20,7 +20,7 @@ module filler #(
   input  logic [6:0]                  job_circuit,
   input  logic [2:0]                  job_line,
   input  logic                        job_structured,
-  input  logic [11:0]                 job_start,
+  input  logic [12:0]                 job_start,
   input  logic [11:0]                 job_length,
   output logic                        job_full,
 
@@ -29,7 +29,7 @@ module filler #(
   output logic [DEPTH-1:0][11:0]      entry_start,
   output logic [DEPTH-1:0][11:0]      entry_length,
 
-  input  logic [7:0][11:0]            read_pos,
+  input  logic [7:0][12:0]            read_pos,
 
   output logic                        ctx_req,
   output logic [7:0]                  ctx_addr,
@@ -64,7 +64,7 @@ module filler #(
   logic [DEPTH-1:0][6:0]         circuit_q;
   logic [DEPTH-1:0][2:0]         line_q;
   logic [DEPTH-1:0]              structured_q;
-  logic [DEPTH-1:0][11:0]        start_q;
+  logic [DEPTH-1:0][12:0]        start_q;
   logic [DEPTH-1:0][11:0]        length_q;
   logic [PTR_BITS-1:0]           head_q;
   logic [PTR_BITS-1:0]           tail_q;
@@ -73,7 +73,11 @@ module filler #(
   assign job_full = &occupied_q;
   assign entry_valid = valid_q;
   assign entry_circuit = circuit_q;
-  assign entry_start = start_q;
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      entry_start[entry] = start_q[entry][11:0];
+    end
+  end
   assign entry_length = length_q;
 
   function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] pointer);
@@ -125,11 +129,11 @@ module filler #(
   logic        structured;
   logic [31:0] mask;
   logic [11:0] cursor;
-  logic [11:0] range_start;
+  logic [12:0] range_start;
   logic [11:0] range_length;
   logic [11:0] range_end;
-  logic [11:0] play_q;
-  logic [11:0] play_offset_q;
+  logic [12:0] play_q;
+  logic [12:0] play_offset_q;
   logic [11:0] finish_pos;
   logic [8:0]  count;
   logic        first;
@@ -144,15 +148,20 @@ module filler #(
   assign credits_full = (credits_q[0] == 2'd2) && (credits_q[1] == 2'd2);
 
   // Clip to the playout position: the range starts at the next position to play if that is
-  // inside it. Both choices of start are worked out side by side with the test.
+  // inside it, and is dropped if playout has passed all of it. Both choices of start are
+  // worked out side by side with the test.
+  logic        play_ahead;
   logic        play_in_range;
+  logic        play_past;
   logic [11:0] range_last;
   logic [6:0]  frames_from_play;
   logic [6:0]  frames_from_start;
   logic [8:0]  words_from_play;
   logic [8:0]  words_from_start;
 
-  assign play_in_range = play_offset_q < range_length;
+  assign play_ahead = !play_offset_q[12];
+  assign play_in_range = play_ahead && (play_offset_q[11:0] < range_length);
+  assign play_past = play_ahead && !play_in_range;
   assign range_last = range_end - 12'd1;
   assign frames_from_play = range_end[11:5] - play_q[11:5];
   assign frames_from_start = range_end[11:5] - range_start[11:5];
@@ -265,7 +274,7 @@ module filler #(
 
         F_CLIP: begin
           play_q <= read_pos[line];
-          range_end <= range_start + range_length;
+          range_end <= range_start[11:0] + range_length;
           state <= F_OFFSET;
         end
 
@@ -275,7 +284,7 @@ module filler #(
         end
 
         F_COUNT: begin
-          cursor <= play_in_range ? play_q : range_start;
+          cursor <= play_in_range ? play_q[11:0] : range_start[11:0];
           finish_pos <= structured ? range_end : range_last;
           first <= 1'b1;
           words_done <= '0;
@@ -284,7 +293,7 @@ module filler #(
           end else begin
             count <= play_in_range ? words_from_play : words_from_start;
           end
-          if (aborted || (play_in_range ? play_q == range_end : range_length == 12'd0)) begin
+          if (aborted || play_past || (play_in_range ? play_q[11:0] == range_end : range_length == 12'd0)) begin
             state <= F_DRAIN;
           end else begin
             state <= F_RUN;

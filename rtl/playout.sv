@@ -19,12 +19,12 @@ module playout (
   output logic        tx_byte_valid,
   output logic [7:0]  tx_byte,
 
-  output logic [11:0] read_pos,
+  output logic [12:0] read_pos,
   output logic [11:0] line_fill,
 
   output logic        lookup_req,
   output logic [4:0]  lookup_slot,
-  output logic [11:0] lookup_pos,
+  output logic [12:0] lookup_pos,
   input  logic        lookup_done,
   input  logic        lookup_mapped,
   input  logic        lookup_play,
@@ -63,9 +63,23 @@ module playout (
     end
   end
 
-  // read position
-  logic [6:0]  frame_q;
-  logic [11:0] byte_q;
+  // read position, one bit wider than the buffer address
+  logic [7:0]  frame_q;
+  logic [12:0] byte_q;
+  logic        started_q;
+
+  // The first request after reset or after ENABLE rises opens a new frame, so until it
+  // comes the next slot to play is slot 0 of the frame after frame_q, not a slot of the
+  // frame that the reset or the disable cut.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started_q <= 1'b0;
+    end else if (!line_cfg[0]) begin
+      started_q <= 1'b0;
+    end else if (tx_byte_req) begin
+      started_q <= 1'b1;
+    end
+  end
 
   // the next slot or byte to play; after the last slot of a frame that is slot 0 of the next
   logic frame_played;
@@ -74,9 +88,9 @@ module playout (
 
   always_comb begin
     if (!structured) begin
-      read_pos = byte_q + 12'd1;
-    end else if (frame_played) begin
-      read_pos = {frame_q + 7'd1, 5'd0};
+      read_pos = byte_q + 13'd1;
+    end else if (frame_played || !started_q) begin
+      read_pos = {frame_q + 8'd1, 5'd0};
     end else begin
       read_pos = {frame_q, lookup_slot + 5'd1};
     end
@@ -91,7 +105,7 @@ module playout (
   logic       want_last;
 
   assign lookup_pos = structured ? {frame_q, lookup_slot} : byte_q;
-  assign want_addr = structured ? {frame_q, lookup_slot[4:3]} : byte_q[11:3];
+  assign want_addr = structured ? {frame_q[6:0], lookup_slot[4:3]} : byte_q[11:3];
   assign want_lane = structured ? lookup_slot[2:0] : byte_q[2:0];
   assign want_last = e1 ? (lookup_slot[4:3] == 2'd3) : (lookup_slot[4:3] == 2'd2);
 
@@ -142,7 +156,7 @@ module playout (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_q <= '0;
-      byte_q <= 12'hFFF;
+      byte_q <= 13'h1FFF;
       busy_q <= 1'b0;
       looked_up_q <= 1'b0;
       play_q <= 1'b0;
@@ -162,10 +176,10 @@ module playout (
         looked_up_q <= 1'b0;
         lookup_req <= 1'b1;
         if (structured) begin
-          frame_q <= frame_q + {6'd0, tx_frame_start};
+          frame_q <= frame_q + {7'd0, tx_frame_start};
           lookup_slot <= tx_slot;
         end else begin
-          byte_q <= byte_q + 12'd1;
+          byte_q <= byte_q + 13'd1;
           lookup_slot <= '0;
         end
       end

@@ -16,7 +16,7 @@ module reassembly (
 
   input  logic [7:0][15:0] line_cfg,
   input  logic [7:0][11:0] line_delay,
-  input  logic [7:0][11:0] read_pos,
+  input  logic [7:0][12:0] read_pos,
 
   output logic             ctx_req,
   output logic             ctx_we,
@@ -39,7 +39,7 @@ module reassembly (
   output logic [6:0]       job_circuit,
   output logic [2:0]       job_line,
   output logic             job_structured,
-  output logic [11:0]      job_start,
+  output logic [12:0]      job_start,
   output logic [11:0]      job_length,
   input  logic             job_full,
 
@@ -75,6 +75,7 @@ module reassembly (
   localparam int W1_CAND = 24;
   localparam int W1_RTS_INTACT = 29;
   localparam int W1_RTS = 30;
+  localparam int W1_LAP = 34;
 
   // quotient and remainder tables for 46 and 47 bytes over n slots
   typedef logic [5:0] table_t [32];
@@ -204,7 +205,7 @@ module reassembly (
   logic [4:0]  low_slot_q;
 
   // effective running state and the values to write back
-  logic [11:0] pos_q;
+  logic [12:0] pos_q;
   logic [4:0]  index_q;
   logic        cand_valid_q;
   logic [4:0]  cand_q;
@@ -229,7 +230,7 @@ module reassembly (
   logic [5:0]  skip_q;
   logic [2:0]  sc_q;
   logic        csi_q;
-  logic [11:0] read_q;
+  logic [12:0] read_q;
   logic [11:0] delay_q;
   logic [5:0]  quotient_len_q;
   logic [5:0]  remainder_len_q;
@@ -237,7 +238,7 @@ module reassembly (
   logic        restart_now_q;
   logic        gap_ready_q;
   logic [4:0]  lost_remainder;
-  logic [6:0]  frame_base_q;
+  logic [7:0]  frame_base_q;
   logic [8:0]  dist_base_q;
   logic        oam_q;
   logic        misinserted_q;
@@ -248,24 +249,24 @@ module reassembly (
 
   // positions through the pipeline
   logic [4:0]  index1_q;
-  logic [6:0]  frame1_q;
+  logic [7:0]  frame1_q;
   logic [8:0]  dist1_q;
   logic [5:0]  played_q;
   logic [4:0]  half_count_q;
   logic [3:0][3:0] quarter_count_q;
   logic [4:0]  start_index_q;
-  logic [6:0]  start_frame_q;
+  logic [7:0]  start_frame_q;
   logic [8:0]  start_dist_q;
   logic        job_pending_q;
   logic        job_hunt_q;
-  logic [11:0] job_end_q;
-  logic [11:0] start_byte_q;
+  logic [12:0] job_end_q;
+  logic [12:0] start_byte_q;
   logic [1:0]  select_base_q;
   logic [2:0]  select_index_q;
   logic [7:0]  select_block_q;
 
   // write walker
-  logic [6:0]  walk_frame_q;
+  logic [7:0]  walk_frame_q;
   logic [4:0]  walk_slot_q;
   logic [4:0]  walk_index_q;
   logic [5:0]  walk_byte_q;
@@ -320,13 +321,13 @@ module reassembly (
   logic        sn_valid;
   logic [2:0]  expected_now;
   logic [2:0]  distance;
-  logic [11:0] run_pos;
+  logic [12:0] run_pos;
   logic [4:0]  run_index;
   logic        run_sync;
   logic        run_misinserted;
 
   assign restart_now = restart_now_q;
-  assign run_pos = restart_now ? 12'd0 : ctx_rdata[W1_POS +: 12];
+  assign run_pos = restart_now ? 13'd0 : {ctx_rdata[W1_LAP], ctx_rdata[W1_POS +: 12]};
   assign run_index = restart_now ? 5'd0 : ctx_rdata[W1_INDEX +: 5];
   assign run_sync = ~restart_now & ctx_rdata[W1_SYNC];
   assign run_misinserted = ~restart_now & ctx_rdata[W1_MISINSERTED];
@@ -363,8 +364,9 @@ module reassembly (
   logic [4:0] gap_index;
   logic [7:0] lost_quotient;
   logic [7:0] lost_bytes;
-  logic [6:0] read_frame;
-  logic [6:0] distance_old;
+  logic [7:0] read_frame;
+  logic [7:0] distance_old;
+  logic [7:0] distance_ahead;
 
   assign lost_quotient = LOST_QUOTIENT[{lost_q, slots_q[4:0]}];
 
@@ -395,8 +397,11 @@ module reassembly (
     end
   end
 
-  assign read_frame = read_q[11:5];
-  assign distance_old = pos_q[11:5] - read_frame;
+  // WRITE lies 0 to 128 frames ahead of the read frame, or behind it while an underrun is on
+  // its way, which counts as no distance
+  assign read_frame = read_q[12:5];
+  assign distance_old = pos_q[12:5] - read_frame;
+  assign distance_ahead = (distance_old > 8'd128) ? 8'd0 : distance_old;
 
   // pointer check and realignment; pointer_q holds the offset reduced modulo n
   logic [6:0] pointer;
@@ -503,20 +508,22 @@ module reassembly (
     end
   end
 
-  // unstructured start and overflow
-  logic [11:0] stream_start;
+  // unstructured start and overflow; WRITE behind the read byte counts as no distance
+  logic [12:0] stream_start;
+  logic [12:0] stream_ahead;
   logic [12:0] stream_last;
 
-  assign stream_start = hunt_q ? read_q + delay_q : pos_q + {4'b0, lost_bytes};
+  assign stream_start = hunt_q ? read_q + {1'b0, delay_q} : pos_q + {5'b0, lost_bytes};
+  assign stream_ahead = pos_q - read_q;
   assign stream_last = hunt_q
                      ? {1'b0, delay_q} + 13'd46
-                     : {1'b0, pos_q - read_q} + {5'b0, lost_bytes} + 13'd46;
+                     : ((stream_ahead > 13'd4096) ? 13'd0 : stream_ahead) + {5'b0, lost_bytes} + 13'd46;
 
   // structured walker step
   logic [5:0]  next_set;
   logic        walk_wrap;
   logic [4:0]  walk_next_slot;
-  logic [6:0]  walk_next_frame;
+  logic [7:0]  walk_next_frame;
   logic [4:0]  walk_next_index;
   logic [7:0]  walk_byte;
   logic [127:0] walk_pair;
@@ -526,7 +533,7 @@ module reassembly (
   assign next_set = lowest_set(mask_q & ~((32'd2 << walk_slot_q) - 32'd1));
   assign walk_wrap = next_set[5];
   assign walk_next_slot = walk_wrap ? low_slot_q : next_set[4:0];
-  assign walk_next_frame = walk_wrap ? walk_frame_q + 7'd1 : walk_frame_q;
+  assign walk_next_frame = walk_wrap ? walk_frame_q + 8'd1 : walk_frame_q;
   assign walk_next_index = walk_wrap ? 5'd0 : walk_index_q + 5'd1;
   assign walk_byte = header_q[8*walk_byte_q[2:0] +: 8];
   assign walk_pair = {header_q, walk_prev_q};
@@ -544,18 +551,19 @@ module reassembly (
   // jitter buffer write, registered at the stack
   assign jb_write = state == S_WRITE;
   assign jb_line = line_q;
-  assign jb_addr = structured_q ? {walk_frame_q, walk_slot_q[4:3]} : walk_addr_q;
+  assign jb_addr = structured_q ? {walk_frame_q[6:0], walk_slot_q[4:3]} : walk_addr_q;
   assign jb_wdata = structured_q ? {8{walk_byte}} : walk_shifted;
   assign jb_byte_mask = structured_q ? 8'd1 << walk_slot_q[2:0] : walk_mask;
 
   // write-back word
-  logic [11:0] final_pos;
+  logic [12:0] final_pos;
   logic [4:0]  final_index;
   logic [63:0] running_word;
 
   always_comb begin
     running_word = '0;
-    running_word[W1_POS +: 12] = final_pos;
+    running_word[W1_POS +: 12] = final_pos[11:0];
+    running_word[W1_LAP] = final_pos[12];
     running_word[W1_INDEX +: 5] = final_index;
     running_word[W1_EXPECTED +: 3] = next_expected_q;
     running_word[W1_SYNC] = next_sync_q;
@@ -574,13 +582,13 @@ module reassembly (
       final_pos = {walk_next_frame, walk_next_slot};
       final_index = walk_next_index;
     end else if (state == S_WRITE) begin
-      final_pos = start_byte_q + 12'd47;
+      final_pos = start_byte_q + 13'd47;
     end
   end
 
   // job range
-  logic [11:0] job_from;
-  logic [11:0] job_to;
+  logic [12:0] job_from;
+  logic [12:0] job_to;
 
   always_comb begin
     if (structured_q) begin
@@ -737,7 +745,7 @@ module reassembly (
       // the job's length is taken one cycle after the check, so the push follows a cycle later
       job_push <= job_pending_q;
       job_cancel <= job_pending_q & job_hunt_q;
-      job_length <= job_end_q - job_start;
+      job_length <= 12'(job_end_q - job_start);
 
       case (state)
         S_IDLE: begin
@@ -846,20 +854,20 @@ module reassembly (
             // a cell after lost cells looks up the gap's span first and stays one more cycle
             gap_ready_q <= 1'b1;
             lost_remainder <= LOST_REMAINDER[{lost_q, slots_q[4:0]}][4:0];
-            frame_base_q <= pos_q[11:5] + lost_quotient[6:0] - 7'd1;
-            dist_base_q <= {2'b0, distance_old} + {1'b0, lost_quotient} - 9'd1;
+            frame_base_q <= pos_q[12:5] + lost_quotient - 8'd1;
+            dist_base_q <= {1'b0, distance_ahead} + {1'b0, lost_quotient} - 9'd1;
           end else if (structured_q) begin
             if (hunt_q) begin
               index1_q <= '0;
-              frame1_q <= read_frame + delay_q[6:0];
+              frame1_q <= read_frame + {1'b0, delay_q[6:0]};
               dist1_q <= {2'b0, delay_q[6:0]};
             end else if (lost_q == 3'd0) begin
               index1_q <= index_q;
-              frame1_q <= pos_q[11:5];
-              dist1_q <= {2'b0, distance_old};
+              frame1_q <= pos_q[12:5];
+              dist1_q <= {1'b0, distance_ahead};
             end else begin
               index1_q <= gap_index;
-              frame1_q <= frame_base_q + {5'd0, gap_wraps};
+              frame1_q <= frame_base_q + {6'd0, gap_wraps};
               dist1_q <= dist_base_q + {7'd0, gap_wraps};
             end
             if (pointer_cell_q && pointer_ok && pointer_q >= {1'b0, slots_q}) begin
@@ -913,7 +921,7 @@ module reassembly (
                 start_index_q <= index1_q - delta;
               end else begin
                 start_index_q <= realign_sum[4:0];
-                start_frame_q <= frame1_q - 7'd1;
+                start_frame_q <= frame1_q - 8'd1;
                 start_dist_q <= (dist1_q == 9'd0) ? 9'd0 : dist1_q - 9'd1;
               end
             end

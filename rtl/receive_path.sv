@@ -81,7 +81,7 @@ module receive_path (
   logic [6:0]       job_circuit;
   logic [2:0]       job_line;
   logic             job_structured;
-  logic [11:0]      job_start;
+  logic [12:0]      job_start;
   logic [11:0]      job_length;
   logic             job_full;
   logic [6:0]       state_circuit;
@@ -90,7 +90,7 @@ module receive_path (
   logic             read_restart;
   logic             underrun_set;
   logic [6:0]       underrun_circuit;
-  logic [7:0][11:0] read_pos;
+  logic [7:0][12:0] read_pos;
 
   // filler
   logic                  fill_ctx_req;
@@ -110,7 +110,7 @@ module receive_path (
   // playout lookups
   logic [7:0]       lookup_req;
   logic [7:0][4:0]  lookup_slot;
-  logic [7:0][11:0] lookup_pos;
+  logic [7:0][12:0] lookup_pos;
   logic [7:0]       lookup_done;
   logic             lookup_mapped;
   logic             lookup_play;

@@ -2,8 +2,10 @@
 // A request first reads the timeslot map (through transmit_path) for the slot's circuit,
 // then reads words 0 and 1 of that circuit's receive context for RX_ENABLE and the write
 // position, each port taken in round robin with the requester carried beside the
-// three-cycle read. The restart flag, the write position and the filler jobs still pending
-// then decide whether the byte plays, whether this is the circuit's underrun, and its fill.
+// three-cycle read. SYNC, the restart flag, the write position and the filler jobs still
+// pending then decide whether the byte plays, whether this is the circuit's underrun, and its
+// fill. Positions carry one bit more than the buffer address, so that a full buffer, an
+// empty one and a read position past WRITE are told apart.
 module slot_lookup #(
   parameter int JOBS = 4
 ) (
@@ -14,7 +16,7 @@ module slot_lookup #(
 
   input  logic [7:0]            lookup_req,
   input  logic [7:0][4:0]       lookup_slot,
-  input  logic [7:0][11:0]      lookup_pos,
+  input  logic [7:0][12:0]      lookup_pos,
   output logic [7:0]            lookup_done,
   output logic                  lookup_mapped,
   output logic                  lookup_play,
@@ -111,21 +113,23 @@ module slot_lookup #(
   logic        u_valid_q;
   logic [2:0]  u_id_q;
   logic [6:0]  u_circuit_q;
-  logic [11:0] u_pos_q;
+  logic [12:0] u_pos_q;
   logic        u_restart_q;
   logic        u_enabled_q;
-  logic [11:0] u_write_q;
+  logic        u_sync_q;
+  logic [12:0] u_write_q;
 
   // restart and pending filler ranges
   logic        v_valid_q;
   logic [2:0]  v_id_q;
   logic        v_mapped_q;
   logic        v_enabled_q;
+  logic        v_sync_q;
   logic [6:0]  v_circuit_q;
   logic        v_restart_q;
   logic        v_mute_q;
-  logic [11:0] v_pos_q;
-  logic [11:0] v_write_q;
+  logic [12:0] v_pos_q;
+  logic [12:0] v_write_q;
   logic        v_structured_q;
   logic [JOBS-1:0] muted;
 
@@ -140,30 +144,33 @@ module slot_lookup #(
     for (int entry = 0; entry < JOBS; entry++) begin
       muted[entry] = entry_valid[entry]
                    && (entry_circuit[entry] == u_circuit_q)
-                   && ((u_pos_q - entry_start[entry]) < entry_length[entry]);
+                   && ((u_pos_q[11:0] - entry_start[entry]) < entry_length[entry]);
     end
   end
 
-  // decision: the byte is beyond the write position when it is in the write frame at or
-  // after the write slot (structured), or at the write byte (unstructured)
+  // decision: the position is before WRITE when WRITE lies 1 to 4,096 positions ahead of it
+  // (a frame counts 32 positions on a structured line), so a buffer that is exactly full
+  // still plays, and a position at or past WRITE, by up to a window, is the underrun
   logic        v_live;
+  logic [12:0] v_ahead;
   logic        v_beyond;
   logic        v_underrun;
   logic        v_play;
   logic [11:0] v_fill;
 
+  assign v_ahead = v_write_q - v_pos_q - 13'd1;
+
   always_comb begin
-    v_live = v_mapped_q && v_enabled_q && !v_restart_q && !v_mute_q;
+    v_live = v_mapped_q && v_enabled_q && v_sync_q && !v_restart_q && !v_mute_q;
+    v_beyond = v_ahead[12];
     if (v_structured_q) begin
-      v_beyond = (v_write_q[11:5] == v_pos_q[11:5]) && (v_pos_q[4:0] >= v_write_q[4:0]);
-      v_fill = {5'd0, v_write_q[11:5] - v_pos_q[11:5]};
+      v_fill = {4'd0, v_write_q[12:5] - v_pos_q[12:5]};
     end else begin
-      v_beyond = v_write_q == v_pos_q;
-      v_fill = v_write_q - v_pos_q - 12'd1;
+      v_fill = v_ahead[11:0];
     end
     v_underrun = v_live && v_beyond;
     v_play = v_live && !v_beyond;
-    if (!v_mapped_q || !v_enabled_q || v_restart_q || v_underrun) begin
+    if (!v_mapped_q || !v_enabled_q || !v_sync_q || v_restart_q || v_beyond) begin
       v_fill = '0;
     end
   end
@@ -195,11 +202,13 @@ module slot_lookup #(
       u_pos_q <= '0;
       u_restart_q <= 1'b0;
       u_enabled_q <= 1'b0;
+      u_sync_q <= 1'b0;
       u_write_q <= '0;
       v_valid_q <= 1'b0;
       v_id_q <= '0;
       v_mapped_q <= 1'b0;
       v_enabled_q <= 1'b0;
+      v_sync_q <= 1'b0;
       v_circuit_q <= '0;
       v_restart_q <= 1'b0;
       v_mute_q <= 1'b0;
@@ -272,13 +281,15 @@ module slot_lookup #(
       u_pos_q <= lookup_pos[context_tag_id_q[2]];
       u_restart_q <= context_tag_restart_q[2];
       u_enabled_q <= enable_q;
-      u_write_q <= ctx_rdata[11:0];
+      u_sync_q <= ctx_rdata[20];
+      u_write_q <= {ctx_rdata[34], ctx_rdata[11:0]};
 
       // state; an underrun decided in the last two cycles is forwarded
       v_valid_q <= u_valid_q;
       v_id_q <= u_id_q;
       v_mapped_q <= mapped_q[u_id_q];
       v_enabled_q <= u_enabled_q;
+      v_sync_q <= u_sync_q;
       v_circuit_q <= u_circuit_q;
       v_restart_q <= u_restart_q
                    || state_restart

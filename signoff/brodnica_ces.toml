@@ -141,6 +141,12 @@ from = ["u_core.u_regs.answer_toggle_q", "u_core.u_regs.u_slave.request_toggle"]
 reason = "SPI requests and their answers cross as toggles, one bit each."
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_regs.ctrl_utopia_reset"]
+to = ["u_core.u_utopia_reset_request.stage1_q"]
+reason = "CTRL.UTOPIA_RESET is a level that a two-flop synchronizer takes into the UTOPIA domain, where it asserts the domain's reset just after a utopia_clk edge."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_in_fifo.g_row[*].g_bytes.g_byte[*].byte_q", "u_core.u_out_fifo.cell_rows"]
 reason = "Cell bytes are read only from rows that the synchronized write pointer shows full, and are not written again until the synchronized read pointer frees them."
@@ -161,7 +167,7 @@ reason = "spi_sclk runs only within a frame, so the SPI slave is reset asynchron
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
-from = ["rst_n", "u_core.u_in_fifo.utopia_held_q", "u_core.u_regs.ctrl_utopia_reset"]
+from = ["rst_n", "u_core.u_in_fifo.utopia_held_q", "u_core.u_utopia_reset_request.q"]
 reason = "Each domain's reset is asserted asynchronously and released through its own two-flop reset synchronizer."
 
 # scan, stitched after the first placement (flow/scan_stitch.tcl)

@@ -1734,6 +1734,8 @@ module brodnica_ces_tb;
         join
         check(source.index > 3 && source.index < 50,
               $sformatf("testbench timing: UTOPIA_RESET landed at byte %0d of the cell-in cell", source.index));
+        // the UTOPIA side enters reset two utopia_clk edges after the write lands
+        repeat (3) @(posedge utopia_clk);
         // a cell-in cell cut by a domain reset counts once in CNT_IN_DROP
         expected_count[CNT_IN_DROP]++;
         hold_low(1, 2.0, "UTOPIA_RESET");
