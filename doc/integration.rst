@@ -150,7 +150,7 @@ Timing at the pins
 The port budgets are those of the interface document, counted from the clock at its pin. The
 sign-off assumes a board driver no stronger than sg13g2_buf_4 on every input and 10 pF on every
 output. Every output is an sg13g2_IOPadOut16mA. Its Liberty capacitance limit at the slow corner
-is about 2 pF, below the board's 10 pF, but its delay tables reach 30 pF, and the sign-off holds
+is about 2 pF, below the board's 10 pF, but its delay tables reach 15 pF, and the sign-off holds
 each output pad to the range of its tables instead.
 
 .. list-table:: Budgets, func mode

@@ -186,18 +186,26 @@ While a domain reset is held, no port behind it accepts a transfer: ``utp_in_cla
 ``utp_out_clav`` stay low while either side of the cell FIFOs is in reset, and ``line_tx_clk``
 and ``line_tx_data`` hold low while CORE_RESET is set.
 
+CTRL.UTOPIA_RESET reaches the UTOPIA side through a two-flop synchronizer on ``utopia_clk``.
+The UTOPIA side enters reset just after the second or third rising edge of ``utopia_clk`` after
+the write takes effect in the core domain, and leaves it at the fourth or fifth edge after the
+write that clears the bit. ``rst_n`` resets the UTOPIA side at once.
+
 A reset of one side of a cell FIFO reaches the other side through a request and acknowledge pair
-and takes effect there at the next cell boundary. A cell-out cell that has started at the pins is
-sent whole, and ``utp_out_clav`` stays high until its last byte has been read, so that an ATM
-layer that was itself reset in the middle of the cell can drain the remainder. A cell-in cell
-that is only partly received is discarded. ClAv then stays low until both sides are out of
-reset.
+and takes effect there at the next cell boundary. Under CTRL.CORE_RESET, a cell-out cell that has
+started at the pins is sent whole, and ``utp_out_clav`` stays high until its last byte has been
+read, so that an ATM layer that was itself reset in the middle of the cell can drain the
+remainder. CTRL.UTOPIA_RESET stops a cell-out cell in transfer at once (``utp_out_clav``,
+``utp_out_soc`` and ``utp_out_data`` fall), and the ATM layer discards the part it has read. A
+cell-in cell that is only partly received is discarded. ClAv then stays low until both sides are
+out of reset.
 
 When CORE_RESET is released, every circuit starts afresh. On receive, the first valid cell of
 each circuit is written at the line's playout position plus LINE_DELAY, whatever running state
 its receive context holds. On transmit, a cell that was being filled or waiting to leave is
 dropped without a count, and the circuit's next cell starts with the first byte received after
-the reset (on a structured circuit, with the next structure start). The sequence count and the
+the reset (on a structured circuit, with its lowest slot in the second frame in which it receives
+bytes). The same holds for a circuit enabled with running state 0. The sequence count and the
 SRTS residue carry on, so the far end sees lost cells and no jump in the count.
 
 The first access after each reset is served normally: a cell-in transfer at the first rising
@@ -212,8 +220,9 @@ The chip is the PHY side and uses the cell-level handshake of UTOPIA Level 1. ``
 high while the cell-in FIFO has room for a whole cell beyond any cell already in transfer. The
 ATM layer drives ``utp_in_enb_n`` low with each byte, and ``utp_in_soc`` high with byte 0; the
 chip samples all three on the rising edge of ``utopia_clk``. The ATM layer may pause within a cell
-by raising ``utp_in_enb_n``. A cell whose ``utp_in_soc`` is missing on byte 0, or comes again
-before byte 52, is discarded and counted in CNT_IN_DROP. With CELL_FIFO_DEPTH of 2 or 3 cells
+by raising ``utp_in_enb_n``. A cell whose ``utp_in_soc`` is missing on byte 0, or is high again on
+any of bytes 1 to 52 (which then starts the next cell), is discarded and counted in
+CNT_IN_DROP. With CELL_FIFO_DEPTH of 2 or 3 cells
 can be written back to back, 53 clocks a cell. At a depth of 1, ``utp_in_clav`` drops between
 cells until the core has taken the previous one.
 
@@ -289,6 +298,11 @@ frames, and DS1 sends an F bit before slot 0 of each frame from the twelve-frame
 1, 0, 0, 0, 1, 1, 0, 1, 1, 1, 0, 0. A slot that belongs to no enabled circuit, and every slot of
 a circuit in underrun, sends 0xFF.
 
+A line disabled and enabled again keeps its receive circuits. Playout holds its position while
+ENABLE is 0, and goes on from the frame (byte) after the last one it asked for, so the rest of a
+frame cut by the disable is not played. To restart a circuit, software writes its receive context
+as when it enables it.
+
 SPI
 ---
 
@@ -338,7 +352,8 @@ and write, RO read only, W write only (reads 0), RW1C write 1 to clear, RC clear
      - 
      - [0] CORE_IN_RESET: 1 while CTRL.CORE_RESET or ``rst_n`` holds the core side of the
        cell FIFOs; [1] UTOPIA_IN_RESET: 1 while CTRL.UTOPIA_RESET or ``rst_n`` holds the UTOPIA
-       side, also while ``utopia_clk`` is stopped; [2] IND_BUSY, [3] BIST_BUSY. Each reset bit
+       side, whose entry into reset under CTRL and release need ``utopia_clk`` edges (a
+       ``utopia_clk`` that stops in operation does not set it); [2] IND_BUSY, [3] BIST_BUSY. Each reset bit
        follows its reset within one UTOPIA clock and three core clocks.
    * - 0x03
      - IRQ_STATUS
@@ -406,7 +421,7 @@ and write, RO read only, W write only (reads 0), RW1C write 1 to clear, RC clear
      - CNT_TX_CELLS
      - RC
      - 0x0000
-     - cells sent on cell-out
+     - cells built into the cell-out FIFO
    * - 0x42
      - CNT_LOST
      - RC
@@ -457,12 +472,12 @@ and write, RO read only, W write only (reads 0), RW1C write 1 to clear, RC clear
      - STAT_RX_CELL_CYCLES_MAX
      - RO, write clears
      - 0x0000
-     - longest receive cell handling in core cycles
+     - [7:0] longest receive cell handling in core cycles, saturating at 255
    * - 0x51
      - STAT_TX_CELL_CYCLES_MAX
      - RO, write clears
      - 0x0000
-     - longest transmit cell build in core cycles
+     - [7:0] longest transmit cell build in core cycles, saturating at 255
    * - 0x60
      - BIST_CTRL
      - W, R
@@ -525,7 +540,9 @@ Byte b of a 64-bit word is bits 8b+7 to 8b.
    * - Line mode
      - Layout
    * - structured
-     - 128 frames of 32 slots; slot s of frame f is byte s mod 8 of word 4f + s/8
+     - 128 frames of 32 slots; slot s of frame f is byte s mod 8 of word 4 (f mod 128) + s/8,
+       where f counts the line's transmit frames from 1 for the first frame after
+       CTRL.CORE_RESET and carries on over a line disable and enable
    * - unstructured
      - a 4,096-byte ring; byte i is byte i mod 8 of word i/8
 

@@ -123,8 +123,11 @@ We have four resets. ``rst_n`` resets everything and is released through reset s
 the core and UTOPIA domains. The SPI domain has no free-running clock, so its shift logic is held
 in reset while ``rst_n`` is low or ``spi_cs_n`` is high, and is released by ``spi_cs_n`` falling
 (review finding R4). The register bits CTRL.CORE_RESET and CTRL.UTOPIA_RESET are combined with
-``rst_n`` ahead of the datapath and UTOPIA reset synchronizers, so each domain reset asserts at
-once and releases on its own clock. The register file, counters and BIST controller are on the
+``rst_n`` ahead of the datapath and UTOPIA reset synchronizers, so each domain reset releases on
+its own clock. CORE_RESET asserts at once. UTOPIA_RESET first passes a two-flop synchronizer on
+``utopia_clk``, so the UTOPIA side enters reset just after a ``utopia_clk`` edge. An assertion at
+any other phase could pulse the enable of a cell-in byte's clock gate while ``utopia_clk`` is low
+and clock a byte of the cell that reassembly is reading. ``rst_n`` asserts at once. The register file, counters and BIST controller are on the
 chip reset alone. BIST runs while CORE_RESET holds the datapath, and is stopped when CORE_RESET is
 cleared.
 

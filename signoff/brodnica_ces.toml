@@ -106,7 +106,7 @@ name = [
     "u_pad_utp_out_clav/pad",
     "u_pad_utp_out_soc/pad",
 ]
-reason = "The output pads' Liberty capacitance limits (about 2 pF at the slow corner) lie below the 10 pF board load of the port budgets. Their delay tables reach 30 pF, so each pad pin is held to the range of its tables."
+reason = "The output pads' Liberty capacitance limits (about 2 pF at the slow corner) lie below the 10 pF board load of the port budgets. Their delay tables reach 15 pF, so each pad pin is held to the range of its tables."
 
 # power from the workload run's peak window, after its configuration phase; the BIST
 # figure takes -D power_test=control -D power_from=bist_start_ns -D power_to=bist_end_ns

@@ -47,9 +47,9 @@ makes the byte 0x17. The sixteen headers are:
      - 0xE8
      - 0xFF
 
-Each circuit keeps a correction mode or a detection mode. A restarted circuit is in correction
-mode. The receiver computes the CRC syndrome of bits 7:1 and checks the parity of the whole
-byte:
+Each circuit keeps a correction mode or a detection mode. A restarted circuit checks every cell
+in correction mode until a HUNT cell has been written. The receiver computes the CRC syndrome of
+bits 7:1 and checks the parity of the whole byte:
 
 .. list-table:: Header check
    :header-rows: 1
@@ -160,7 +160,10 @@ Jitter buffer positions
 We track each circuit by position, which counts its bytes from the start of the line's playout.
 On a structured line, position p of an n-slot circuit is frame p / n, in the circuit's
 (p mod n)-th lowest slot. Slot s of frame f is at byte 32 (f mod 128) + s of the buffer, which is
-lane s mod 8 of word 4 (f mod 128) + s / 8. On an unstructured line, position p is byte
+lane s mod 8 of word 4 (f mod 128) + s / 8. The frame count f is playout's count of the line's
+transmit frames. The first frame that the line sends after CTRL.CORE_RESET is frame 1, and the
+count carries on when the line is disabled and enabled again, so the first frame after the enable
+takes the next number. On an unstructured line, position p is byte
 p mod 4,096. The window of a circuit is what the buffer can hold, 128 n positions (structured) or
 4,096 (unstructured).
 
@@ -168,7 +171,10 @@ The read position of a line is the next slot or byte that playout will send. For
 first unplayed position follows from it (on a structured line, the frame times n plus the number
 of the circuit's slots already sent in the current frame). A circuit starts at the start
 position, (F + LINE_DELAY) n on a structured line, where F is the frame being sent (or the next
-one between frames), and read position + LINE_DELAY on an unstructured line. LINE_FILL is the
+one between frames, and before the line's first request after a reset or an enable), and read
+position + LINE_DELAY on an unstructured line. For example, a HUNT cell handled after
+CORE_RESET but before the line has asked for its first byte, with LINE_DELAY 8, starts at
+frame 9, eight frames after the first frame sent. LINE_FILL is the
 frame of the next position to write less F (structured), or the next position to write less the
 read position (unstructured). It reads 0 while the circuit hunts.
 
@@ -221,9 +227,9 @@ in a row) and otherwise in SYNC. In SYNC, d = (SC - expected) mod 8.
 
 Any written cell ends a run of misinserted cells. An invalid header neither ends nor extends it.
 
-On a structured circuit, a HUNT cell with SC = 0 and a good pointer of offset o drops its first
-o mod n data bytes, which belong to a structure whose start was lost, so that the structure start
-is written at the lowest slot of frame F + LINE_DELAY. Any other HUNT cell has its first byte
+On a structured circuit, a HUNT cell with SC = 0 and a good pointer of offset o other than 127
+drops its first o mod n data bytes, which belong to a structure whose start was lost, so that the
+structure start is written at the lowest slot of frame F + LINE_DELAY. Any other HUNT cell has its first byte
 written at that lowest slot. If that byte is not really a structure start, the circuit stays out
 of line until the pointer check realigns it, which takes two P-format cells (16 cells).
 
@@ -263,7 +269,7 @@ Pointer check
 
 On a structured circuit in SYNC, the pointer of each SC = 0 cell is checked against the write
 position b of the cell's first data byte. A pointer is good if its parity is even and its offset
-o is 0 to 93 or 127.
+o is 0 to 93 or 127. A HUNT cell's bad pointer also counts in CNT_POINTER.
 
 .. list-table:: Pointer check
    :header-rows: 1
@@ -290,7 +296,9 @@ Overflow and underrun
 ~~~~~~~~~~~~~~~~~~~~~
 
 A cell overflows if the last position of its payload (after any gap) is at or beyond the first
-unplayed position plus the window. It is discarded, counted in CNT_OVERFLOW, and the circuit
+unplayed position plus the window. A cell that ends exactly one position short of that fits, and
+the buffer is then full. A write position that playout has already passed (an underrun not yet
+found) counts as an empty buffer. It is discarded, counted in CNT_OVERFLOW, and the circuit
 restarts. For example, an unstructured circuit with LINE_DELAY = 4,049 takes its first cell
 (bytes 4,049 to 4,095), and with LINE_DELAY = 4,050 the first cell overflows.
 

@@ -169,8 +169,9 @@ waiting would leave ClAv low for good when the ATM layer was itself reset in mid
 STATUS.CORE_IN_RESET and STATUS.UTOPIA_IN_RESET show each side's own reset, not the state of the
 handshake. ``core_in_reset`` is a flop that the core side's reset sets and that clears at the
 first core clock after release. ``utopia_in_reset`` comes from a UTOPIA flop that the UTOPIA
-side's reset sets (with ``utopia_clk`` stopped too) and that clears at the first UTOPIA edge after
-release. It reaches the core domain through a two-flop synchronizer with no reset, because the
+side's reset sets and that clears at the first UTOPIA edge after release. Under CTRL the reset
+itself needs ``utopia_clk`` edges to assert and to release, and a ``utopia_clk`` that stops in
+operation does not set the bit. It reaches the core domain through a two-flop synchronizer with no reset, because the
 core side's reset must not hide it. The synchronizer settles within two core clocks of ``rst_n``.
 With CTRL at 0x0001, 0x0002 and 0x0003, STATUS therefore reads 0x0001, 0x0002 and 0x0003, and
 each bit follows its reset within one UTOPIA clock and three core clocks. With ``utopia_clk``

@@ -45,7 +45,8 @@ Bits are shifted in MSB first, and every eighth bit completes a byte.
      - a bit with sync high is the F bit and is dropped, the next bit is bit 7 of slot 0
      - 0 to 23
    * - unstructured
-     - sync ignored, bytes in arrival order from the first edge after ENABLE
+     - sync ignored, bytes in arrival order from the first edge after ENABLE (after a reset,
+       a clock already high counts as an edge)
      - always 0
 
 In structured mode no byte is delivered until the first sync. After that the

@@ -165,7 +165,10 @@ described below.
    * - 33:30
      - RTS
      - received residue bits so far, bit 3 from SC = 1
-   * - 63:34
+   * - 34
+     - LAP
+     - bit 12 of WRITE's position (bit 7 of its frame count on a structured line)
+   * - 63:35
      - reserved
      - written 0
 
@@ -187,7 +190,8 @@ A written cell queues a filler job when it followed lost cells (the gap between 
 position and the payload) or was a HUNT cell (the range from the read position to the start
 position). A job holds the circuit, line, start position and length, and the queue holds four. The
 filler takes the oldest job, reads word 2c of the circuit for its slot mask (structured lines), and
-moves the start up to the line's read position if playout has already passed it. That takes three
+moves the start up to the line's read position if playout has already passed it, or drops the
+job if playout has passed all of its range. That takes three
 cycles: one to sample the read position, one for its distance from the start and one to choose the
 start and count the frames or words. It then writes 0xFF with byte masks: on a structured line one
 write per word that holds a slot of the circuit in each frame of the range, with the first and last
@@ -273,8 +277,19 @@ the circuit from u_rxctx on its second port, again in round robin. A byte plays 
 when the slot is VALID, the circuit has RX_ENABLE, its restart flag is clear, no queued filler
 job covers the position, and the position is before WRITE. A position at or beyond WRITE is the
 underrun: ``ev_underrun`` pulses, the restart flag is set and the byte and all after it send
-0xFF. On a structured line a position is beyond WRITE when it is in WRITE's frame at or after
-WRITE's slot. Otherwise the byte is 0xFF.
+0xFF. The lookup also needs SYNC set in word 2c + 1, so that a circuit whose running state
+software has zeroed sends 0xFF and counts no underrun until its first cell. Otherwise the byte
+is 0xFF.
+
+Positions in the read position, WRITE and the filler jobs carry one bit more than the buffer
+address, the lap: bit 7 of the frame count on a structured line, bit 12 of the byte count on an
+unstructured one. A structured position is then the 13-bit number 32 f + s, for slot s of frame
+f mod 256. A position is before WRITE when WRITE less the position, modulo 8,192, is 1 to 4,096,
+and at or beyond it otherwise. That tells a full buffer (WRITE exactly one window ahead) from an
+empty one, and it still finds the underrun when playout has skipped past WRITE, as after a line
+is disabled in WRITE's frame and enabled again. For example, a one-slot circuit on slot 31 whose
+WRITE is slot 31 of frame 152 plays slot 31 of frame 24 (4,096 positions ahead) and underruns at
+slot 31 of frame 152.
 
 The restart flag counts as set when it is set in the cycle the word 2c + 1 read is granted or
 in the cycle the word returns. A HUNT cell's flag reads clear from the cycle in which its
@@ -291,7 +306,8 @@ least 448 cycles apart.
 
 LINE_FILL is updated whenever the line's reference circuit (structured) or its circuit
 (unstructured) has a byte looked up. It is WRITE's frame less the frame being played, or WRITE
-less the next byte to play, and 0 while the circuit is in restart or disabled.
+less the next byte to play, and 0 while the circuit hunts, is in restart or disabled, or has
+reached WRITE. A full structured buffer reads 128.
 
 Memory traffic
 ~~~~~~~~~~~~~~
@@ -350,7 +366,9 @@ Where requests meet
        returned word, and a filler or SPI write makes the word be read again.
    * - Underrun found by the lookup while reassembly handles a cell of the same circuit
      - The restart flag is taken as it was in cycle 4. If the underrun comes later, the cell is
-       still written as a SYNC cell and the circuit restarts from its next cell. A circuit in
+       still written as a SYNC cell and the circuit restarts from its next cell. The overflow
+       test takes a WRITE that the read position has passed as an empty buffer, so such a cell
+       is never counted as an overflow. A circuit in
        HUNT has its flag set already, so no underrun is found for it.
    * - Filler job dropped while its writes are in the stack buffer
      - The writes in the buffer still land, and the job leaves the queue when they have.
