@@ -167,7 +167,7 @@ reason = "spi_sclk runs only within a frame, so the SPI slave is reset asynchron
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
-from = ["rst_n", "u_core.u_in_fifo.utopia_held_q", "u_core.u_utopia_reset_request.q"]
+from = ["rst_n", "u_core.u_in_fifo.utopia_held_q"]
 reason = "Each domain's reset is asserted asynchronously and released through its own two-flop reset synchronizer."
 
 # scan, stitched after the first placement (flow/scan_stitch.tcl)
