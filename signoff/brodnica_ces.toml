@@ -108,6 +108,12 @@ name = [
 ]
 reason = "The output pads' Liberty capacitance limits (about 2 pF at the slow corner) lie below the 10 pF board load of the port budgets. Their delay tables reach 30 pF, so each pad pin is held to the range of its tables."
 
+# Memory BIST against a stuck read-data bit in four SRAMs. It forces the kit model's
+# output, which the design's own bench may not reach.
+[[extra_bench]]
+top = "brodnica_ces_bist_tb"
+files = ["tb/ces_tb_pkg.sv", "tb/tb_spi_master.sv", "tb/tb_sram_fault.sv", "tb/brodnica_ces_bist_tb.sv"]
+
 # power from the workload run's peak window, after its configuration phase; the BIST
 # figure takes -D power_test=control -D power_from=bist_start_ns -D power_to=bist_end_ns
 [power]
