@@ -18,8 +18,3 @@ reason = "Segmentation's step_t has thirteen codes in four bits and every assign
 module = "reassembly"
 text = ["end else if (!ctx_we) begin"]
 reason = "ctx_we is set only in the finish cycle, which also returns the sequencer to S_IDLE, and clears in the next cycle while in_cell_pop still keeps S_IDLE from taking a cell, so ctx_we is always 0 in S_CONTEXT and the implicit else never runs."
-
-[[coverage.exclude]]
-module = "sram_wrap"
-text = ["end else if (bist_check_qqq && mismatch) begin"]
-reason = "While bist_en is high the macro takes its address, data and enables from the collar alone, so a fault-free SRAM returns every March bit as written and only a defective macro can set the fail flag."
