@@ -99,7 +99,9 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - A central BIST engine with 64-bit buses adds about 140 nets at each channel mouth.
      - medium
      - A BIST collar in each SRAM wrapper; one-bit March data, tied mask, local compare.
-     - placed congestion map at the channel mouths
+     - placed congestion map at the channel mouths; the BIST fault bench
+       (``brodnica_ces_bist_tb``) fails the local compare with a stuck read-data bit in four
+       SRAMs
    * - R12
      - Twelve SRAMs under March C- at once draw about 105 mW, above the grid's functional peak.
      - medium

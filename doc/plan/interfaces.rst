@@ -324,3 +324,44 @@ not count. A monitor on each FIFO checks both STATUS outputs against the two res
 the last cycle settles to the old or new value at random, so the bits of a pointer arrive up to
 a cycle apart. A monitor checks that each synchronized pointer only ever shows its old value or
 the next one.
+
+A second bench of the whole chip (``tb/brodnica_ces_bist_tb.sv``) checks that BIST finds a
+defective SRAM. We bind a small fault model into the kit's SRAM model and hold one read-data bit
+of the SRAM under test at 0 or 1. The test with the fault must end with DONE and FAIL set and
+that SRAM's bit alone in BIST_RESULT, and a clean test of the same SRAM must then read FAIL 0
+and BIST_RESULT 0. The four cases are chosen so that a compare over part of the word, a fail flag
+that is not sticky, or a flag sampled before the last read has drained would each fail the
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - MEM
+     - SRAM
+     - Bit
+     - Stuck at
+     - Reads taken by the fault
+   * - 5
+     - u_jb[5]
+     - 0
+     - 1
+     - every read of the test (2,560)
+   * - 10
+     - u_rxctx
+     - 37
+     - 0
+     - the five reads of word 165
+   * - 11
+     - u_tsmap
+     - 15
+     - 1
+     - the last read of the March (word 255 in element 5)
+   * - 9
+     - u_ab[1]
+     - 63
+     - 1
+     - the first read of the March (word 0 in element 1)
+
+The bench runs 398 us of simulated time in about a second. The design's own bench may not reach
+inside the chip, so this one is an extra bench of the sign-off: it counts for coverage and
+mutants, but not at a release.
