@@ -74,7 +74,8 @@
       "+test=workload",
       "+test=lines",
       "+test=control",
-      "+test=sequence"
+      "+test=sequence",
+      "+test=repairs"
     ],
     "timescale": "1ns/1ps"
   },

@@ -3420,6 +3420,829 @@ module brodnica_ces_tb;
                     pc_delay_checked[seq_circuit(1)] - 1, pc_delay_checked[seq_circuit(6)] - 1));
   endtask
 
+  // repairs: the cases that release 1.1 got wrong, each checked at the pins and in the
+  // registers, and the receive cell time of the restart transient. Phase A is the restart
+  // burst on all eight lines. Phase B runs the other cases side by side on lines 0 to 5 and
+  // 7, placed in time so that the counters, which every line shares, can be read between
+  // them; the two long cases (1A and 1B) count nothing between their first cells and the end
+  // of their data.
+
+  localparam int RP_FULL = 10;     // 1A: line 0, slot 31, LINE_DELAY 10
+  localparam int RP_EDGE = 11;     // 1B: line 1, slot 31, LINE_DELAY 83, then 82
+  localparam int RP_MEET = 12;     // 1C: line 2, unstructured, LINE_DELAY 60
+  localparam int RP_FIRST = 13;    // 2: line 3, slots 1 to 16, LINE_DELAY 8
+  localparam int RP_AGAIN = 6;     // 3: line 4, unstructured, LINE_DELAY 300
+  localparam int RP_PAST = 15;     // 4: line 5, slots 2 to 13, LINE_DELAY 2
+  localparam int RP_SEND = 16;     // 5: line 7, slots 1 to 31, transmit only
+  localparam int RP_BURST = 112;   // 6: circuits 112 to 119 on lines 0 to 7
+
+  localparam bit [NUM_COUNTERS-1:0] RP_COUNTERS =
+    (1 << CNT_RX_CELLS) | (1 << CNT_LOST) | (1 << CNT_MISINSERTED) | (1 << CNT_OAM) | (1 << CNT_HDR_ERROR) |
+    (1 << CNT_POINTER) | (1 << CNT_UNDERRUN) | (1 << CNT_OVERFLOW) | (1 << CNT_IN_DROP);
+
+  longint   rp_base [8];            // line_tx_clk rise at which each line last started
+  bit [7:0] rp_stream [128][192];   // bytes each circuit must play, in order
+  int       rp_stream_len [128];
+
+  // line timing at the far end
+
+  function automatic real rp_rise(int line, longint index);
+    longint last;
+    last = tx_rises[line] - 1;
+    if (index <= last && index > last - 4096) return tx_rise_time[line][index % 4096];
+    return tx_rise_time[line][last % 4096] + real'(index - last) * nco_period(line);
+  endfunction
+
+  // the middle of slot `slot` of E1 frame `frame`, frames counted from the line's start
+  function automatic real rp_slot_time(int line, longint frame, int slot);
+    return rp_rise(line, rp_base[line] + 9 + 256 * frame + 8 * slot) + 3.5 * nco_period(line);
+  endfunction
+
+  // An unstructured line asks for byte k one core cycle after byte k - 1 is loaded, at the
+  // fall of line_tx_clk before the far end samples its first bit.
+  function automatic real rp_request_time(int line, longint k);
+    return rp_rise(line, rp_base[line] + 1 + 8 * k) - 0.5 * nco_period(line) + core_period_ns;
+  endfunction
+
+  // bytes an unstructured line has asked for by a time, which is its read position
+  function automatic longint rp_read_position(int line, real at);
+    return longint'($floor((at - rp_request_time(line, 0)) / (8.0 * nco_period(line)))) + 1;
+  endfunction
+
+  function automatic bit [7:0] rp_byte(int line, longint k);
+    bit [7:0] value;
+    /* verilator unroll_disable */
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      value[7 - bit_index] = tx_rise_data[line][(rp_base[line] + 9 + 8 * k + bit_index) % 4096];
+    return value;
+  endfunction
+
+  task automatic rp_wait_until(input real at);
+    if (at > $realtime) #(at - $realtime);
+  endtask
+
+  // Cell-in and cell-out starts that fall inside an SPI frame of the run. They are made by
+  // processes of their own, since Verilator fails to build a fork in the run's process.
+  real  rp_source_at = 0.0;
+  real  rp_sink_at = 0.0;
+  event rp_source_due;
+  event rp_sink_due;
+
+  initial forever begin
+    @(rp_source_due);
+    rp_wait_until(rp_source_at);
+    source.enabled = 1;
+  end
+
+  initial forever begin
+    @(rp_sink_due);
+    rp_wait_until(rp_sink_at);
+    sink.enabled = 1;
+  end
+
+  task automatic rp_wait_started(input int line);
+    while (tx_rises[line] <= rp_base[line] + 1) wait_us(0.5);
+  endtask
+
+  task automatic rp_wait_slot(input int line, input longint frame, input int slot);
+    rp_wait_started(line);
+    rp_wait_until(rp_slot_time(line, frame, slot));
+  endtask
+
+  task automatic rp_wait_byte(input int line, input longint k);
+    rp_wait_started(line);
+    rp_wait_until(rp_rise(line, rp_base[line] + 16 + 8 * k) + 1.0);
+    while (tx_rises[line] <= rp_base[line] + 16 + 8 * k) wait_us(0.5);
+  endtask
+
+  task automatic rp_wait_logged(input int line, input longint frame);
+    while (!(tx_aligned[line] && tx_frames[line] > frame)) wait_us(10.0);
+  endtask
+
+  // The far end starts counting the line's rises and frames afresh. Called while the line
+  // is disabled, so that no rise falls between this and the enable.
+  task automatic rp_line_restart(input int line);
+    line_restart(line);
+    tx_frames[line] = 0;
+    log_clear(line);
+    rp_base[line] = tx_rises[line];
+  endtask
+
+  task automatic rp_line_disable(input int line);
+    reg_write(REG_LINE_CFG + 7'(line), line_cfg(line) & 16'hFFFE);
+  endtask
+
+  // cells
+
+  function automatic cell_t rp_cell(int circuit, int sc);
+    cell_t cell_data;
+    bit p_format;
+    p_format = circ_struct[circuit] && sc % 8 == 0;
+    cell_data = cell_header(circ_vpi[circuit], circ_vci[circuit], 3'b000);
+    cell_data[5] = sar_header(p_format, 3'(sc));
+    if (p_format) cell_data[6] = pointer_byte(0);
+    /* verilator unroll_disable */
+    for (int index = p_format ? 7 : 6; index < 53; index++) cell_data[index] = 8'($urandom_range(0, 254));
+    return scramble_ignored(cell_data);
+  endfunction
+
+  function automatic int rp_first(int circuit, cell_t cell_data);
+    return (circ_struct[circuit] && cell_data[5][6:4] == 3'd0) ? 7 : 6;
+  endfunction
+
+  function automatic void rp_stream_add(int circuit, cell_t cell_data);
+    /* verilator unroll_disable */
+    for (int index = rp_first(circuit, cell_data); index < 53; index++) begin
+      rp_stream[circuit][rp_stream_len[circuit]] = cell_data[index];
+      rp_stream_len[circuit]++;
+    end
+  endfunction
+
+  // Queues a cell so that reassembly takes it up at `handled`: cell-in starts it on the
+  // UTOPIA edge 54 clocks and four core cycles earlier. Returns the time aimed at.
+  task automatic rp_send_at(input real handled, input int circuit, input cell_t cell_data, output real aimed);
+    real edge_time;
+    edge_time = utopia_edge_after(handled - 54.0 * 40.0 - 4.0 * core_period_ns - 20.0);
+    aimed = edge_time + 54.0 * 40.0 + 4.0 * core_period_ns;
+    check(edge_time - 39.0 > $realtime,
+          $sformatf("testbench timing: a cell of circuit %0d due at %0.3f us would have to start on cell-in at %0.3f us",
+                    circuit, handled / 1000.0, edge_time / 1000.0));
+    rp_wait_until(edge_time - 39.0);
+    check(source.index < 0 && in_queue.size() == 0,
+          $sformatf("testbench timing: cell-in is busy when a cell of circuit %0d is due to start", circuit));
+    queue_cell(cell_data, circuit, 0, KIND_OTHER);
+  endtask
+
+  // what the far end saw
+
+  // Compares the circuit's slots in logged frames `first` to `last` with its stream, whose
+  // first byte belongs at the lowest slot of frame `start`. Every other byte must be FF.
+  task automatic rp_check_frames(input string what, input int circuit, input longint first, input longint last,
+                                 input longint start);
+    int line;
+    int bad;
+    longint position;
+    bit [7:0] expected;
+    bit [7:0] seen;
+    string first_bad;
+    line = circ_line[circuit];
+    rp_wait_logged(line, last);
+    bad = 0;
+    first_bad = "";
+    /* verilator unroll_disable */
+    for (longint frame = first; frame <= last; frame++) begin
+      if (log_frame[line][frame % LOG_FRAMES] != frame) begin
+        if (bad == 0) first_bad = $sformatf("frame %0d was not seen", frame);
+        bad++;
+        continue;
+      end
+      /* verilator unroll_disable */
+      for (int slot = 0; slot < 32; slot++) begin
+        if (slot_circuit[line][slot] != circuit) continue;
+        position = (frame - start) * circ_slots[circuit] + slot_rank[line][slot];
+        expected = (position >= 0 && position < rp_stream_len[circuit]) ? rp_stream[circuit][position] : 8'hFF;
+        seen = log_byte[line][frame % LOG_FRAMES][slot];
+        if (seen == expected) continue;
+        if (bad == 0)
+          first_bad = $sformatf("frame %0d slot %0d sends %02x, expected %s", frame, slot, seen,
+                                (position >= 0 && position < rp_stream_len[circuit]) ?
+                                $sformatf("%02x (byte %0d of its cells)", expected, position) : "FF");
+        bad++;
+      end
+    end
+    check(bad == 0, $sformatf("%s: %0d wrong bytes of circuit %0d on line %0d in frames %0d to %0d; the first: %s", what,
+                              bad, circuit, line, first, last, first_bad));
+  endtask
+
+  // Bytes k to k + count - 1 of an unstructured line against a cell's payload.
+  function automatic void rp_check_bytes(string what, int line, longint k, cell_t cell_data, int count);
+    int bad;
+    string first_bad;
+    bad = 0;
+    first_bad = "";
+    /* verilator unroll_disable */
+    for (int index = 0; index < count; index++) begin
+      if (rp_byte(line, k + index) == cell_data[6 + index]) continue;
+      if (bad == 0)
+        first_bad = $sformatf("byte %0d is %02x, expected %02x", index, rp_byte(line, k + index), cell_data[6 + index]);
+      bad++;
+    end
+    check(bad == 0, $sformatf("%s: %0d of %0d payload bytes played from line byte %0d are wrong; the first: %s", what,
+                              bad, count, k, first_bad));
+  endfunction
+
+  function automatic int rp_ones_missing(int line, longint first, longint last);
+    int missing;
+    missing = 0;
+    /* verilator unroll_disable */
+    for (longint k = first; k <= last; k++) if (rp_byte(line, k) != 8'hFF) missing++;
+    return missing;
+  endfunction
+
+  task automatic rp_fill_expect(input int line, input int low, input int high, input string what);
+    bit [15:0] value;
+    reg_read(REG_LINE_FILL + 7'(line), value);
+    check(int'(value[11:0]) >= low && int'(value[11:0]) <= high,
+          $sformatf("%s: LINE_FILL[%0d] reads %0d, expected %0d%s", what, line, value[11:0], low,
+                    (high != low) ? $sformatf(" or %0d", high) : ""));
+  endtask
+
+  // The frame of WRITE less the frame being played: the lookup of slot 31 in frame f - 1 is
+  // the last one before slot 10 of frame f, and it may count F as f - 1 or, between frames, f.
+  task automatic rp_full_fill(input int line, input longint frame, input longint write_frame, input string what);
+    longint at;
+    rp_wait_started(line);
+    at = frame;
+    while (rp_slot_time(line, at, 10) < $realtime + 100.0) at++;
+    rp_wait_until(rp_slot_time(line, at, 10));
+    rp_fill_expect(line, int'(write_frame - at), int'(write_frame - at + 1), what);
+  endtask
+
+  // A counter read between events must not start late, or it would count the next one.
+  task automatic rp_wait_checkpoint(input int line, input longint frame, input int slot);
+    rp_wait_started(line);
+    check(rp_slot_time(line, frame, slot) > $realtime,
+          $sformatf("testbench timing: the counters due at slot %0d of line %0d's frame %0d are read late", slot, line,
+                    frame));
+    rp_wait_until(rp_slot_time(line, frame, slot));
+  endtask
+
+  // case 6: the restart burst
+
+  task automatic rp_burst();
+    bit [15:0] value;
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      line_setup(line, 1, 1, 120, 0.0);
+      circuit_setup(RP_BURST + line, line, 32'hFFFF_FFFE, 0, 1);
+      circ_play[RP_BURST + line] = 0;
+    end
+    chip_reset();
+    irq_watch = 1;
+    clocks_slow(CONFIGURE_SCALE);
+    configure(8'hFF, '0);
+    clocks_nominal();
+
+    // HUNT cells of all eight circuits, then a second cell of each
+    /* verilator unroll_disable */
+    for (int sc = 0; sc < 2; sc++) begin
+      /* verilator unroll_disable */
+      for (int line = 0; line < 8; line++) queue_cell(rp_cell(RP_BURST + line, sc), RP_BURST + line, 0, KIND_OTHER);
+    end
+    expected_count[CNT_RX_CELLS] = 16;
+    start_traffic(8'h00);
+    source.clear_measure();
+    ctrl_write(16'h0000);
+    wait_queue_empty();
+    wait_us(10.0);
+    source.measure = 0;
+
+    reg_read(REG_STAT_RX, value);
+    note($sformatf("case 6 (checked, a documented exception): restart burst of 16 cells for eight 31-slot circuits at LINE_DELAY 120: STAT_RX_CELL_CYCLES_MAX %0d, %0d of 15 cells waited for ClAv, at most %0d clocks a cell",
+                   value, source.gap_slow, source.gap_max));
+    check(value == 16'd255,
+          $sformatf("case 6: STAT_RX_CELL_CYCLES_MAX reads %0d after the restart burst, expected 255 (saturated)", value));
+    check(source.gap_count == 15, $sformatf("case 6: %0d cell starts measured, expected 15", source.gap_count));
+    expect_counters("case 6, every cell of the burst accepted", RP_COUNTERS);
+  endtask
+
+  // case 1C: a cell meets the request for the circuit's write position
+
+  longint rp_meet_offset;   // jitter buffer byte of line byte 0
+  longint rp_meet_write;    // line byte at WRITE
+  longint rp_meet_prev;     // first line byte of the last cell written
+  cell_t  rp_meet_cell;
+  int     rp_meet_sc;
+  string  rp_meet_text;
+
+  function automatic longint rp_unwrap(longint near, longint value);
+    longint step;
+    step = ((value - near) % 4096 + 4096) % 4096;
+    if (step >= 2048) step -= 4096;
+    return near + step;
+  endfunction
+
+  task automatic rp_meet_state(output bit [11:0] write_field);
+    bit [15:0] value;
+    ind_read_part(MEM_RXCTX, 2 * RP_MEET + 1, 0, value);
+    write_field = value[11:0];
+  endtask
+
+  // A HUNT cell, written at the read position plus LINE_DELAY. The first one also ties the
+  // buffer's byte numbers to the line's.
+  task automatic rp_meet_hunt(input bit calibrate);
+    real handled;
+    real aimed;
+    longint k;
+    longint predicted;
+    longint found;
+    bit [11:0] write_field;
+    cell_t cell_data;
+
+    k = rp_read_position(2, $realtime + 4000.0) + 1;
+    handled = rp_request_time(2, k) + 4.0 * nco_period(2);
+    cell_data = rp_cell(RP_MEET, rp_meet_sc);
+    rp_send_at(handled, RP_MEET, cell_data, aimed);
+    expected_count[CNT_RX_CELLS]++;
+    rp_meet_sc++;
+    rp_wait_until(aimed + 1000.0);
+    rp_meet_state(write_field);
+    predicted = rp_read_position(2, aimed) + line_delay[2];
+    if (calibrate) begin
+      rp_wait_byte(2, predicted + 6);
+      found = -1;
+      /* verilator unroll_disable */
+      for (longint start = predicted - 2; start <= predicted + 2; start++)
+        if (rp_byte(2, start) == cell_data[6] && rp_byte(2, start + 1) == cell_data[7] &&
+            rp_byte(2, start + 2) == cell_data[8] && rp_byte(2, start + 3) == cell_data[9]) found = start;
+      check(found >= 0, $sformatf("case 1C: the HUNT cell did not start within two bytes of line byte %0d (read position plus LINE_DELAY)",
+                                  predicted));
+      if (found < 0) found = predicted;
+      rp_meet_offset = ((longint'(write_field) - 47 - found) % 4096 + 4096) % 4096;
+      rp_meet_prev = found;
+    end else begin
+      rp_meet_prev = rp_unwrap(predicted, longint'(write_field) - 47 - rp_meet_offset);
+      check(rp_meet_prev >= predicted - 2 && rp_meet_prev <= predicted + 2,
+            $sformatf("case 1C: HUNT cell written from line byte %0d, expected %0d (read position plus LINE_DELAY)",
+                      rp_meet_prev, predicted));
+    end
+    rp_meet_write = rp_meet_prev + 47;
+    rp_meet_cell = cell_data;
+  endtask
+
+  // One attempt: the circuit's next cell is taken up `offset` ns after the line asks for the
+  // byte at WRITE. It is written at WRITE and plays on, is written and then lost to the
+  // underrun, or comes after the underrun and starts the circuit afresh. Returns 0, 1 or 2
+  // for these, and 3 for anything else.
+  task automatic rp_meet_attempt(input real offset, output int outcome);
+    real request;
+    real aimed;
+    longint write_byte;
+    longint fresh;
+    bit [11:0] write_field;
+    bit [7:0] seen [2];
+    cell_t cell_data;
+    string outcome_text [4];
+
+    outcome_text = '{"played on", "written, then the underrun restarted the circuit", "taken as a HUNT cell", "lost"};
+    request = rp_request_time(2, rp_meet_write);
+    cell_data = rp_cell(RP_MEET, rp_meet_sc);
+    rp_send_at(request + offset, RP_MEET, cell_data, aimed);
+    expected_count[CNT_RX_CELLS]++;
+    rp_wait_until(aimed + 1000.0);
+    rp_meet_state(write_field);
+    write_byte = rp_unwrap(rp_meet_write, longint'(write_field) - rp_meet_offset);
+    rp_wait_byte(2, rp_meet_write + 1);
+    rp_check_bytes("case 1C, the cell before", 2, rp_meet_prev, rp_meet_cell, int'(rp_meet_write - rp_meet_prev));
+    seen[0] = rp_byte(2, rp_meet_write);
+    seen[1] = rp_byte(2, rp_meet_write + 1);
+    fresh = rp_read_position(2, aimed) + line_delay[2];
+
+    if (write_byte == rp_meet_write + 47 && seen[0] == cell_data[6] && seen[1] == cell_data[7]) outcome = 0;
+    else if (write_byte == rp_meet_write + 47 && seen[0] == 8'hFF && seen[1] == 8'hFF) outcome = 1;
+    else if (seen[0] == 8'hFF && seen[1] == 8'hFF && write_byte - 47 >= fresh - 2 && write_byte - 47 <= fresh + 2) outcome = 2;
+    else outcome = 3;
+    check(outcome != 3,
+          $sformatf("case 1C, cell %0.0f ns from the request of line byte %0d: WRITE is line byte %0d and the line sends %02x %02x from there; expected the cell there and played, FF with WRITE %0d, or FF with WRITE about %0d",
+                    aimed - request, rp_meet_write, write_byte, seen[0], seen[1], rp_meet_write + 47, fresh + 47));
+    if (outcome == 1 || outcome == 2) expected_count[CNT_UNDERRUN]++;
+    expect_counters($sformatf("case 1C, cell %0.0f ns from the request of the write position", aimed - request), RP_COUNTERS);
+    rp_meet_text = {rp_meet_text, $sformatf(" %0.0f:%0d", aimed - request, outcome)};
+    if (sb_trace) note($sformatf("case 1C: cell %0.0f ns from the request of line byte %0d %s", aimed - request,
+                                 rp_meet_write, outcome_text[outcome]));
+
+    rp_meet_sc++;
+    if (outcome == 0 || outcome == 2) begin
+      rp_meet_prev = write_byte - 47;
+      rp_meet_write = write_byte;
+      rp_meet_cell = cell_data;
+    end else begin
+      rp_meet_hunt(0);
+    end
+  endtask
+
+  task automatic rp_meet_sweep();
+    real coarse [9];
+    real last_on;
+    real first_off;
+    real offset;
+    real limit;
+    int outcome;
+    int attempts;
+    int outcomes [4];
+
+    coarse = '{-4000.0, -2000.0, -1000.0, -600.0, -300.0, 0.0, 600.0, 2000.0, 4000.0};
+    outcomes = '{0, 0, 0, 0};
+    rp_meet_sc = 0;
+    rp_meet_text = "";
+    limit = rp_slot_time(1, 100, 0);
+    rp_meet_hunt(1);
+
+    // coarse offsets, then 40 ns steps across the change from playing on to the underrun
+    last_on = -1.0e9;
+    first_off = 1.0e9;
+    attempts = 0;
+    /* verilator unroll_disable */
+    foreach (coarse[index]) begin
+      rp_meet_attempt(coarse[index], outcome);
+      outcomes[outcome]++;
+      attempts++;
+      if (outcome == 0 && coarse[index] > last_on) last_on = coarse[index];
+      if (outcome != 0 && coarse[index] < first_off) first_off = coarse[index];
+    end
+    if (last_on < -1.0e8 || first_off > 1.0e8 || first_off < last_on) begin
+      check(0, $sformatf("case 1C: the coarse offsets do not show one change from playing on to the underrun (%s)",
+                         rp_meet_text));
+      last_on = -640.0;
+      first_off = 480.0;
+    end
+    offset = last_on + 40.0;
+    /* verilator unroll_disable */
+    while (offset <= first_off + 80.0 && rp_request_time(2, rp_meet_write) < limit) begin
+      rp_meet_attempt(offset, outcome);
+      outcomes[outcome]++;
+      attempts++;
+      offset += 40.0;
+    end
+    check(offset > first_off + 80.0, $sformatf("testbench timing: the case 1C sweep ran out of time at %0.0f ns", offset));
+
+    // the last cell plays out
+    rp_wait_byte(2, rp_meet_write + 1);
+    rp_check_bytes("case 1C, the last cell", 2, rp_meet_prev, rp_meet_cell, int'(rp_meet_write - rp_meet_prev));
+    expected_count[CNT_UNDERRUN]++;
+    wait_us(10.0);
+    expect_counters("case 1C, after the last cell", RP_COUNTERS);
+    note($sformatf("case 1C (checked): %0d cells swept from %0.0f to %0.0f ns around the request of the write position, CNT_OVERFLOW 0 after each: %0d played on, %0d written then restarted, %0d taken as HUNT cells, %0d lost",
+                   attempts, coarse[0], offset - 40.0, outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
+    note($sformatf("case 1C outcomes by offset in ns:%s", rp_meet_text));
+  endtask
+
+  // case 5: UTOPIA outputs under CTRL.UTOPIA_RESET
+
+  bit    utopia_watch = 0;
+  int    utopia_changes = 0;
+  int    utopia_off_edge = 0;
+  string utopia_first_off = "";
+
+  always @(utp_in_clav or utp_out_clav or utp_out_soc or utp_out_data) begin
+    if (utopia_watch) begin
+      utopia_changes++;
+      if ($realtime != utopia_rise_at) begin
+        if (utopia_off_edge == 0)
+          utopia_first_off = $sformatf("at %0.3f ns, %0.3f ns after a utopia_clk rise, to in ClAv %b, out ClAv %b, SOC %b, data %02x",
+                                       $realtime, $realtime - utopia_rise_at, utp_in_clav, utp_out_clav, utp_out_soc,
+                                       utp_out_data);
+        utopia_off_edge++;
+      end
+    end
+  end
+
+  task automatic rp_utopia_reset();
+    real edge_time;
+    real start;
+    real deadline;
+    int cells;
+    int got;
+    int in_cells;
+    int changes;
+    int failed;
+
+    line_run[7] = 1;
+    rp_line_restart(7);
+    reg_write(REG_LINE_CFG + 7'd7, line_cfg(7));
+    sb_skip_ok = 1;
+    sink.enabled = 1;
+    cells = sink.cells;
+    deadline = $realtime + 1.0e6;
+    while (sink.cells == cells && $realtime < deadline) wait_us(5.0);
+    check(sink.cells > cells, "case 5: line 7's circuit sent no cell");
+
+    in_cells = 0;
+    failed = 0;
+    /* verilator unroll_disable */
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      // a cell waits on cell-out, and the ATM layer starts reading it during the write frame
+      sink.enabled = 0;
+      deadline = $realtime + 400000.0;
+      while (!(utp_out_clav && !sink.in_cell) && $realtime < deadline) @(posedge utopia_clk);
+      edge_time = utopia_edge_after($realtime + 3000.0);
+      start = edge_time + 5.0 * real'(attempt) - 2350.0;
+      sink.stop_at = 40;
+      utopia_changes = 0;
+      utopia_off_edge = 0;
+      utopia_watch = 1;
+      rp_sink_at = start + 1300.0;
+      ->rp_sink_due;
+      rp_wait_until(start);
+      ctrl_write(16'h0002);
+      wait_us(0.3);
+      got = sink.got;
+      if (sink.in_cell && got > 0 && got < 40) in_cells++;
+      hold_low(1, 0.5, "case 5, UTOPIA_RESET");
+      hold_low(0, 0.5, "case 5, UTOPIA_RESET");
+      sink.abandon();
+      sink.stop_at = 0;
+      sink.enabled = 0;
+      changes = utopia_changes;
+      ctrl_write(16'h0000);
+      expect_clav(1, 1, 1, 200, "case 5, after UTOPIA_RESET");
+      utopia_watch = 0;
+      check(changes > 0, $sformatf("case 5: no UTOPIA output changed after UTOPIA_RESET was written (attempt %0d)", attempt));
+      check(utopia_off_edge == 0,
+            $sformatf("case 5, UTOPIA_RESET with the last SCLK edge %0.0f ns after a utopia_clk rise: %0d output changes between utopia_clk edges; the first %s",
+                      5.0 * real'(attempt), utopia_off_edge, utopia_first_off));
+      if (utopia_off_edge != 0) failed++;
+    end
+
+    // The ports work again: a cell in, a cell out. The resets may have dropped a whole
+    // cycle of sequence counts, so the scoreboard finds the next cell in the line data afresh.
+    sb_started[RP_SEND] = 0;
+    sb_first_sc0 = 0;
+    queue_cell(other_cell(circ_vpi[RP_SEND] ^ 8'h80, circ_vci[RP_SEND], 3'b000, sar_header(0, 3'd0)), RP_SEND, 0,
+               KIND_OTHER);
+    expected_count[CNT_MISINSERTED]++;
+    cells = sink.cells;
+    sink.enabled = 1;
+    deadline = $realtime + 400000.0;
+    while (sink.cells == cells && $realtime < deadline) wait_us(5.0);
+    check(sink.cells > cells, "case 5: no cell-out cell after the last UTOPIA_RESET");
+    wait_queue_empty();
+    note($sformatf("case 5 (checked): UTOPIA_RESET written 8 times, the last SCLK edge 0 to 35 ns after a utopia_clk rise and %0d times with a cell-out cell in transfer, changes the UTOPIA outputs only at utopia_clk rises (%0d times it did not); then a cell passes each way",
+                   in_cells, failed));
+    check(in_cells >= 4, $sformatf("testbench timing: only %0d of the 8 resets met a cell-out cell in transfer", in_cells));
+    lines_stop(8'h80);
+    sb_skip_ok = 0;
+  endtask
+
+  // phase B
+
+  task automatic rp_main();
+    real released;
+    real first_end;
+    real aimed;
+    real again_aimed;
+    real enable_aimed;
+    real disabled_at;
+    real off_at;
+    real on_at;
+    real start;
+    longint predicted;
+    longint found;
+    longint quiet_from;
+    longint quiet_to;
+    int cells;
+    int missing;
+    bit [15:0] value;
+    cell_t full_cells [3];
+    cell_t cell_data;
+    cell_t again_cells [8];
+    bit [63:0] context_word;
+
+    clear_config();
+    line_setup(0, 1, 1, 10, 0.0);
+    line_setup(1, 1, 1, 83, 0.0);
+    line_setup(2, 1, 0, 60, 0.0);
+    line_setup(3, 1, 1, 8, 0.0);
+    line_setup(4, 1, 0, 300, 0.0);
+    line_setup(5, 1, 1, 2, 0.0);
+    line_setup(7, 1, 1, 64, 0.0);
+    circuit_setup(RP_FULL, 0, 32'h8000_0000, 0, 1);
+    circuit_setup(RP_EDGE, 1, 32'h8000_0000, 0, 1);
+    circuit_setup(RP_MEET, 2, '0, 0, 1);
+    circuit_setup(RP_FIRST, 3, 32'h0001_FFFE, 0, 1);
+    circuit_setup(RP_AGAIN, 4, '0, 0, 1);
+    circuit_setup(RP_PAST, 5, 32'h0000_3FFC, 0, 1);
+    circuit_setup(RP_SEND, 7, 32'hFFFF_FFFE, 1, 0);
+    line_ref[0] = RP_FULL;
+    line_ref[1] = RP_EDGE;
+    line_ref[3] = RP_FIRST;
+    line_ref[5] = RP_PAST;
+    /* verilator unroll_disable */
+    foreach (circ_used[c]) circ_play[c] = 0;
+
+    // The BIST leaves the jitter buffers of lines 3 and 5 all zeros, so that a byte played
+    // from a frame nobody wrote shows as 00.
+    chip_reset();
+    irq_watch = 1;
+    clocks_slow(CONFIGURE_SCALE);
+    bist_queue.push_back(3);
+    bist_queue.push_back(5);
+    configure(8'hBF, '0);
+    bist_service(1);
+    check(bist_passed == 2, $sformatf("only %0d of 2 jitter buffer BIST runs passed", bist_passed));
+    reg_write(REG_LINE_CFG + 7'd7, 16'h0000);
+    clocks_nominal();
+    /* verilator unroll_disable */
+    for (int line = 0; line < 8; line++) begin
+      log_on[line] = 1;
+      log_clear(line);
+      rp_base[line] = 0;
+    end
+
+    // case 2: the HUNT cell is on cell-in when the release comes
+    cell_data = rp_cell(RP_FIRST, 0);
+    rp_stream_add(RP_FIRST, cell_data);
+    queue_cell(cell_data, RP_FIRST, 0, KIND_OTHER);
+    expected_count[CNT_RX_CELLS]++;
+    cells = source.cells;
+    start_traffic(8'h00);
+    ctrl_write(16'h0000);
+    released = release_early;
+    while (source.cells == cells) @(posedge utopia_clk);
+    first_end = $realtime;
+    note($sformatf("case 2: the HUNT cell ended on cell-in %0.0f to %0.0f core cycles after the release", 
+                   (first_end - release_late) / core_period_ns, (first_end - released) / core_period_ns));
+
+    // case 3: eight cells, played from the read position plus 300 bytes
+    rp_wait_slot(0, 0, 20);
+    /* verilator unroll_disable */
+    for (int m = 0; m < 8; m++) begin
+      again_cells[m] = rp_cell(RP_AGAIN, m);
+      if (m == 0) rp_send_at(rp_slot_time(0, 0, 21), RP_AGAIN, again_cells[m], again_aimed);
+      else queue_cell(again_cells[m], RP_AGAIN, m, KIND_OTHER);
+    end
+    expected_count[CNT_RX_CELLS] += 8;
+
+    // case 1B: at LINE_DELAY 83 the HUNT cell would reach the first unplayed position plus 128
+    cell_data = rp_cell(RP_EDGE, 0);
+    rp_send_at(rp_slot_time(1, 1, 4), RP_EDGE, cell_data, aimed);
+    expected_count[CNT_OVERFLOW]++;
+    rp_wait_checkpoint(0, 1, 20);
+    expect_counters("cases 2 and 3, and case 1B at LINE_DELAY 83 (one overflow)", RP_COUNTERS);
+    reg_write(REG_LINE_DELAY + 7'd1, 16'd82);
+    line_delay[1] = 82;
+
+    // case 1A: SC 0 from frame 12, SC 1 behind it
+    /* verilator unroll_disable */
+    for (int sc = 0; sc < 3; sc++) begin
+      full_cells[sc] = rp_cell(RP_FULL, sc);
+      rp_stream_add(RP_FULL, full_cells[sc]);
+    end
+    rp_send_at(rp_slot_time(0, 2, 4), RP_FULL, full_cells[0], aimed);
+    queue_cell(full_cells[1], RP_FULL, 1, KIND_OTHER);
+    expected_count[CNT_RX_CELLS] += 2;
+
+    // case 1B: at LINE_DELAY 82 the HUNT cell fills the window exactly
+    cell_data = rp_cell(RP_EDGE, 0);
+    rp_stream_add(RP_EDGE, cell_data);
+    rp_send_at(rp_slot_time(1, 3, 4), RP_EDGE, cell_data, aimed);
+    expected_count[CNT_RX_CELLS]++;
+    rp_wait_checkpoint(0, 4, 10);
+    expect_counters("case 1A's first cells and case 1B at LINE_DELAY 82, past slot 31 of frame 3", RP_COUNTERS);
+
+    // case 4: one HUNT cell, so WRITE is slot 12 of frame 10
+    cell_data = rp_cell(RP_PAST, 0);
+    rp_stream_add(RP_PAST, cell_data);
+    rp_send_at(rp_slot_time(5, 5, 4), RP_PAST, cell_data, aimed);
+    expected_count[CNT_RX_CELLS]++;
+    rp_full_fill(1, 6, 3 + 128, "case 1B, the buffer full");
+
+    // case 4: the line stops in slot 2 of frame 10 and starts again 20,000 core cycles later
+    rp_wait_until(rp_slot_time(5, 10, 2) - 2350.0 - 4.0 * core_period_ns);
+    rp_line_disable(5);
+    disabled_at = spi.last_rise;
+    rp_check_frames("case 4, before the line is disabled", RP_PAST, 0, 9, 7);
+    rp_stream_len[RP_PAST] = 0;
+    rp_wait_until(disabled_at + 20000.0 * core_period_ns - 2350.0);
+    rp_line_restart(5);
+    reg_write(REG_LINE_CFG + 7'd5, line_cfg(5));
+    expected_count[CNT_UNDERRUN]++;
+
+    // case 2: its 46 bytes play in frames 8 to 10, then the line stops in frame 11
+    rp_check_frames("case 2, after the release", RP_FIRST, 0, 10, 8);
+    check(first_end < rp_rise(3, 9) - 0.5 * nco_period(3),
+          "testbench timing: case 2's HUNT cell ended after line 3 began to send frame 0");
+    expected_count[CNT_UNDERRUN]++;
+    rp_wait_until(rp_slot_time(3, 11, 20) - 2350.0 - 4.0 * core_period_ns);
+    rp_line_disable(3);
+    wait_us(10.0);
+
+    // case 2: a HUNT cell about 250 core cycles after the enable, before the line's first request
+    cell_data = rp_cell(RP_FIRST, 0);
+    rp_stream_len[RP_FIRST] = 0;
+    rp_stream_add(RP_FIRST, cell_data);
+    rp_line_restart(3);
+    start = $realtime + 1000.0;
+    rp_source_at = utopia_edge_after(start + 2350.0 + 250.0 * core_period_ns - 54.0 * 40.0 - 4.0 * core_period_ns - 20.0);
+    enable_aimed = rp_source_at + 54.0 * 40.0 + 4.0 * core_period_ns;
+    rp_source_at -= 39.0;
+    check(source.index < 0 && in_queue.size() == 0, "testbench timing: cell-in is busy before case 2's second HUNT cell");
+    source.enabled = 0;
+    queue_cell(cell_data, RP_FIRST, 0, KIND_OTHER);
+    ->rp_source_due;
+    rp_wait_until(start);
+    reg_write(REG_LINE_CFG + 7'd3, line_cfg(3));
+    expected_count[CNT_RX_CELLS]++;
+    check(enable_aimed - spi.last_rise > 60.0 * core_period_ns,
+          "testbench timing: case 2's second HUNT cell came too soon after the enable");
+    rp_wait_checkpoint(0, 12, 28);
+    expect_counters("cases 2 and 4, their circuits run dry, and case 2's cell after the enable", RP_COUNTERS);
+
+    // case 3: the cells play from the read position plus LINE_DELAY
+    predicted = rp_read_position(4, again_aimed) + line_delay[4];
+    rp_wait_byte(4, predicted + 104);
+    found = -1;
+    /* verilator unroll_disable */
+    for (longint start = predicted - 2; start <= predicted + 2; start++)
+      if (rp_byte(4, start) == again_cells[0][6] && rp_byte(4, start + 1) == again_cells[0][7] &&
+          rp_byte(4, start + 2) == again_cells[0][8] && rp_byte(4, start + 3) == again_cells[0][9]) found = start;
+    check(found >= 0, $sformatf("case 3: the cells did not start within two bytes of line byte %0d (read position plus LINE_DELAY)",
+                                predicted));
+    if (found >= 0) begin
+      /* verilator unroll_disable */
+      for (int m = 0; m < 2; m++) rp_check_bytes("case 3, before RX_ENABLE 0", 4, found + 47 * m, again_cells[m], 47);
+    end
+
+    // case 3: RX_ENABLE 0, then a zero running state and RX_ENABLE 1
+    context_word = rx_context(RP_AGAIN);
+    context_word[63] = 1'b0;
+    ind_data(MEM_RXCTX, context_word);
+    ind_address(MEM_RXCTX, 2 * RP_AGAIN);
+    reg_write(REG_IND_CMD, 16'h0002);
+    off_at = spi.last_rise;
+    ind_wait();
+    rp_wait_until(off_at + 5000.0 * core_period_ns);
+    ind_write(MEM_RXCTX, 2 * RP_AGAIN + 1, 64'h0);
+    ind_data(MEM_RXCTX, rx_context(RP_AGAIN));
+    ind_address(MEM_RXCTX, 2 * RP_AGAIN);
+    reg_write(REG_IND_CMD, 16'h0002);
+    on_at = spi.last_rise;
+    ind_wait();
+    quiet_from = rp_read_position(4, off_at + 256.0 * core_period_ns) + 1;
+    quiet_to = rp_read_position(4, on_at) + 40;
+    rp_wait_byte(4, quiet_to);
+    rp_fill_expect(4, 0, 0, "case 3, the circuit enabled again and hunting");
+    missing = rp_ones_missing(4, quiet_from, quiet_to);
+    check(missing == 0, $sformatf("case 3: %0d of the %0d bytes from RX_ENABLE 0 to 40 bytes after RX_ENABLE 1 are not FF",
+                                  missing, quiet_to - quiet_from + 1));
+    expect_counters("case 3, disabled and enabled again with no cell after", RP_COUNTERS);
+    note($sformatf("case 3 (checked): circuit %0d plays its cells from line byte %0d, then with RX_ENABLE 0, a zero running state and RX_ENABLE 1 sends FF (%0d bytes, %0d were not), counts no underrun and reads LINE_FILL 0",
+                   RP_AGAIN, found, quiet_to - quiet_from + 1, missing));
+    lines_stop(8'h10);
+    expected_count[CNT_UNDERRUN]++;
+
+    // case 4: playout goes on past WRITE, so the circuit underruns at once
+    rp_check_frames("case 4, after the line is enabled again", RP_PAST, 0, 3, 0);
+    note($sformatf("case 4 (checked): circuit %0d plays frames 7 to 9 of its HUNT cell, and after ENABLE 0 in frame 10 and ENABLE 1 20,000 core cycles later sends FF in slots 2 to 13 and counts one underrun",
+                   RP_PAST));
+    lines_stop(8'h20);
+
+    // case 1A: the third cell fills the buffer exactly
+    rp_send_at(rp_slot_time(0, 24, 4), RP_FULL, full_cells[2], aimed);
+    expected_count[CNT_RX_CELLS]++;
+    rp_wait_checkpoint(0, 25, 10);
+    expect_counters("case 1A's third cell, and case 2's circuit running dry after the enable", RP_COUNTERS);
+    rp_full_fill(0, 25, 152, "case 1A, the buffer full");
+    rp_check_frames("case 2, after the line is enabled again", RP_FIRST, 0, 10, 8);
+    check(enable_aimed < rp_rise(3, rp_base[3] + 9) - 0.5 * nco_period(3),
+          "testbench timing: case 2's second HUNT cell came after line 3 began to send frame 0");
+    note($sformatf("case 2 (checked): circuit %0d starts in frame 8, slot 1, after the release and again after ENABLE 0 and 1, with its HUNT cell handled before the line's first frame each time",
+                   RP_FIRST));
+    lines_stop(8'h08);
+    rp_check_frames("case 1A, up to the full buffer", RP_FULL, 0, 24, 12);
+    note($sformatf("case 1A: frame 24 slot 31 sent %02x; byte 12 of the SC 0 cell is %02x", log_byte[0][24][31],
+                   full_cells[0][7 + 12]));
+
+    // case 1C, then case 5
+    rp_meet_sweep();
+    lines_stop(8'h04);
+    rp_utopia_reset();
+
+    // case 1B plays out
+    rp_full_fill(1, 100, 3 + 128, "case 1B, with its bytes playing");
+    rp_wait_checkpoint(1, 131, 10);
+    expect_counters("cases 1A and 1B, their buffers not yet empty", RP_COUNTERS);
+    expected_count[CNT_UNDERRUN]++;
+    rp_wait_checkpoint(1, 132, 10);
+    expect_counters("case 1B, its buffer empty", RP_COUNTERS);
+    rp_fill_expect(1, 0, 0, "case 1B, restarted");
+    rp_check_frames("case 1B", RP_EDGE, 0, 132, 85);
+    note("case 1B (checked): at LINE_DELAY 83 a HUNT cell in frame 1 overflows; at 82 one in frame 3 is counted, LINE_FILL shows the full window, its 46 bytes play in frames 85 to 130 with no underrun before they run out");
+
+    // case 1A plays out
+    rp_full_fill(0, 140, 152, "case 1A, with its bytes playing");
+    rp_wait_checkpoint(0, 152, 10);
+    expect_counters("case 1A, its buffer not yet empty", RP_COUNTERS);
+    expected_count[CNT_UNDERRUN]++;
+    rp_wait_checkpoint(0, 153, 10);
+    expect_counters("case 1A, its buffer empty", RP_COUNTERS);
+    rp_check_frames("case 1A", RP_FULL, 0, 153, 12);
+    note("case 1A (checked): the SC 2 cell handled in frame 24 fills the buffer exactly, LINE_FILL reads 128, and all 140 bytes play in frames 12 to 151 with no underrun before they run out");
+  endtask
+
+  // The run has a process of its own. Verilator turns each process into one C++ coroutine
+  // with every task inlined, and inside the main process this run made that function too
+  // large to compile in reasonable time.
+  bit repairs_start = 0;
+  bit repairs_done = 0;
+
+  initial begin
+    wait (repairs_start);
+    rp_burst();
+    rp_main();
+    repairs_done = 1;
+  end
+
   // run selection
 
   string test_name;
@@ -3431,6 +4254,10 @@ module brodnica_ces_tb;
       "lines":    test_lines();
       "control":  test_control();
       "sequence": test_sequence();
+      "repairs":  begin
+        repairs_start = 1;
+        wait (repairs_done);
+      end
       default:    check(0, $sformatf("unknown run %s", test_name));
     endcase
   endtask
@@ -3442,6 +4269,7 @@ module brodnica_ces_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "control";
     if (test_name == "sequence") watchdog_us = 3000.0;
     if (test_name == "workload") watchdog_us = 40000.0;
+    if (test_name == "repairs") watchdog_us = 30000.0;
     sb_trace = $test$plusargs("trace");
     if ($value$plusargs("watchdog_us=%f", watchdog_us)) note($sformatf("watchdog at %0.0f us", watchdog_us));
     note($sformatf("run %s, core clock %0.4f ns", test_name, core_period_ns));

@@ -1427,6 +1427,19 @@ package ces_tb_pkg;
     end
   endfunction
 
+  // Slot bytes of structured lines as the far end saw them, by frame since the line's start.
+  // A frame that has not arrived yet holds -1 in log_frame.
+  localparam int LOG_FRAMES = 256;
+
+  bit       log_on    [8];
+  bit [7:0] log_byte  [8][LOG_FRAMES][32];
+  longint   log_frame [8][LOG_FRAMES];
+
+  function automatic void log_clear(int line);
+    /* verilator unroll_disable */
+    for (int frame = 0; frame < LOG_FRAMES; frame++) log_frame[line][frame] = -1;
+  endfunction
+
   function automatic void tx_frame_done(int line, real done);
     int slots;
     int first;
@@ -1450,6 +1463,12 @@ package ces_tb_pkg;
       first = 1;
     end
     tx_framing_checked[line]++;
+    if (log_on[line]) begin
+      log_frame[line][tx_frames[line] % LOG_FRAMES] = tx_frames[line];
+      /* verilator unroll_disable */
+      for (int slot = 0; slot < slots; slot++)
+        log_byte[line][tx_frames[line] % LOG_FRAMES][slot] = tx_byte_at(line, start + first + 8 * slot);
+    end
     /* verilator unroll_disable */
     for (int slot = line_e1[line] ? 1 : 0; slot < slots; slot++) begin
       value = tx_byte_at(line, start + first + 8 * slot);

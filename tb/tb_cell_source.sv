@@ -21,6 +21,7 @@ module tb_cell_source (
   bit       measure = 0;
   int       gap_max = 0;
   int       gap_count = 0;
+  int       gap_slow = 0;            // cells that waited for ClAv
   int       cells = 0;
   event     cell_started;
 
@@ -52,6 +53,7 @@ module tb_cell_source (
       if (index == 0) begin
         if (measure && waiting && last_soc >= 0) begin
           gap_count++;
+          if (edges - last_soc > 53) gap_slow++;
           if (edges - last_soc > gap_max) gap_max = int'(edges - last_soc);
         end
         last_soc = edges;
@@ -93,6 +95,7 @@ module tb_cell_source (
     measure = 1;
     gap_max = 0;
     gap_count = 0;
+    gap_slow = 0;
   endtask
 
   // Drops any cell in transfer (the ATM layer is reset with the port).
