@@ -3421,20 +3421,20 @@ module brodnica_ces_tb;
   endtask
 
   // repairs: the cases that release 1.1 got wrong, each checked at the pins and in the
-  // registers, and the receive cell time of the restart transient. Phase A is the restart
-  // burst on all eight lines. Phase B runs the other cases side by side on lines 0 to 5 and
-  // 7, placed in time so that the counters, which every line shares, can be read between
-  // them; the two long cases (1A and 1B) count nothing between their first cells and the end
-  // of their data.
+  // registers, and the receive cell time of the restart transient. The restart burst runs
+  // alone on all eight lines. The other cases then run side by side on lines 0 to 5 and 7,
+  // placed in time so that the counters, which every line shares, can be read between them.
+  // The full buffer and full window circuits count nothing between their first cells and the
+  // end of their data, which takes 153 frames.
 
-  localparam int RP_FULL = 10;     // 1A: line 0, slot 31, LINE_DELAY 10
-  localparam int RP_EDGE = 11;     // 1B: line 1, slot 31, LINE_DELAY 83, then 82
-  localparam int RP_MEET = 12;     // 1C: line 2, unstructured, LINE_DELAY 60
-  localparam int RP_FIRST = 13;    // 2: line 3, slots 1 to 16, LINE_DELAY 8
-  localparam int RP_AGAIN = 6;     // 3: line 4, unstructured, LINE_DELAY 300
-  localparam int RP_PAST = 15;     // 4: line 5, slots 2 to 13, LINE_DELAY 2
-  localparam int RP_SEND = 16;     // 5: line 7, slots 1 to 31, transmit only
-  localparam int RP_BURST = 112;   // 6: circuits 112 to 119 on lines 0 to 7
+  localparam int RP_FULL = 10;     // full buffer: line 0, slot 31, LINE_DELAY 10
+  localparam int RP_EDGE = 11;     // full window: line 1, slot 31, LINE_DELAY 83, then 82
+  localparam int RP_MEET = 12;     // underrun race: line 2, unstructured, LINE_DELAY 60
+  localparam int RP_FIRST = 13;    // early HUNT: line 3, slots 1 to 16, LINE_DELAY 8
+  localparam int RP_AGAIN = 6;     // circuit enabled again: line 4, unstructured, LINE_DELAY 300
+  localparam int RP_PAST = 15;     // line enabled again: line 5, slots 2 to 13, LINE_DELAY 2
+  localparam int RP_SEND = 16;     // UTOPIA_RESET: line 7, slots 1 to 31, transmit only
+  localparam int RP_BURST = 112;   // restart burst: circuits 112 to 119 on lines 0 to 7
 
   localparam bit [NUM_COUNTERS-1:0] RP_COUNTERS =
     (1 << CNT_RX_CELLS) | (1 << CNT_LOST) | (1 << CNT_MISINSERTED) | (1 << CNT_OAM) | (1 << CNT_HDR_ERROR) |
@@ -3458,8 +3458,9 @@ module brodnica_ces_tb;
     return rp_rise(line, rp_base[line] + 9 + 256 * frame + 8 * slot) + 3.5 * nco_period(line);
   endfunction
 
-  // An unstructured line asks for byte k one core cycle after byte k - 1 is loaded, at the
-  // fall of line_tx_clk before the far end samples its first bit.
+  // The request for byte k of an unstructured line is taken as one core cycle after the fall
+  // of line_tx_clk that puts out the first bit of byte k - 1. The serializer may load a byte
+  // a bit earlier than that, and the sweep of the underrun race covers the difference.
   function automatic real rp_request_time(int line, longint k);
     return rp_rise(line, rp_base[line] + 1 + 8 * k) - 0.5 * nco_period(line) + core_period_ns;
   endfunction
@@ -3667,7 +3668,7 @@ module brodnica_ces_tb;
     rp_wait_until(rp_slot_time(line, frame, slot));
   endtask
 
-  // case 6: the restart burst
+  // restart burst
 
   task automatic rp_burst();
     bit [15:0] value;
@@ -3698,15 +3699,15 @@ module brodnica_ces_tb;
     source.measure = 0;
 
     reg_read(REG_STAT_RX, value);
-    note($sformatf("case 6 (checked, a documented exception): restart burst of 16 cells for eight 31-slot circuits at LINE_DELAY 120: STAT_RX_CELL_CYCLES_MAX %0d, %0d of 15 cells waited for ClAv, at most %0d clocks a cell",
+    note($sformatf("restart burst (checked, a documented exception): 16 cells for eight 31-slot circuits at LINE_DELAY 120: STAT_RX_CELL_CYCLES_MAX %0d, %0d of 15 cells waited for ClAv, at most %0d clocks a cell",
                    value, source.gap_slow, source.gap_max));
     check(value == 16'd255,
-          $sformatf("case 6: STAT_RX_CELL_CYCLES_MAX reads %0d after the restart burst, expected 255 (saturated)", value));
-    check(source.gap_count == 15, $sformatf("case 6: %0d cell starts measured, expected 15", source.gap_count));
-    expect_counters("case 6, every cell of the burst accepted", RP_COUNTERS);
+          $sformatf("restart burst: STAT_RX_CELL_CYCLES_MAX reads %0d after the restart burst, expected 255 (saturated)", value));
+    check(source.gap_count == 15, $sformatf("restart burst: %0d cell starts measured, expected 15", source.gap_count));
+    expect_counters("restart burst, every cell of the burst accepted", RP_COUNTERS);
   endtask
 
-  // case 1C: a cell meets the request for the circuit's write position
+  // underrun race: a cell meets the request for the circuit's write position
 
   longint rp_meet_offset;   // jitter buffer byte of line byte 0
   longint rp_meet_write;    // line byte at WRITE
@@ -3755,7 +3756,7 @@ module brodnica_ces_tb;
       for (longint start = predicted - 2; start <= predicted + 2; start++)
         if (rp_byte(2, start) == cell_data[6] && rp_byte(2, start + 1) == cell_data[7] &&
             rp_byte(2, start + 2) == cell_data[8] && rp_byte(2, start + 3) == cell_data[9]) found = start;
-      check(found >= 0, $sformatf("case 1C: the HUNT cell did not start within two bytes of line byte %0d (read position plus LINE_DELAY)",
+      check(found >= 0, $sformatf("underrun race: the HUNT cell did not start within two bytes of line byte %0d (read position plus LINE_DELAY)",
                                   predicted));
       if (found < 0) found = predicted;
       rp_meet_offset = ((longint'(write_field) - 47 - found) % 4096 + 4096) % 4096;
@@ -3763,7 +3764,7 @@ module brodnica_ces_tb;
     end else begin
       rp_meet_prev = rp_unwrap(predicted, longint'(write_field) - 47 - rp_meet_offset);
       check(rp_meet_prev >= predicted - 2 && rp_meet_prev <= predicted + 2,
-            $sformatf("case 1C: HUNT cell written from line byte %0d, expected %0d (read position plus LINE_DELAY)",
+            $sformatf("underrun race: HUNT cell written from line byte %0d, expected %0d (read position plus LINE_DELAY)",
                       rp_meet_prev, predicted));
     end
     rp_meet_write = rp_meet_prev + 47;
@@ -3793,7 +3794,7 @@ module brodnica_ces_tb;
     rp_meet_state(write_field);
     write_byte = rp_unwrap(rp_meet_write, longint'(write_field) - rp_meet_offset);
     rp_wait_byte(2, rp_meet_write + 1);
-    rp_check_bytes("case 1C, the cell before", 2, rp_meet_prev, rp_meet_cell, int'(rp_meet_write - rp_meet_prev));
+    rp_check_bytes("underrun race, the cell before", 2, rp_meet_prev, rp_meet_cell, int'(rp_meet_write - rp_meet_prev));
     seen[0] = rp_byte(2, rp_meet_write);
     seen[1] = rp_byte(2, rp_meet_write + 1);
     fresh = rp_read_position(2, aimed) + line_delay[2];
@@ -3803,12 +3804,12 @@ module brodnica_ces_tb;
     else if (seen[0] == 8'hFF && seen[1] == 8'hFF && write_byte - 47 >= fresh - 2 && write_byte - 47 <= fresh + 2) outcome = 2;
     else outcome = 3;
     check(outcome != 3,
-          $sformatf("case 1C, cell %0.0f ns from the request of line byte %0d: WRITE is line byte %0d and the line sends %02x %02x from there; expected the cell there and played, FF with WRITE %0d, or FF with WRITE about %0d",
+          $sformatf("underrun race, cell %0.0f ns from the request of line byte %0d: WRITE is line byte %0d and the line sends %02x %02x from there; expected the cell there and played, FF with WRITE %0d, or FF with WRITE about %0d",
                     aimed - request, rp_meet_write, write_byte, seen[0], seen[1], rp_meet_write + 47, fresh + 47));
     if (outcome == 1 || outcome == 2) expected_count[CNT_UNDERRUN]++;
-    expect_counters($sformatf("case 1C, cell %0.0f ns from the request of the write position", aimed - request), RP_COUNTERS);
+    expect_counters($sformatf("underrun race, cell %0.0f ns from the request of the write position", aimed - request), RP_COUNTERS);
     rp_meet_text = {rp_meet_text, $sformatf(" %0.0f:%0d", aimed - request, outcome)};
-    if (sb_trace) note($sformatf("case 1C: cell %0.0f ns from the request of line byte %0d %s", aimed - request,
+    if (sb_trace) note($sformatf("underrun race: cell %0.0f ns from the request of line byte %0d %s", aimed - request,
                                  rp_meet_write, outcome_text[outcome]));
 
     rp_meet_sc++;
@@ -3851,7 +3852,7 @@ module brodnica_ces_tb;
       if (outcome != 0 && coarse[index] < first_off) first_off = coarse[index];
     end
     if (last_on < -1.0e8 || first_off > 1.0e8 || first_off < last_on) begin
-      check(0, $sformatf("case 1C: the coarse offsets do not show one change from playing on to the underrun (%s)",
+      check(0, $sformatf("underrun race: the coarse offsets do not show one change from playing on to the underrun (%s)",
                          rp_meet_text));
       last_on = -640.0;
       first_off = 480.0;
@@ -3864,20 +3865,20 @@ module brodnica_ces_tb;
       attempts++;
       offset += 40.0;
     end
-    check(offset > first_off + 80.0, $sformatf("testbench timing: the case 1C sweep ran out of time at %0.0f ns", offset));
+    check(offset > first_off + 80.0, $sformatf("testbench timing: the underrun race sweep ran out of time at %0.0f ns", offset));
 
     // the last cell plays out
     rp_wait_byte(2, rp_meet_write + 1);
-    rp_check_bytes("case 1C, the last cell", 2, rp_meet_prev, rp_meet_cell, int'(rp_meet_write - rp_meet_prev));
+    rp_check_bytes("underrun race, the last cell", 2, rp_meet_prev, rp_meet_cell, int'(rp_meet_write - rp_meet_prev));
     expected_count[CNT_UNDERRUN]++;
     wait_us(10.0);
-    expect_counters("case 1C, after the last cell", RP_COUNTERS);
-    note($sformatf("case 1C (checked): %0d cells swept from %0.0f to %0.0f ns around the request of the write position, CNT_OVERFLOW 0 after each: %0d played on, %0d written then restarted, %0d taken as HUNT cells, %0d lost",
+    expect_counters("underrun race, after the last cell", RP_COUNTERS);
+    note($sformatf("underrun race (checked): %0d cells swept from %0.0f to %0.0f ns around the request of the write position, CNT_OVERFLOW 0 after each: %0d played on, %0d written then restarted, %0d taken as HUNT cells, %0d lost",
                    attempts, coarse[0], offset - 40.0, outcomes[0], outcomes[1], outcomes[2], outcomes[3]));
-    note($sformatf("case 1C outcomes by offset in ns:%s", rp_meet_text));
+    note($sformatf("underrun race outcomes by offset in ns:%s", rp_meet_text));
   endtask
 
-  // case 5: UTOPIA outputs under CTRL.UTOPIA_RESET
+  // UTOPIA outputs under CTRL.UTOPIA_RESET
 
   bit    utopia_watch = 0;
   int    utopia_changes = 0;
@@ -3915,7 +3916,7 @@ module brodnica_ces_tb;
     cells = sink.cells;
     deadline = $realtime + 1.0e6;
     while (sink.cells == cells && $realtime < deadline) wait_us(5.0);
-    check(sink.cells > cells, "case 5: line 7's circuit sent no cell");
+    check(sink.cells > cells, "UTOPIA_RESET: line 7's circuit sent no cell");
 
     in_cells = 0;
     failed = 0;
@@ -3938,18 +3939,18 @@ module brodnica_ces_tb;
       wait_us(0.3);
       got = sink.got;
       if (sink.in_cell && got > 0 && got < 40) in_cells++;
-      hold_low(1, 0.5, "case 5, UTOPIA_RESET");
-      hold_low(0, 0.5, "case 5, UTOPIA_RESET");
+      hold_low(1, 0.5, "UTOPIA_RESET in step with utopia_clk");
+      hold_low(0, 0.5, "UTOPIA_RESET in step with utopia_clk");
       sink.abandon();
       sink.stop_at = 0;
       sink.enabled = 0;
       changes = utopia_changes;
       ctrl_write(16'h0000);
-      expect_clav(1, 1, 1, 200, "case 5, after UTOPIA_RESET");
+      expect_clav(1, 1, 1, 200, "after UTOPIA_RESET");
       utopia_watch = 0;
-      check(changes > 0, $sformatf("case 5: no UTOPIA output changed after UTOPIA_RESET was written (attempt %0d)", attempt));
+      check(changes > 0, $sformatf("no UTOPIA output changed after UTOPIA_RESET was written (attempt %0d)", attempt));
       check(utopia_off_edge == 0,
-            $sformatf("case 5, UTOPIA_RESET with the last SCLK edge %0.0f ns after a utopia_clk rise: %0d output changes between utopia_clk edges; the first %s",
+            $sformatf("UTOPIA_RESET with the last SCLK edge %0.0f ns after a utopia_clk rise: %0d output changes between utopia_clk edges; the first %s",
                       5.0 * real'(attempt), utopia_off_edge, utopia_first_off));
       if (utopia_off_edge != 0) failed++;
     end
@@ -3965,9 +3966,10 @@ module brodnica_ces_tb;
     sink.enabled = 1;
     deadline = $realtime + 400000.0;
     while (sink.cells == cells && $realtime < deadline) wait_us(5.0);
-    check(sink.cells > cells, "case 5: no cell-out cell after the last UTOPIA_RESET");
+    check(sink.cells > cells, "no cell-out cell after the last UTOPIA_RESET");
+    sb_first_sc0 = 1;
     wait_queue_empty();
-    note($sformatf("case 5 (checked): UTOPIA_RESET written 8 times, the last SCLK edge 0 to 35 ns after a utopia_clk rise and %0d times with a cell-out cell in transfer, changes the UTOPIA outputs only at utopia_clk rises (%0d times it did not); then a cell passes each way",
+    note($sformatf("UTOPIA_RESET (checked): written 8 times, the last SCLK edge 0 to 35 ns after a utopia_clk rise and %0d times with a cell-out cell in transfer, changes the UTOPIA outputs only at utopia_clk rises (%0d times it did not); then a cell passes each way",
                    in_cells, failed));
     check(in_cells >= 4, $sformatf("testbench timing: only %0d of the 8 resets met a cell-out cell in transfer", in_cells));
     lines_stop(8'h80);
@@ -4018,7 +4020,10 @@ module brodnica_ces_tb;
     line_ref[3] = RP_FIRST;
     line_ref[5] = RP_PAST;
     /* verilator unroll_disable */
-    foreach (circ_used[c]) circ_play[c] = 0;
+    foreach (circ_used[c]) begin
+      circ_play[c] = 0;
+      rp_stream_len[c] = 0;
+    end
 
     // The BIST leaves the jitter buffers of lines 3 and 5 all zeros, so that a byte played
     // from a frame nobody wrote shows as 00.
@@ -4039,7 +4044,7 @@ module brodnica_ces_tb;
       rp_base[line] = 0;
     end
 
-    // case 2: the HUNT cell is on cell-in when the release comes
+    // early HUNT: the HUNT cell is on cell-in when the release comes
     cell_data = rp_cell(RP_FIRST, 0);
     rp_stream_add(RP_FIRST, cell_data);
     queue_cell(cell_data, RP_FIRST, 0, KIND_OTHER);
@@ -4050,10 +4055,10 @@ module brodnica_ces_tb;
     released = release_early;
     while (source.cells == cells) @(posedge utopia_clk);
     first_end = $realtime;
-    note($sformatf("case 2: the HUNT cell ended on cell-in %0.0f to %0.0f core cycles after the release", 
+    note($sformatf("early HUNT: the HUNT cell ended on cell-in %0.0f to %0.0f core cycles after the release", 
                    (first_end - release_late) / core_period_ns, (first_end - released) / core_period_ns));
 
-    // case 3: eight cells, played from the read position plus 300 bytes
+    // circuit enabled again: eight cells, played from the read position plus 300 bytes
     rp_wait_slot(0, 0, 20);
     /* verilator unroll_disable */
     for (int m = 0; m < 8; m++) begin
@@ -4063,16 +4068,16 @@ module brodnica_ces_tb;
     end
     expected_count[CNT_RX_CELLS] += 8;
 
-    // case 1B: at LINE_DELAY 83 the HUNT cell would reach the first unplayed position plus 128
+    // full window: at LINE_DELAY 83 the HUNT cell would reach the first unplayed position plus 128
     cell_data = rp_cell(RP_EDGE, 0);
     rp_send_at(rp_slot_time(1, 1, 4), RP_EDGE, cell_data, aimed);
     expected_count[CNT_OVERFLOW]++;
     rp_wait_checkpoint(0, 1, 20);
-    expect_counters("cases 2 and 3, and case 1B at LINE_DELAY 83 (one overflow)", RP_COUNTERS);
+    expect_counters("early HUNT, circuit enabled again, and full window at LINE_DELAY 83 (one overflow)", RP_COUNTERS);
     reg_write(REG_LINE_DELAY + 7'd1, 16'd82);
     line_delay[1] = 82;
 
-    // case 1A: SC 0 from frame 12, SC 1 behind it
+    // full buffer: SC 0 from frame 12, SC 1 behind it
     /* verilator unroll_disable */
     for (int sc = 0; sc < 3; sc++) begin
       full_cells[sc] = rp_cell(RP_FULL, sc);
@@ -4082,42 +4087,42 @@ module brodnica_ces_tb;
     queue_cell(full_cells[1], RP_FULL, 1, KIND_OTHER);
     expected_count[CNT_RX_CELLS] += 2;
 
-    // case 1B: at LINE_DELAY 82 the HUNT cell fills the window exactly
+    // full window: at LINE_DELAY 82 the HUNT cell fills the window exactly
     cell_data = rp_cell(RP_EDGE, 0);
     rp_stream_add(RP_EDGE, cell_data);
     rp_send_at(rp_slot_time(1, 3, 4), RP_EDGE, cell_data, aimed);
     expected_count[CNT_RX_CELLS]++;
     rp_wait_checkpoint(0, 4, 10);
-    expect_counters("case 1A's first cells and case 1B at LINE_DELAY 82, past slot 31 of frame 3", RP_COUNTERS);
+    expect_counters("full buffer's first cells, and full window at LINE_DELAY 82 past slot 31 of frame 3", RP_COUNTERS);
 
-    // case 4: one HUNT cell, so WRITE is slot 12 of frame 10
+    // line enabled again: one HUNT cell, so WRITE is slot 12 of frame 10
     cell_data = rp_cell(RP_PAST, 0);
     rp_stream_add(RP_PAST, cell_data);
     rp_send_at(rp_slot_time(5, 5, 4), RP_PAST, cell_data, aimed);
     expected_count[CNT_RX_CELLS]++;
-    rp_full_fill(1, 6, 3 + 128, "case 1B, the buffer full");
+    rp_full_fill(1, 6, 3 + 128, "full window, just after it filled");
 
-    // case 4: the line stops in slot 2 of frame 10 and starts again 20,000 core cycles later
+    // line enabled again: the line stops in slot 2 of frame 10 and starts again 20,000 core cycles later
     rp_wait_until(rp_slot_time(5, 10, 2) - 2350.0 - 4.0 * core_period_ns);
     rp_line_disable(5);
     disabled_at = spi.last_rise;
-    rp_check_frames("case 4, before the line is disabled", RP_PAST, 0, 9, 7);
+    rp_check_frames("line enabled again, before the disable", RP_PAST, 0, 9, 7);
     rp_stream_len[RP_PAST] = 0;
     rp_wait_until(disabled_at + 20000.0 * core_period_ns - 2350.0);
     rp_line_restart(5);
     reg_write(REG_LINE_CFG + 7'd5, line_cfg(5));
     expected_count[CNT_UNDERRUN]++;
 
-    // case 2: its 46 bytes play in frames 8 to 10, then the line stops in frame 11
-    rp_check_frames("case 2, after the release", RP_FIRST, 0, 10, 8);
+    // early HUNT: its 46 bytes play in frames 8 to 10, then the line stops in frame 11
+    rp_check_frames("early HUNT, after the release", RP_FIRST, 0, 10, 8);
     check(first_end < rp_rise(3, 9) - 0.5 * nco_period(3),
-          "testbench timing: case 2's HUNT cell ended after line 3 began to send frame 0");
+          "testbench timing: the early HUNT cell ended after line 3 began to send frame 0");
     expected_count[CNT_UNDERRUN]++;
     rp_wait_until(rp_slot_time(3, 11, 20) - 2350.0 - 4.0 * core_period_ns);
     rp_line_disable(3);
     wait_us(10.0);
 
-    // case 2: a HUNT cell about 250 core cycles after the enable, before the line's first request
+    // early HUNT: a HUNT cell about 250 core cycles after the enable, before the line's first request
     cell_data = rp_cell(RP_FIRST, 0);
     rp_stream_len[RP_FIRST] = 0;
     rp_stream_add(RP_FIRST, cell_data);
@@ -4126,7 +4131,7 @@ module brodnica_ces_tb;
     rp_source_at = utopia_edge_after(start + 2350.0 + 250.0 * core_period_ns - 54.0 * 40.0 - 4.0 * core_period_ns - 20.0);
     enable_aimed = rp_source_at + 54.0 * 40.0 + 4.0 * core_period_ns;
     rp_source_at -= 39.0;
-    check(source.index < 0 && in_queue.size() == 0, "testbench timing: cell-in is busy before case 2's second HUNT cell");
+    check(source.index < 0 && in_queue.size() == 0, "testbench timing: cell-in is busy before the second early HUNT cell");
     source.enabled = 0;
     queue_cell(cell_data, RP_FIRST, 0, KIND_OTHER);
     ->rp_source_due;
@@ -4134,11 +4139,11 @@ module brodnica_ces_tb;
     reg_write(REG_LINE_CFG + 7'd3, line_cfg(3));
     expected_count[CNT_RX_CELLS]++;
     check(enable_aimed - spi.last_rise > 60.0 * core_period_ns,
-          "testbench timing: case 2's second HUNT cell came too soon after the enable");
+          "testbench timing: the second early HUNT cell came too soon after the enable");
     rp_wait_checkpoint(0, 12, 28);
-    expect_counters("cases 2 and 4, their circuits run dry, and case 2's cell after the enable", RP_COUNTERS);
+    expect_counters("early HUNT and line enabled again, their circuits run dry, and the early HUNT cell after the enable", RP_COUNTERS);
 
-    // case 3: the cells play from the read position plus LINE_DELAY
+    // circuit enabled again: the cells play from the read position plus LINE_DELAY
     predicted = rp_read_position(4, again_aimed) + line_delay[4];
     rp_wait_byte(4, predicted + 104);
     found = -1;
@@ -4146,14 +4151,14 @@ module brodnica_ces_tb;
     for (longint start = predicted - 2; start <= predicted + 2; start++)
       if (rp_byte(4, start) == again_cells[0][6] && rp_byte(4, start + 1) == again_cells[0][7] &&
           rp_byte(4, start + 2) == again_cells[0][8] && rp_byte(4, start + 3) == again_cells[0][9]) found = start;
-    check(found >= 0, $sformatf("case 3: the cells did not start within two bytes of line byte %0d (read position plus LINE_DELAY)",
+    check(found >= 0, $sformatf("circuit enabled again: the cells did not start within two bytes of line byte %0d (read position plus LINE_DELAY)",
                                 predicted));
     if (found >= 0) begin
       /* verilator unroll_disable */
-      for (int m = 0; m < 2; m++) rp_check_bytes("case 3, before RX_ENABLE 0", 4, found + 47 * m, again_cells[m], 47);
+      for (int m = 0; m < 2; m++) rp_check_bytes("circuit enabled again, before RX_ENABLE 0", 4, found + 47 * m, again_cells[m], 47);
     end
 
-    // case 3: RX_ENABLE 0, then a zero running state and RX_ENABLE 1
+    // circuit enabled again: RX_ENABLE 0, then a zero running state and RX_ENABLE 1
     context_word = rx_context(RP_AGAIN);
     context_word[63] = 1'b0;
     ind_data(MEM_RXCTX, context_word);
@@ -4171,63 +4176,63 @@ module brodnica_ces_tb;
     quiet_from = rp_read_position(4, off_at + 256.0 * core_period_ns) + 1;
     quiet_to = rp_read_position(4, on_at) + 40;
     rp_wait_byte(4, quiet_to);
-    rp_fill_expect(4, 0, 0, "case 3, the circuit enabled again and hunting");
+    rp_fill_expect(4, 0, 0, "circuit enabled again, hunting");
     missing = rp_ones_missing(4, quiet_from, quiet_to);
-    check(missing == 0, $sformatf("case 3: %0d of the %0d bytes from RX_ENABLE 0 to 40 bytes after RX_ENABLE 1 are not FF",
+    check(missing == 0, $sformatf("circuit enabled again: %0d of the %0d bytes from RX_ENABLE 0 to 40 bytes after RX_ENABLE 1 are not FF",
                                   missing, quiet_to - quiet_from + 1));
-    expect_counters("case 3, disabled and enabled again with no cell after", RP_COUNTERS);
-    note($sformatf("case 3 (checked): circuit %0d plays its cells from line byte %0d, then with RX_ENABLE 0, a zero running state and RX_ENABLE 1 sends FF (%0d bytes, %0d were not), counts no underrun and reads LINE_FILL 0",
+    expect_counters("circuit enabled again, with no cell after", RP_COUNTERS);
+    note($sformatf("circuit enabled again (checked): circuit %0d plays its cells from line byte %0d, then with RX_ENABLE 0, a zero running state and RX_ENABLE 1 sends FF (%0d bytes, %0d were not), counts no underrun and reads LINE_FILL 0",
                    RP_AGAIN, found, quiet_to - quiet_from + 1, missing));
     lines_stop(8'h10);
     expected_count[CNT_UNDERRUN]++;
 
-    // case 4: playout goes on past WRITE, so the circuit underruns at once
-    rp_check_frames("case 4, after the line is enabled again", RP_PAST, 0, 3, 0);
-    note($sformatf("case 4 (checked): circuit %0d plays frames 7 to 9 of its HUNT cell, and after ENABLE 0 in frame 10 and ENABLE 1 20,000 core cycles later sends FF in slots 2 to 13 and counts one underrun",
+    // line enabled again: playout goes on past WRITE, so the circuit underruns at once
+    rp_check_frames("line enabled again, after the enable", RP_PAST, 0, 3, 0);
+    note($sformatf("line enabled again (checked): circuit %0d plays frames 7 to 9 of its HUNT cell, and after ENABLE 0 in frame 10 and ENABLE 1 20,000 core cycles later sends FF in slots 2 to 13 and counts one underrun",
                    RP_PAST));
     lines_stop(8'h20);
 
-    // case 1A: the third cell fills the buffer exactly
+    // full buffer: the third cell fills the buffer exactly
     rp_send_at(rp_slot_time(0, 24, 4), RP_FULL, full_cells[2], aimed);
     expected_count[CNT_RX_CELLS]++;
     rp_wait_checkpoint(0, 25, 10);
-    expect_counters("case 1A's third cell, and case 2's circuit running dry after the enable", RP_COUNTERS);
-    rp_full_fill(0, 25, 152, "case 1A, the buffer full");
-    rp_check_frames("case 2, after the line is enabled again", RP_FIRST, 0, 10, 8);
+    expect_counters("full buffer's third cell, and the early HUNT circuit running dry after the enable", RP_COUNTERS);
+    rp_full_fill(0, 25, 152, "full buffer, exactly full");
+    rp_check_frames("early HUNT, after the line is enabled again", RP_FIRST, 0, 10, 8);
     check(enable_aimed < rp_rise(3, rp_base[3] + 9) - 0.5 * nco_period(3),
-          "testbench timing: case 2's second HUNT cell came after line 3 began to send frame 0");
-    note($sformatf("case 2 (checked): circuit %0d starts in frame 8, slot 1, after the release and again after ENABLE 0 and 1, with its HUNT cell handled before the line's first frame each time",
+          "testbench timing: the second early HUNT cell came after line 3 began to send frame 0");
+    note($sformatf("early HUNT (checked): circuit %0d starts in frame 8, slot 1, after the release and again after ENABLE 0 and 1, with its HUNT cell handled before the line's first frame each time",
                    RP_FIRST));
     lines_stop(8'h08);
-    rp_check_frames("case 1A, up to the full buffer", RP_FULL, 0, 24, 12);
-    note($sformatf("case 1A: frame 24 slot 31 sent %02x; byte 12 of the SC 0 cell is %02x", log_byte[0][24][31],
+    rp_check_frames("full buffer, up to frame 24", RP_FULL, 0, 24, 12);
+    note($sformatf("full buffer: frame 24 slot 31 sent %02x; byte 12 of the SC 0 cell is %02x", log_byte[0][24][31],
                    full_cells[0][7 + 12]));
 
-    // case 1C, then case 5
+    // underrun race, then UTOPIA_RESET
     rp_meet_sweep();
     lines_stop(8'h04);
     rp_utopia_reset();
 
-    // case 1B plays out
-    rp_full_fill(1, 100, 3 + 128, "case 1B, with its bytes playing");
+    // full window plays out
+    rp_full_fill(1, 100, 3 + 128, "full window, with its bytes playing");
     rp_wait_checkpoint(1, 131, 10);
-    expect_counters("cases 1A and 1B, their buffers not yet empty", RP_COUNTERS);
+    expect_counters("full buffer and full window, their buffers not yet empty", RP_COUNTERS);
     expected_count[CNT_UNDERRUN]++;
     rp_wait_checkpoint(1, 132, 10);
-    expect_counters("case 1B, its buffer empty", RP_COUNTERS);
-    rp_fill_expect(1, 0, 0, "case 1B, restarted");
-    rp_check_frames("case 1B", RP_EDGE, 0, 132, 85);
-    note("case 1B (checked): at LINE_DELAY 83 a HUNT cell in frame 1 overflows; at 82 one in frame 3 is counted, LINE_FILL shows the full window, its 46 bytes play in frames 85 to 130 with no underrun before they run out");
+    expect_counters("full window, its buffer empty", RP_COUNTERS);
+    rp_fill_expect(1, 0, 0, "full window, restarted");
+    rp_check_frames("full window", RP_EDGE, 0, 132, 85);
+    note("full window (checked): at LINE_DELAY 83 a HUNT cell in frame 1 overflows; at 82 one in frame 3 is counted, LINE_FILL shows the full window, its 46 bytes play in frames 85 to 130 with no underrun before they run out");
 
-    // case 1A plays out
-    rp_full_fill(0, 140, 152, "case 1A, with its bytes playing");
+    // full buffer plays out
+    rp_full_fill(0, 140, 152, "full buffer, with its bytes playing");
     rp_wait_checkpoint(0, 152, 10);
-    expect_counters("case 1A, its buffer not yet empty", RP_COUNTERS);
+    expect_counters("full buffer, its buffer not yet empty", RP_COUNTERS);
     expected_count[CNT_UNDERRUN]++;
     rp_wait_checkpoint(0, 153, 10);
-    expect_counters("case 1A, its buffer empty", RP_COUNTERS);
-    rp_check_frames("case 1A", RP_FULL, 0, 153, 12);
-    note("case 1A (checked): the SC 2 cell handled in frame 24 fills the buffer exactly, LINE_FILL reads 128, and all 140 bytes play in frames 12 to 151 with no underrun before they run out");
+    expect_counters("full buffer, its buffer empty", RP_COUNTERS);
+    rp_check_frames("full buffer", RP_FULL, 0, 153, 12);
+    note("full buffer (checked): the SC 2 cell handled in frame 24 fills the buffer exactly, LINE_FILL shows it full, and all 140 bytes play in frames 12 to 151 with no underrun before they run out");
   endtask
 
   // The run has a process of its own. Verilator turns each process into one C++ coroutine
