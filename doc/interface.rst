@@ -662,4 +662,12 @@ Throughput
 
 The chip carries one cell each way per 53 UTOPIA clocks (about 247 core cycles) sustained. The
 core handles each received cell within 64 core cycles, and builds each transmitted cell within 64
-core cycles; STAT_RX_CELL_CYCLES_MAX and STAT_TX_CELL_CYCLES_MAX hold the longest times seen.
+core cycles. STAT_RX_CELL_CYCLES_MAX and STAT_TX_CELL_CYCLES_MAX hold the longest times seen, in
+eight bits that saturate at 255.
+
+A restart transient is the one exception. Each HUNT cell queues a filler job for its range from
+the read position to the start position, the queue holds four, and reassembly waits for a free
+entry. With 31-slot circuits at LINE_DELAY 120 on all eight E1 lines, HUNT cells back to back
+after CTRL.CORE_RESET take up to about 1,000 core cycles each (972 in the testbench's restart
+burst), STAT_RX_CELL_CYCLES_MAX reads 255, and ``utp_in_clav`` stays low meanwhile, so the ATM
+layer waits and no cell is lost.

@@ -222,7 +222,9 @@ The gap of up to four lost cells needs at most 188 filler writes, which finish w
 time at the full UTOPIA rate. So the queue fills only after several HUNT cells of large circuits
 with a long LINE_DELAY in a few cell times, for instance after CTRL.CORE_RESET with 31-slot circuits
 at LINE_DELAY = 120 on several lines. That restart transient is the one case in which a cell can
-take longer than 64 cycles. With 2-slot circuits at LINE_DELAY = 64, as in the peak workload, a HUNT
+take longer than 64 cycles. With such circuits on all eight lines and their HUNT cells back to
+back, the fifth to eighth cells took 76, 800, 972 and 969 cycles (tests/rx_cell_time on the
+testbench's repairs run). With 2-slot circuits at LINE_DELAY = 64, as in the peak workload, a HUNT
 job takes at most 128 writes and the queue does not fill.
 
 Playout and slot lookup
