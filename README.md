@@ -53,6 +53,12 @@ Open:
   datapath reset holds open during BIST. Another 9.8 mW comes from the shared March address and
   data, which toggle the ten idle SRAMs' BIST pins. Both causes are in the frozen RTL and are
   not changed. The BIST window was not run again on run 16's database.
+* The core handles a received cell within 64 core cycles except in a restart transient. With a
+  31-slot circuit at LINE_DELAY 120 on each of the eight E1 lines and their HUNT cells back to
+  back after CTRL.CORE_RESET, four cells wait for the four-entry filler queue and the longest
+  takes 972 core cycles (`tests/rx_cell_time` on the bench run test=repairs). No cell is lost,
+  because ClAv holds the ATM layer. STAT_RX_CELL_CYCLES_MAX saturates at 255 there. The row
+  rx_cell_cycles in signoff/pending carries the miss, and the interface states the exception.
 * Setup margin at the slow corner is +0.233 ns. The worst path is the datapath reset's fanout to
   the playout clock gates' scan enables, through single-strength repair buffers on long wires
   (runs/run16.rst, Worst paths).
@@ -75,7 +81,7 @@ Figures from run 16 (variant base_eco3, runs/run16.rst) unless a row says otherw
 | cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 16 |
 | utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.89% (51.86% over the whole core) | run 16, `scripts/check_floorplan.py` and sign-off |
 | die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 16, sign-off goals |
-| rx cell cycles | at most 64 | 57 | bench workload run |
+| rx cell cycles | at most 64 | 57 in the workload; **972 in a restart transient, a miss** (eight E1 lines each with a 31-slot circuit at LINE_DELAY 120, HUNT cells back to back after CORE_RESET) | bench workload run; `tests/rx_cell_time` on the run test=repairs |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
 | coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 16's sign-off |
@@ -156,10 +162,16 @@ power_from=bist_start_ns -D power_to=bist_end_ns` gives the power of one BIST ru
 
 ## RTL freeze
 
-RTL is frozen at commit cc0d86c. One change followed, for a reason from the reference model:
-CR_GAIN resets to 0x001A (commit 320e68b), since the earlier 0x0084 did not lock either loop
-type in the model's lock tests, and 0x001A locks SRTS and adaptive loops at DS1 and E1 (doc/plan
-AAL1 chapter, clock recovery).
+RTL is frozen at commit cc0d86c. Two changes followed. CR_GAIN resets to 0x001A (commit
+320e68b), since the earlier 0x0084 did not lock either loop type in the reference model's lock
+tests, and 0x001A locks SRTS and adaptive loops at DS1 and E1 (doc/plan AAL1 chapter, clock
+recovery). Commit 82ece97 repairs five receive-path faults that release 1.1 showed at its pins:
+an exactly full jitter buffer read as an underrun and a cell meeting an underrun in flight read as
+an overflow, a HUNT cell handled before a line's first request started one frame early, a receive
+circuit enabled again played its old bytes, a line enabled again past WRITE played unwritten
+frames, and CTRL.UTOPIA_RESET could clock a byte of the cell-in cell that reassembly was reading.
+The bench run test=repairs checks each of them at the pins. The chip was laid out again from
+that commit (run 17), not patched by an ECO.
 
 ## Tools
 
@@ -192,8 +204,8 @@ global route of the placed database, `make signoff` the whole chip and sign-off 
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top module `brodnica_ces` |
-| tb/ | self-checking top-level testbench |
-| tests/ | cell FIFO unit bench, model tests, generated cases, scan shift and capture and reset simulations |
+| tb/ | self-checking top-level testbench, and the BIST fault bench that the sign-off runs as an extra bench |
+| tests/ | cell FIFO unit bench, model tests, generated cases, scan shift and capture and reset simulations, receive cell time probe |
 | model/ | Python reference model, Murphi models |
 | constraints/ | SDC by mode (func, shift, bist) and for the flow |
 | flow/ | OpenROAD-flow-scripts configuration and hooks, ECO and hand-off scripts |
