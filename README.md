@@ -14,7 +14,12 @@ channels between the SRAMs, the empty keep-out at the northeast corner, and the 
 
 ## Status
 
-The chip is **signed off**: release 1.1, commit e471e5a (git tag v1.1). Run 16
+The RTL at HEAD carries the receive-path repairs of commit 82ece97 (RTL freeze, below), and
+the chip at HEAD is **not signed off yet**. Run 17 lays it out from a clean clone of that commit
+with the same command as run 16. Its flow and its whole sign-off are the next record in runs/.
+Everything below this paragraph is release 1.1 and run 16, whose RTL lacks the repairs.
+
+Release 1.1 was **signed off** at commit e471e5a (git tag v1.1). Run 16
 (runs/run16.rst) built it from a clean clone of that commit into an empty build folder with one
 command, `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff`. The flow and its
 three ECO rounds reached the finished GDS in 3 h 40 min, with the tree step meeting setup and
