@@ -61,3 +61,6 @@ run16,e471e5a,clock tree,55096,0.01,,0.05,,,,
 run16,e471e5a,detailed route,55096,,,,0,0,,
 run16,e471e5a,whole sign-off of the third ECO round (SIGNOFF FAIL: routing and drc clean but three stale pending rows from run 15; own checks pass),55096,0.233,0,0.088,0,clean,1625949,52.89
 run16,f1b05d5,whole sign-off again on run 16's database without run 15's stale pending rows (SIGNOFF PASS: 28 passed),55096,0.233,0,0.088,0,clean,1625949,52.89
+run17,82ece97,clock tree,55170,-0.02,,0.05,,,,
+run17,82ece97,detailed route,55170,,,,0,0,,
+run17,a54760e,whole sign-off of the third ECO round (SIGNOFF FAIL: clocks port skew 0.516 ns on core_clk; own checks pass),55170,0.032,0,0.100,0,clean,1626114,52.89

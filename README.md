@@ -6,18 +6,31 @@ a UTOPIA Level 1 port in each direction, and plays received cells back onto the 
 their clocks recovered by a per-line NCO. Software configures it over SPI. The chip is built flat
 in IHP SG13G2 at 116.64 MHz, with 12 SRAMs and 88 pads, in a 3,289.44 um square die.
 
-![Layout](runs/run16_routed.png)
+![Layout](runs/run17_routed.png)
 
-The picture is the flow's routing view of run 16's final database (runs/run16.rst): the two SRAM
+The picture is the flow's routing view of run 17's final database (runs/run17.rst): the two SRAM
 stacks 40 um in from the west and east core edges, the logic in the centre column and in the
 channels between the SRAMs, the empty keep-out at the northeast corner, and the pad ring.
 
 ## Status
 
-The RTL at HEAD carries the receive-path repairs of commit 82ece97 (RTL freeze, below), and
-the chip at HEAD is **not signed off yet**. Run 17 lays it out from a clean clone of that commit
-with the same command as run 16. Its flow and its whole sign-off are the next record in runs/.
-Everything below this paragraph is release 1.1 and run 16, whose RTL lacks the repairs.
+The chip at HEAD is **not signed off**. Its RTL carries the receive-path repairs of commit
+82ece97 (RTL freeze, below). Run 17 (runs/run17.rst, layout picture runs/run17_routed.png) laid it
+out from a clean clone of that commit with the same command as run 16, to the finished GDS in
+4 h 25 min. The whole sign-off of its database, from a clean clone of a54760e (the repairs' bench
+run, the BIST fault bench and the sign-off configuration on top of 82ece97), says
+
+    SIGNOFF FAIL brodnica_ces (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup (+0.032 ns), hold (+0.100 ns), routing, DRC, LVS, IR (VDD 0.355%, VSS 0.348%), power
+(111.83 mW), the bench's five runs on RTL and both netlists, coverage and mutants all pass. The one
+miss is the core clock's port-register skew, 0.516 ns against 0.5 in func and bist: line 3's
+line_tx_clk register is clocked from a leaf behind a repair buffer of the tree step, 0.52 ns
+after the mean of the 16 line output registers. It stands in signoff/pending with its figure,
+and a clock ECO on run 17's routed database that moves that register onto an earlier leaf is the
+next step. The targets table below gives run 17's figures.
+
+The text from here to the targets table is release 1.1's, as signed off with run 16.
 
 Release 1.1 was **signed off** at commit e471e5a (git tag v1.1). Run 16
 (runs/run16.rst) built it from a clean clone of that commit into an empty build folder with one
@@ -64,44 +77,45 @@ Open:
   takes 972 core cycles (`tests/rx_cell_time` on the bench run test=repairs). No cell is lost,
   because ClAv holds the ATM layer. STAT_RX_CELL_CYCLES_MAX saturates at 255 there. The row
   rx_cell_cycles in signoff/pending carries the miss, and the interface states the exception.
-* Setup margin at the slow corner is +0.233 ns. The worst path is the datapath reset's fanout to
-  the playout clock gates' scan enables, through single-strength repair buffers on long wires
-  (runs/run16.rst, Worst paths).
-* Metal4's lowest density window is 25.85% against 25% (run 16's GDS, `scripts/density_windows.py`;
-  run 12: 25.41%).
-* The bench's four runs take 105 s of simulation in the sign-off against a 40 s aim (run 15's
-  sign-off, bench check).
+* The core clock's port-register skew is 0.516 ns against 0.5 (run 17, above).
+* Setup margin at the slow corner is +0.032 ns (run 17), from the SPI slave's request address
+  to an answer register (runs/run17.rst).
+* Metal4's lowest density window is 25.58% against 25% (run 17's GDS, `scripts/density_windows.py`).
+* The bench's five runs take 211 s of simulation in the sign-off against a 40 s aim (run 17's
+  sign-off, bench check). The run test=repairs alone takes about 80 s, most of it playing out an
+  exactly full one-slot buffer (128 frames).
 * The cell count is 1.75 times the 32,000 estimate (runs/run1_first_synthesis.rst).
 
 ## Targets and measured figures
 
-Figures from run 16 (variant base_eco3, runs/run16.rst) unless a row says otherwise.
+Figures from run 17 (variant base_eco3, runs/run17.rst) unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.233 ns (func and bist; shift +0.499 ns) | run 16, sign-off slack |
-| routed hold, every mode and corner | no negative slack | +0.088 ns (fast corner, func, shift and bist) | run 16, sign-off slack |
-| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 12, placement checks (not run on run 16) |
-| tree step (before routing) | setup and hold met | +0.01 ns setup, +0.05 ns hold at the flow's estimate | run 16, flow |
-| cells (logic, buffers and ties apart) | about 32,000 | 55,096 (12,350 flops) | run 16 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.89% (51.86% over the whole core) | run 16, `scripts/check_floorplan.py` and sign-off |
-| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 16, sign-off goals |
+| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.032 ns | run 17, sign-off slack |
+| routed hold, every mode and corner | no negative slack | +0.100 ns (fast corner, func) | run 17, sign-off slack |
+| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 12, placement checks (not run since) |
+| tree step (before routing) | setup and hold met | -0.02 ns setup, +0.05 ns hold at the flow's estimate | run 17, flow |
+| cells (logic, buffers and ties apart) | about 32,000 | 55,170 (12,398 flops) | run 17 |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.89% (51.86% over the whole core) | run 17, `scripts/check_floorplan.py` and sign-off |
+| die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 17, sign-off goals |
 | rx cell cycles | at most 64 | 57 in the workload; **972 in a restart transient, a miss** (eight E1 lines each with a 31-slot circuit at LINE_DELAY 120, HUNT cells back to back after CORE_RESET) | bench workload run; `tests/rx_cell_time` on the run test=repairs |
 | tx cell cycles | at most 64 | 18 | bench workload run |
 | UTOPIA clocks per cell, in / out | at most 53 | 53 / 53 | bench workload run |
-| coverage, lines / branches | 90% / 90% | 98.6% / 97.0% | run 16's sign-off |
-| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 16's sign-off |
-| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VDD 0.355% (4.26 mV), VSS 0.309% (3.71 mV), fed at the core supply pads; 0.444% and 0.386% at 1.25 times the power | run 16, sign-off ir |
-| power | (workload's peak window, typical corner) | 109.56 mW, all eight loops updating inside the window | run 16, sign-off power |
-| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 28.7% on a VDD Metal1 rail (35.9% at 1.25 times the power); pad connections carry 17.6 to 25.9 mA a pad | run 16, `scripts/check_current_density.py` |
-| detailed-route violations | none | 0 after the route and after each ECO round | run 16 |
-| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 16 |
-| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 16, sign-off |
-| antennas | clean | 0 nets by the sign-off's check | run 16 |
-| clock-pin slew | 150 ps (typical corner) | 76.4 ps at most | run 16, sign-off clocks |
-| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,623 flops); 2 capture patterns, 23,260 captured bits, 0 wrong | run 16, `tests/scan` |
-| no unknown control output after reset | pass | pass on base_eco3's netlist | run 16, `tests/xcheck` |
-| BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all four runs pass on the final netlist from four initial states | run 16, sign-off gatesim |
+| coverage, lines / branches | 90% / 90% | 98.6% / 97.1% (the design's own bench alone 98.5% / 97.0%) | run 17's sign-off |
+| mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 17's sign-off |
+| static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VDD 0.355% (4.26 mV), VSS 0.348% (4.18 mV), fed at the core supply pads | run 17, sign-off ir |
+| power | (workload's peak window, typical corner) | 111.83 mW, all eight loops updating inside the window | run 17, sign-off power |
+| current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 35.2% on a VDD Metal1 rail (44.0% at 1.25 times the power) | run 17, `scripts/check_current_density.py` |
+| detailed-route violations | none | 0 after the route and after each ECO round | run 17 |
+| global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 17 |
+| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 17, sign-off |
+| antennas | clean | 0 nets by the sign-off's check | run 17 |
+| clock-pin slew | 150 ps (typical corner) | 136.4 ps at most | run 17, sign-off clocks |
+| port-register skew, core_clk | 0.5 ns (slow corner) | **0.516 ns in func and bist, a miss** (line 3's line_tx_clk register) | run 17, sign-off clocks |
+| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,630 flops); 2 capture patterns, 23,356 captured bits, 0 wrong | run 17, `tests/scan` |
+| no unknown control output after reset | pass | pass on base_eco3's netlist | run 17, `tests/xcheck` |
+| BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all five runs pass on the synthesized and the final netlist from four initial states; the BIST fault bench (`tb/brodnica_ces_bist_tb.sv`, RTL only) checks that a stuck read-data bit in four SRAMs sets FAIL and that SRAM's bit alone | run 17, sign-off gatesim and coverage |
 
 ## Release 1.1
 
@@ -194,8 +208,8 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit a333725 `.ci/run` passed in 636 s from a clean clone with an empty HOME, on an idle
-machine (681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
+On commit 40c5745 `.ci/run` passed in 1,156 s from a clean clone with an empty HOME, beside run
+17's ECO rounds (mutants was the longest part; 636 s at a333725 on an idle machine, 681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
 13's flow, 688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
 2,848 s before).
 
