@@ -122,7 +122,7 @@ model:
 # each corner, netlists, SPEF, SDC for each mode, read back into OpenSTA), and the pin list
 # generated from the same database. RUN names the run in the pin list's header.
 HANDOFF_DIR := $(CURDIR)/build/handoff
-ECO_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base_eco3
+ECO_RESULTS := build/flow/results/ihp-sg13g2/brodnica_ces/base_eco4
 RUN ?= the latest run
 handoff:
 	test -f $(ECO_RESULTS)/6_final.odb || { echo "no finished database: run make signoff first"; exit 1; }

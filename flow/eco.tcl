@@ -77,6 +77,17 @@ global_route -start_incremental
 mark_chain_loads $chain_loads
 remove_fillers
 
+# The last round (ECO_PORT_CLOCKS: a list of clocks) moves registers that drive output ports
+# and are clocked late onto leaves near the clock's mean arrival (flow/port_clock.tcl). The
+# nets that lose a register lose their wires with the touched nets below.
+set ::port_clock_nets {}
+if {[info exists ::env(ECO_PORT_CLOCKS)]} {
+  source $::env(PROJECT_DIR)/flow/port_clock.tcl
+  foreach clock $::env(ECO_PORT_CLOCKS) {
+    lappend ::port_clock_nets {*}[move_late_port_registers $clock 0.25 400]
+  }
+}
+
 # registers far from their clock net's driver get a clock buffer of their own
 # (flow/clock_leaves.tcl); the nets that change are routed again below
 source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
@@ -152,6 +163,10 @@ proc remove_touched_wires {} {
       }
     }
   }
+  foreach net $::port_clock_nets {
+    dict set touched [$net getName] $net
+  }
+  set ::port_clock_nets {}
   set wires 0
   dict for {name net} $touched {
     set wire [$net getWire]

@@ -20,9 +20,9 @@ signoff_dir=${SIGNOFF:-$work/signoff}
 logs=$out/logs
 mkdir -p "$logs"
 
-results=$work/flow/results/ihp-sg13g2/brodnica_ces/base_eco3
+results=$work/flow/results/ihp-sg13g2/brodnica_ces/base_eco4
 odb=$results/6_final.odb
-gds=$work/final_base_eco3/brodnica_ces.gds
+gds=$work/final_base_eco4/brodnica_ces.gds
 corners=(slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C)
 modes=(func shift bist)
 
@@ -92,7 +92,7 @@ judged() {
   sum=$(sha256sum "$odb" | cut -d' ' -f1)
   python3 -c 'import json, sys
 inputs = json.load(open(sys.argv[1]))["inputs"]
-sys.exit(sys.argv[2] not in [sum for path, sum in inputs.items() if path.endswith("/base_eco3/6_final.odb")])' \
+sys.exit(sys.argv[2] not in [sum for path, sum in inputs.items() if path.endswith("/base_eco4/6_final.odb")])' \
     "$1/report.json" "$sum" 2>/dev/null
 }
 
@@ -121,7 +121,7 @@ if [ $readback_only -eq 0 ]; then
   # check is run on it here, and the read-back finds any net that its SPEFs miss.
   parasitics=$signoff_dir
   if ! judged "$signoff_dir"; then
-    parasitics=${PARASITICS_OUT:-$work/flow/signoff-parasitics-base_eco3}
+    parasitics=${PARASITICS_OUT:-$work/flow/signoff-parasitics-base_eco4}
     echo "$signoff_dir did not judge $odb; extracting into $parasitics"
     signoff run signoff/brodnica_ces.toml -D work="$work" --only parasitics -j 2 --out "$parasitics" \
       > "$logs/parasitics.log" 2>&1 || echo "the parasitics check failed; its SPEFs are used if all are there"

@@ -5,10 +5,11 @@
 # Reads variant FROM's 6_final.odb and the sign-off's parasitics of it, writes variant TO
 # through the flow's final report and GDS, and the finished GDS (seal ring and density
 # fill, scripts/finish_gds.py) to GDS_OUT (default build/final_TO/brodnica_ces.gds; none
-# for no GDS). flow/run_full.sh runs three rounds: base to base_eco, base_eco to base_eco2 and base_eco2
-# to base_eco3.
+# for no GDS). flow/run_full.sh runs four rounds: base to base_eco, base_eco to base_eco2, base_eco2
+# to base_eco3 and base_eco3 to base_eco4.
 #
-# Environment: WORK_HOME (default build/flow), NUM_CORES (default 8), ECO_ANTENNA_ROUNDS
+# Environment: WORK_HOME (default build/flow), NUM_CORES (default 8), ECO_STRIP_CHAINS,
+# ECO_ROUTED_REPAIR and ECO_PORT_CLOCKS (flow/eco.tcl), ECO_ANTENNA_ROUNDS
 # (default 3: checks for antenna nets after the reroute, each followed by a repair), and
 # DETAILED_ROUTE_THREADS to route on fewer threads than the configuration's while other
 # runs share the machine.

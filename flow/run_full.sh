@@ -3,7 +3,8 @@
 #
 # Placement and its checks (flow/run_to_place.sh), then the clock tree, routing, fill and
 # the final database, three rounds of the timing ECO (flow/run_eco.sh: variants base_eco,
-# base_eco2 and base_eco3), then the seal ring and density fill (scripts/finish_gds.py).
+# base_eco2 and base_eco3) and a fourth for the output port registers' clocks (base_eco4),
+# then the seal ring and density fill (scripts/finish_gds.py).
 # A failed placement check is reported and the run goes on, so that the sign-off sees
 # every miss; a failed flow step stops it.
 #
@@ -36,10 +37,17 @@ set -e
 # slew or capacitance miss and 4 antenna nets). The third strips the repair's buffer chains
 # and repairs without buffering (run 10: -0.148 ns after two rounds, behind a chain of 50),
 # then repairs the design rules once more on its own extraction of the rerouted wires.
-# The finished GDS of the third round is build/final_${variant}_eco3/brodnica_ces.gds.
 ECO_ANTENNA_ROUNDS=0 flow/run_eco.sh "$variant" "${variant}_eco" none
 flow/run_eco.sh "${variant}_eco" "${variant}_eco2" none
-ECO_STRIP_CHAINS=1 ECO_ROUTED_REPAIR=1 flow/run_eco.sh "${variant}_eco2" "${variant}_eco3"
+ECO_STRIP_CHAINS=1 ECO_ROUTED_REPAIR=1 flow/run_eco.sh "${variant}_eco2" "${variant}_eco3" none
+
+# The fourth round moves output port registers that are clocked more than 0.25 ns after their
+# clock's mean arrival onto leaves near it (flow/port_clock.tcl), with the routed parasitics of
+# the third round, then repairs and extracts as the third does (run 17: the tree step left the
+# line_tx_clk registers of lines 3 and 4 0.516 ns after the mean, against the sign-off's 0.5).
+# The finished GDS is build/final_${variant}_eco4/brodnica_ces.gds.
+ECO_PORT_CLOCKS="core_clk utopia_clk spi_clk" ECO_ROUTED_REPAIR=1 \
+  flow/run_eco.sh "${variant}_eco3" "${variant}_eco4"
 
 if [ "$place_status" -ne 0 ]; then
   echo "placement checks failed (see above); the flow went on to GDS"

@@ -8,7 +8,7 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 signoff_out=${1:-build/signoff}
-results=build/flow/results/ihp-sg13g2/brodnica_ces/${STAGE:-base_eco3}
+results=build/flow/results/ihp-sg13g2/brodnica_ces/${STAGE:-base_eco4}
 reports=build/flow/reports/ihp-sg13g2/brodnica_ces/base
 logs=build/own_checks
 mkdir -p "$logs"

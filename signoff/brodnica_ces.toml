@@ -3,12 +3,13 @@ include = ["signoff/brodnica_ces.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 patience = 4
 
-# The final database is the third ECO round's (variant base_eco3), and its finished GDS
-# lies in build/final_base_eco3. flow/run_eco.sh runs the parasitics check on the database
-# before each round (-D stage=base, then base_eco and base_eco2), for the ECO to repair with.
+# The final database is the fourth ECO round's (variant base_eco4), and its finished GDS
+# lies in build/final_base_eco4. flow/run_eco.sh runs the parasitics check on the database
+# before each round (-D stage=base, then base_eco, base_eco2 and base_eco3), for the ECO to
+# repair with.
 # -D work=FOLDER judges the databases of a build folder other than build/.
 [vars]
-stage = "base_eco3"
+stage = "base_eco4"
 work = "build"
 power_test = "workload"
 power_from = "peak_start_ns"
