@@ -43,10 +43,10 @@ ECO_STRIP_CHAINS=1 ECO_ROUTED_REPAIR=1 flow/run_eco.sh "${variant}_eco2" "${vari
 
 # The fourth round moves output port registers that are clocked more than 0.25 ns after their
 # clock's mean arrival onto leaves near it (flow/port_clock.tcl), with the routed parasitics of
-# the third round, then repairs and extracts as the third does (run 17: the tree step left the
-# line_tx_clk registers of lines 3 and 4 0.516 ns after the mean, against the sign-off's 0.5).
-# The finished GDS is build/final_${variant}_eco4/brodnica_ces.gds.
-ECO_PORT_CLOCKS="core_clk utopia_clk spi_clk" ECO_ROUTED_REPAIR=1 \
+# the third round, then repairs without buffering and extracts as the third does (run 17: the
+# tree step left the line_tx_clk registers of lines 3 and 4 0.516 ns after the mean, against
+# the sign-off's 0.5). The finished GDS is build/final_${variant}_eco4/brodnica_ces.gds.
+ECO_PORT_CLOCKS="core_clk utopia_clk spi_clk" ECO_STRIP_CHAINS=1 ECO_ROUTED_REPAIR=1 \
   flow/run_eco.sh "${variant}_eco3" "${variant}_eco4"
 
 if [ "$place_status" -ne 0 ]; then
