@@ -11,8 +11,9 @@ and in the registers, and this note adds what the board and the integrator of th
 around it.
 
 Unless a run is named, figures here come from the committed RTL, constraints and flow. Each
-figure from a run names it. Run 16's final database (third ECO round, flow variant base_eco3),
-built from a clean checkout of release 1.1, is the one that release 1.1's sign-off judged: a
+figure from a run names it. Run 17's final database (fourth ECO round, flow variant base_eco4),
+built from the RTL of release 1.2, is the one that release 1.2's sign-off judged (run 16's, for
+release 1.1, has the same outline): a
 3,289.44 um square die with the core from (393.12, 393.12) to (2,896.32, 2,896.32) um. Every
 place below that depends on the outline is given relative to the core or the die.
 
@@ -182,18 +183,18 @@ each output pad to the range of its tables instead.
      -
      - bound of 17 ns from its register
 
-The figures at the pins below follow from run 16's worst slack at each group of pins, which
+The figures at the pins below follow from run 17's worst slack (fourth ECO round) at each group of pins, which
 ``make handoff`` reads back from the hand-off views with the sign-off's parasitics
 (readback_ports.tsv), at the slow corner for the latest change and at the fast corner for the
 earliest. An output's delay is the clock period (or three for the line outputs) less its output
 delay, the setup uncertainty and the slack; its earliest change is the hold slack and the hold
-uncertainty. For example, the UTOPIA outputs' worst setup slack of 14.208 ns gives 40 - 16 - 1.0
-- 14.208 = 8.792 ns
+uncertainty. For example, the UTOPIA outputs' worst setup slack of 13.923 ns gives 40 - 16 - 1.0
+- 13.923 = 9.077 ns
 from ``utopia_clk`` rising to the new value at the pin, into 10 pF. An input's setup time at the
 pin is the period less its input delay and the slack, and its hold slack is what the input may
 change ahead of the edge.
 
-.. list-table:: Run 16, func mode
+.. list-table:: Run 17, fourth ECO round, func mode
    :header-rows: 1
    :widths: 24 18 18 40
 
@@ -202,31 +203,31 @@ change ahead of the edge.
      - Hold slack, fast
      - At the pins
    * - UTOPIA outputs
-     - +14.208 ns (``utp_in_clav``)
-     - +2.922 ns (``utp_out_soc``)
-     - valid 3.0 to 8.8 ns after ``utopia_clk`` rises
+     - +13.923 ns (``utp_in_clav``)
+     - +2.847 ns (``utp_out_data[7]``)
+     - valid 2.9 to 9.1 ns after ``utopia_clk`` rises
    * - UTOPIA inputs
-     - +14.898 ns (``utp_out_enb_n``)
-     - +0.537 ns (``utp_in_data[7]``)
-     - setup 7.1 ns, hold 0 ns
+     - +14.685 ns (``utp_out_enb_n``)
+     - +0.536 ns (``utp_in_soc``)
+     - setup 7.3 ns, hold 0 ns
    * - ``spi_miso``
-     - +49.228 ns
-     - +2.831 ns
-     - valid 2.9 to 8.3 ns after ``spi_sclk`` rises
+     - +49.277 ns
+     - +2.814 ns
+     - valid 2.9 to 8.2 ns after ``spi_sclk`` rises
    * - ``spi_cs_n``, ``spi_mosi``
-     - +49.055 ns (``spi_cs_n``)
-     - +0.509 ns (``spi_mosi``)
-     - setup 5.9 ns, hold 0 ns
+     - +48.512 ns (``spi_mosi``)
+     - +0.671 ns (``spi_cs_n``)
+     - setup 6.5 ns, hold 0 ns
    * - line outputs
-     - +11.227 ns (``line_tx_clk[2]``)
-     - +3.144 ns (``line_tx_clk[6]``)
+     - +11.319 ns (``line_tx_clk[2]``)
+     - +3.120 ns (``line_tx_clk[6]``)
      - valid 3.2 to 10.2 ns after a ``core_clk`` edge
    * - line inputs
-     - +1.068 ns (``line_rx_data[6]``)
+     - +0.938 ns (``line_rx_data[5]``)
      - not timed
      - on the bound alone
    * - ``irq_n``
-     - +11.471 ns
+     - +11.482 ns
      - not timed
      - a level
 

@@ -144,3 +144,120 @@ allows. No ratio is over 220.
 
 Not run on this database: ``make handoff`` (the pin list in doc/pin_list.rst is still run 16's,
 and no pad moved), the BIST window's power and the placement timing checks.
+
+Fourth ECO round: the output port registers' clocks
+----------------------------------------------------
+
+The port-skew miss is repaired on run 17's routed database by a fourth ECO round, which
+``flow/run_full.sh`` now runs after the third in every whole run (commits 315ba9a and 6faaaee).
+``flow/port_clock.tcl`` reads the late clock arrival at every register's clock pin with the
+sign-off's parasitics of base_eco3 loaded, and the mean of each clock's registers (SRAMs aside).
+Each register in the fan-in of an output port that is clocked more than 0.25 ns after that mean
+is moved onto the nearest leaf of the same clock within 400 um whose registers are clocked
+within 0.125 ns of the mean and which has room under the fanout limit of 8. Only the clock pin's
+connection changes; the nets that lose or gain a register are routed again with the others that
+the round touches. The round then repairs as the third does (chains stripped, setup without
+buffering, hold to 0.1 ns) and upsizes on its own extraction.
+
+From a clone of 6faaaee with its build folder on run 17's, ``NUM_CORES=8
+ECO_PORT_CLOCKS="core_clk utopia_clk spi_clk" ECO_STRIP_CHAINS=1 ECO_ROUTED_REPAIR=1
+flow/run_eco.sh base_eco3 base_eco4``, 22:51 to 23:25 (2,060 s, with the parasitics check of
+base_eco3 and the finished GDS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result (flow/run_eco.sh's log of base_eco4)
+   * - sign-off parasitics of base_eco3
+     - setup +0.032 ns, hold +0.100 ns; core_clk's mean late arrival 3.485 ns
+   * - port registers moved
+     - line_tx_clk of lines 1 to 5: lines 3 and 4 from clknet_leaf_995 (4.027 ns, +0.542 ns)
+       and line 5 from clknet_leaf_992 (4.010 ns) to leaves at 3.593 and 3.610 ns, 136 to
+       190 um away; lines 1 and 2 (+0.315 and +0.283 ns) to leaves at 3.609 and 3.610 ns, 206
+       and 246 um away. Also reassembly's dist_base_q[0], a scan chain's last flop, which is on
+       a port path in the flow's constraints (scan enable free): 41 um to a leaf of the same
+       arrival. No utopia_clk or spi_clk register was over the limit.
+   * - repair
+     - no chain to strip; 1 resized, 7 buffers on 17 nets (design rules on the changed nets'
+       estimates), no setup miss, 1 hold buffer; 678 nets routed again
+   * - detailed route
+     - 1,346 violations after the first pass, 0 after the fourth; 6,098,174 um; no antenna net
+   * - own extraction (capacitance times 1.2)
+     - setup -0.307 ns, hold +0.061 ns (the third round read -0.210 ns this way, and the
+       sign-off +0.032 ns); no cell over a slew or capacitance limit but the output pads' board
+       loads, so nothing upsized
+
+The layout picture of base_eco4 is runs/run17_eco4_routed.png (the flow's final routing view,
+``convert final_routing.webp.png -resize 600x600 -colors 256``).
+
+Sign-off of the fourth round (release 1.2)
+------------------------------------------
+
+With the port-skew row taken out of signoff/pending (commit f35f96a), ``signoff run
+signoff/brodnica_ces.toml --record -j 14 --out build/signoff_eco4`` on base_eco4 and its finished
+GDS, from a clean clone of f35f96a with its build folder on run 17's, 23:50 to 01:08 (4,649 s),
+then ``scripts/own_checks.sh`` (to 01:17):
+
+.. code-block:: text
+
+   SIGNOFF PASS brodnica_ces: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+   PASS  clocks       27 of 27 items passed, 416 s
+   PASS  slack        60 of 60 items passed, 297 s
+
+An earlier start of the same command with the row still in place passed slack and the port skew,
+and failed clocks only on the row itself ("nothing fails under the pending row"); it was stopped
+there and started again without the row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - base_eco4 (release 1.2)
+     - base_eco3
+   * - core_clk port-register skew, slow corner (func and bist)
+     - 0.188 ns, line 4's line_tx_data register at 3.482 ns against the mean 3.293 ns; 0 of 16
+       over
+     - 0.516 ns, a miss
+   * - setup, slow corner
+     - +0.023 ns, ``u_core.u_lines.g_line[4].srts_active_q`` to
+       ``u_core.u_lines.g_line[4].u_srts.error[3]``
+     - +0.032 ns
+   * - hold, every mode and corner
+     - +0.100 ns, the same jitter buffer cache byte into playout's tx_byte (fast corner)
+     - +0.100 ns
+   * - clock-pin slew, typical corner
+     - 136.4 ps, ``u_core.u_rx.u_rxctx/mem_wdata_q[45]``
+     - 136.4 ps
+   * - power, typical corner, workload's peak window
+     - 111.84 mW (clock network 65.93 mW, SRAMs 0.23 mW, pads 3.04 mW)
+     - 111.83 mW
+   * - static drop at the core supply pads
+     - VDD 0.355% (4.26 mV), VSS 0.348% (4.18 mV)
+     - the same
+   * - cell area, wire
+     - 1,626,180 um2; 6,098,174 um
+     - 1,626,114 um2; 6,097,345 um
+   * - DRC, LVS
+     - clean; LVS compared 333,415 instances, 83,351 nets and 76 ports
+     - clean
+
+The own checks on the same database: scan shift on all eight chains (longest 1,630 flops) and
+two capture patterns with 23,356 captured bits, 0 wrong; the reset X check; current density
+35.2% of the DC limit; floorplan, utilization 52.90% (51.86% over the whole core).
+
+The SRAM access-power tool row was tried again with this run (signoff 1.6d): the power check
+counts 0.23 mW for the 12 SRAMs, as before, against the 0.884 mW that
+``scripts/sram_access_power.py`` counts from the access rates (run 9). The row stands.
+
+``scripts/density_windows.py`` on base_eco4's finished GDS (174 s, four workers) gives the same
+lowest windows as on base_eco3: Metal2 29.80% at (1600, 1200), Metal4 25.58% at (1600, 1600),
+every layer within its limits.
+
+``make handoff RUN="run 17, fourth ECO round"`` with ``SIGNOFF`` set to build/signoff_eco4 (221 s)
+read the hand-off views back into OpenSTA: all 18 worst slacks equal the sign-off's; doc/pin_list.rst
+was generated again (88 pads agree with the interface, none moved).
+
+Not run on base_eco4: the BIST window's power and the placement timing checks. The fourth round changed no placement but that of one hold
+buffer and seven repair buffers, and rerouted 678 nets.

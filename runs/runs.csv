@@ -64,3 +64,5 @@ run16,f1b05d5,whole sign-off again on run 16's database without run 15's stale p
 run17,82ece97,clock tree,55170,-0.02,,0.05,,,,
 run17,82ece97,detailed route,55170,,,,0,0,,
 run17,a54760e,whole sign-off of the third ECO round (SIGNOFF FAIL: clocks port skew 0.516 ns on core_clk; own checks pass),55170,0.032,0,0.100,0,clean,1626114,52.89
+run17,6faaaee,fourth ECO round (port register clocks) on base_eco3: own extraction x1.2,55170,-0.307,-1.258,0.061,0,0,,
+run17,f35f96a,whole sign-off of the fourth ECO round (SIGNOFF PASS: 28 passed; own checks pass),55170,0.023,0,0.100,0,clean,1626180,52.90

@@ -6,62 +6,46 @@ a UTOPIA Level 1 port in each direction, and plays received cells back onto the 
 their clocks recovered by a per-line NCO. Software configures it over SPI. The chip is built flat
 in IHP SG13G2 at 116.64 MHz, with 12 SRAMs and 88 pads, in a 3,289.44 um square die.
 
-![Layout](runs/run17_routed.png)
+![Layout](runs/run17_eco4_routed.png)
 
-The picture is the flow's routing view of run 17's final database (runs/run17.rst): the two SRAM
-stacks 40 um in from the west and east core edges, the logic in the centre column and in the
-channels between the SRAMs, the empty keep-out at the northeast corner, and the pad ring.
+The picture is the flow's routing view of the final database of run 17 (variant base_eco4,
+runs/run17.rst): the two SRAM stacks 40 um in from the west and east core edges, the logic in the
+centre column and in the channels between the SRAMs, the empty keep-out at the northeast corner,
+and the pad ring.
 
 ## Status
 
-The chip at HEAD is **not signed off**. Its RTL carries the receive-path repairs of commit
-82ece97 (RTL freeze, below). Run 17 (runs/run17.rst, layout picture runs/run17_routed.png) laid it
-out from a clean clone of that commit with the same command as run 16, to the finished GDS in
-4 h 25 min. The whole sign-off of its database, from a clean clone of a54760e (the repairs' bench
-run, the BIST fault bench and the sign-off configuration on top of 82ece97), says
-
-    SIGNOFF FAIL brodnica_ces (not signed off): 27 passed; failed: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
-
-Setup (+0.032 ns), hold (+0.100 ns), routing, DRC, LVS, IR (VDD 0.355%, VSS 0.348%), power
-(111.83 mW), the bench's five runs on RTL and both netlists, coverage and mutants all pass. The one
-miss is the core clock's port-register skew, 0.516 ns against 0.5 in func and bist: line 3's
-line_tx_clk register is clocked from a leaf behind a repair buffer of the tree step, 0.52 ns
-after the mean of the 16 line output registers. It stands in signoff/pending with its figure,
-and a clock ECO on run 17's routed database that moves that register onto an earlier leaf is the
-next step. The targets table below gives run 17's figures.
-
-The text from here to the targets table is release 1.1's, as signed off with run 16.
-
-Release 1.1 was **signed off** at commit e471e5a (git tag v1.1). Run 16
-(runs/run16.rst) built it from a clean clone of that commit into an empty build folder with one
-command, `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record make signoff`. The flow and its
-three ECO rounds reached the finished GDS in 3 h 40 min, with the tree step meeting setup and
-hold before routing (+0.01 ns and +0.05 ns at the flow's estimate). The sign-off in that run
-found every check clean, but failed routing and drc because signoff/pending still held run 15's
-three rows for them ("nothing fails under the pending row: remove the row"). Commit f1b05d5
-removes those rows and changes nothing else that the sign-off reads. The whole sign-off, run
-again on run 16's database from a clean clone of f1b05d5, says
+Release 1.2 is **signed off** at commit f35f96a (git tag v1.2). Its RTL carries the
+receive-path repairs of commit 82ece97 (RTL freeze, below). Run 17 (runs/run17.rst) laid the
+chip out from a clean clone of 82ece97 with `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
+make signoff`, through three ECO rounds to base_eco3, in 4 h 25 min. Its sign-off failed one
+item, the core clock's port-register skew (0.516 ns against 0.5): the line_tx_clk registers of
+lines 3 and 4 hung on a leaf behind a repair buffer of the tree step. A fourth ECO round
+(`flow/port_clock.tcl`, now part of `flow/run_full.sh`) moved the late output port registers
+onto leaves near the clock's mean arrival on run 17's routed database (34 minutes). The whole
+sign-off of that database (base_eco4), from a clean clone of f35f96a, says
 
     SIGNOFF PASS brodnica_ces: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
 
-The project's own checks all pass on the same database (scan shift and capture, four-state
-reset, current density, floorplan). The lock check had nothing to compare in the clones'
-folders, and `signoff run --only lock,design` in a checkout with the same signoff/ files passed.
-signoff/pending holds one row, a tool row for the SRAM access power (below), which the sign-off
-does not judge, so `signoff run --release` was not run.
+with the port skew at 0.188 ns, setup +0.023 ns, hold +0.100 ns, IR VDD 0.355% and VSS 0.348%,
+and 111.84 mW. The project's own checks all pass on the same database (scan shift and capture,
+four-state reset, current density, floorplan). `make handoff RUN="run 17, fourth ECO round"`
+wrote the hand-off views from it and doc/pin_list.rst (Release 1.2, below). The lock check had
+nothing to compare in the clone's folder; `signoff run --only lock,design` in a checkout with
+the same signoff/ files passes. signoff/pending holds two rows that the sign-off does not judge:
+the tool row for the SRAM access power and the receive cell time miss (below), so `signoff run
+--release` was not run.
 
-Release 1.0 (commit 5deb08c, run 12) was signed off the same way with the earlier tree step,
-which left setup at -3.72 ns and hold at -0.19 ns before routing. Run 15, the first whole run of
-the new tree step, failed routing and DRC because the third ECO round's extraction dropped the
-router's patches from its database; commit 338ac3e runs that extraction in a session of its own,
-and run 16 is the first whole run with it.
+Release 1.1 (commit e471e5a, run 16) and release 1.0 (commit 5deb08c, run 12) were signed off
+the same way before the receive-path repairs (Release 1.2, below).
 
 Open:
 
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
-  enable pins as independent: 0.884 mW counted from the access rates against 0.219 mW (run 16's
-  activity, with signoff 1.6d; runs 9 and 12 gave the same), 0.6% of the workload's power. It
-  stands in signoff/pending as a tool row, with `scripts/sram_access_power.py` in its place.
+  enable pins as independent: 0.884 mW counted from the access rates (run 9) against 0.219 mW
+  (run 16's activity, with signoff 1.6d; runs 9 and 12 gave the same, and run 17's release
+  sign-off 0.23 mW for all macros), 0.6% of the workload's power. It stands in signoff/pending as
+  a tool row, with `scripts/sram_access_power.py` in its place.
 * BIST draws 152.0 mW in its window against the workload's 108.3 mW (run 12), 1.40 times the
   workload, while the grid is sized for 1.25 times. The drop then is 0.363% (VSS), under a
   quarter of the bar, and the worst grid item carries 46.1% of its DC limit (a VDD Metal1 rail)
@@ -70,16 +54,17 @@ Open:
   (scripts/power_breakdown.py). About 30 mW comes from the datapath clock gates, which the
   datapath reset holds open during BIST. Another 9.8 mW comes from the shared March address and
   data, which toggle the ten idle SRAMs' BIST pins. Both causes are in the frozen RTL and are
-  not changed. The BIST window was not run again on run 16's database.
+  not changed. The BIST window was not run again on run 16's or run 17's database.
 * The core handles a received cell within 64 core cycles except in a restart transient. With a
   31-slot circuit at LINE_DELAY 120 on each of the eight E1 lines and their HUNT cells back to
   back after CTRL.CORE_RESET, four cells wait for the four-entry filler queue and the longest
   takes 972 core cycles (`tests/rx_cell_time` on the bench run test=repairs). No cell is lost,
   because ClAv holds the ATM layer. STAT_RX_CELL_CYCLES_MAX saturates at 255 there. The row
   rx_cell_cycles in signoff/pending carries the miss, and the interface states the exception.
-* The core clock's port-register skew is 0.516 ns against 0.5 (run 17, above).
-* Setup margin at the slow corner is +0.032 ns (run 17), from the SPI slave's request address
-  to an answer register (runs/run17.rst).
+* Setup margin at the slow corner is +0.023 ns (run 17, base_eco4), from line 4's
+  srts_active_q to its SRTS error register (runs/run17.rst).
+* The port-register skew is repaired after routing by the fourth ECO round, not by the tree
+  step: the tree step can still hang an output port register behind a repair buffer.
 * Metal4's lowest density window is 25.58% against 25% (run 17's GDS, `scripts/density_windows.py`).
 * The bench's five runs take 211 s of simulation in the sign-off against a 40 s aim (run 17's
   sign-off, bench check). The run test=repairs alone takes about 80 s, most of it playing out an
@@ -88,16 +73,17 @@ Open:
 
 ## Targets and measured figures
 
-Figures from run 17 (variant base_eco3, runs/run17.rst) unless a row says otherwise.
+Figures from run 17's final database (variant base_eco4, runs/run17.rst) and its release
+sign-off unless a row says otherwise.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.032 ns | run 17, sign-off slack |
+| core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.023 ns | run 17, sign-off slack |
 | routed hold, every mode and corner | no negative slack | +0.100 ns (fast corner, func) | run 17, sign-off slack |
 | placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 12, placement checks (not run since) |
 | tree step (before routing) | setup and hold met | -0.02 ns setup, +0.05 ns hold at the flow's estimate | run 17, flow |
 | cells (logic, buffers and ties apart) | about 32,000 | 55,170 (12,398 flops) | run 17 |
-| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.89% (51.86% over the whole core) | run 17, `scripts/check_floorplan.py` and sign-off |
+| utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.90% (51.86% over the whole core) | run 17, `scripts/check_floorplan.py` and sign-off |
 | die area (outline) | 10.70 to 10.92 mm2 | 10.82 mm2: 2,503.20 um core in a 3,289.44 um die | run 17, sign-off goals |
 | rx cell cycles | at most 64 | 57 in the workload; **972 in a restart transient, a miss** (eight E1 lines each with a 31-slot circuit at LINE_DELAY 120, HUNT cells back to back after CORE_RESET) | bench workload run; `tests/rx_cell_time` on the run test=repairs |
 | tx cell cycles | at most 64 | 18 | bench workload run |
@@ -105,46 +91,48 @@ Figures from run 17 (variant base_eco3, runs/run17.rst) unless a row says otherw
 | coverage, lines / branches | 90% / 90% | 98.6% / 97.1% (the design's own bench alone 98.5% / 97.0%) | run 17's sign-off |
 | mutants killed, all / control | (sign-off's bars) | 90% / 85% | run 17's sign-off |
 | static IR drop | 1.6% per rail at the workload's power (2% at 1.25 times it) | VDD 0.355% (4.26 mV), VSS 0.348% (4.18 mV), fed at the core supply pads | run 17, sign-off ir |
-| power | (workload's peak window, typical corner) | 111.83 mW, all eight loops updating inside the window | run 17, sign-off power |
+| power | (workload's peak window, typical corner) | 111.84 mW, all eight loops updating inside the window | run 17, sign-off power |
 | current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 35.2% on a VDD Metal1 rail (44.0% at 1.25 times the power) | run 17, `scripts/check_current_density.py` |
-| detailed-route violations | none | 0 after the route and after each ECO round | run 17 |
+| detailed-route violations | none | 0 after the route and after each of the four ECO rounds | run 17 |
 | global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 17 |
 | DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 17, sign-off |
 | antennas | clean | 0 nets by the sign-off's check | run 17 |
 | clock-pin slew | 150 ps (typical corner) | 136.4 ps at most | run 17, sign-off clocks |
-| port-register skew, core_clk | 0.5 ns (slow corner) | **0.516 ns in func and bist, a miss** (line 3's line_tx_clk register) | run 17, sign-off clocks |
-| scan shift and capture, all eight chains | pass | pass on base_eco3's netlist: 8 chains shifted (longest 1,630 flops); 2 capture patterns, 23,356 captured bits, 0 wrong | run 17, `tests/scan` |
-| no unknown control output after reset | pass | pass on base_eco3's netlist | run 17, `tests/xcheck` |
+| port-register skew, core_clk | 0.5 ns (slow corner) | 0.188 ns in func and bist (line 4's line_tx_data register); base_eco3 had 0.516 ns before the fourth ECO round | run 17, sign-off clocks |
+| scan shift and capture, all eight chains | pass | pass on base_eco4's netlist: 8 chains shifted (longest 1,630 flops); 2 capture patterns, 23,356 captured bits, 0 wrong | run 17, `tests/scan` |
+| no unknown control output after reset | pass | pass on base_eco4's netlist | run 17, `tests/xcheck` |
 | BIST on the final netlist | passes in simulation | the bench's runs test all 12 SRAMs by BIST between them (jitter buffers in the workload and lines runs, the other four in the control run), and all five runs pass on the synthesized and the final netlist from four initial states; the BIST fault bench (`tb/brodnica_ces_bist_tb.sv`, RTL only) checks that a stuck read-data bit in four SRAMs sets FAIL and that SRAM's bit alone | run 17, sign-off gatesim and coverage |
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit e471e5a (git tag v1.1). Run 16 (runs/run16.rst) is its release run: a
-clean clone of that commit, `make signoff` into an empty build folder from RTL to the finished
-GDS, the whole sign-off and the own checks, then `make handoff`. Its sign-off verdict is the one
-of the second sign-off above, on the same database, from commit f1b05d5, which removes the
-three stale pending rows. The commits after e471e5a change records, documents and that pending
-file only.
+Release 1.2 is commit f35f96a (git tag v1.2). Run 17 (runs/run17.rst) is its release run: a clean
+clone of 82ece97 (the same RTL, constraints and flow up to the third ECO round) built by `make
+signoff` into an empty build folder, then the fourth ECO round of commit 6faaaee on its routed
+database, which `flow/run_full.sh` now runs in every whole run, and the whole sign-off and own
+checks from a clean clone of f35f96a. The commits after f35f96a change records and documents
+only.
 
 | Check | Result |
 |---|---|
-| design, size, placement, structure, equiv, crossings (14 of 14), parasitics, corners (15 of 15), exceptions, constrained (26 of 26), sdc (31 of 31), bench (9 of 9), coverage (8 of 8), gatesim (8 of 8), mutants, rtl, macros (15 of 15), routing, grid (11 of 11), antenna, electrical (28 of 28), goals (6 of 6) | pass |
-| slack | pass, 60 of 60: setup +0.233 ns, hold +0.088 ns |
-| clocks | pass, 27 of 27: clock-pin slew 76.4 ps, port skew within every bar |
-| power, ir | pass: 109.56 mW; VDD 0.355%, VSS 0.309% |
+| design (14 of 14), size, placement, structure, equiv, crossings (15 of 15), parasitics, corners (15 of 15), exceptions, constrained (26 of 26), sdc (31 of 31), bench (10 of 10), coverage (7 of 7), gatesim (10 of 10), mutants (90% and 85%), rtl, macros (15 of 15), routing, grid (11 of 11), antenna, electrical (28 of 28), goals (6 of 6) | pass |
+| slack | pass, 60 of 60: setup +0.023 ns, hold +0.100 ns |
+| clocks | pass, 27 of 27: clock-pin slew 136.4 ps, core_clk port skew 0.188 ns |
+| power, ir | pass: 111.84 mW; VDD 0.355%, VSS 0.348% |
 | drc, lvs | pass: main and density decks clean; LVS 26 of 26 |
 
-`make handoff RUN="run 16"` (228 s) wrote the hand-off views into build/handoff and read them back
-into OpenSTA: all 18 worst slacks (three modes, three corners, setup and hold) equal the
-sign-off's. The GDS, the abstract LEF and the LVS netlist's supply connections are not read
-back. doc/pin_list.rst comes from the same database, and its 88 pads agree with the
-interface's pin table. The layout picture and the sign-off's IR maps (scripts/ir_map.py) are
-runs/run16_*.png; the IR and current-density excerpts and the worst paths of each mode are in
-runs/run16.rst.
+`make handoff RUN="run 17, fourth ECO round"` (221 s, with `SIGNOFF` set to the release
+sign-off's folder) wrote the hand-off views into build/handoff and read them back into OpenSTA:
+all 18 worst slacks (three modes, three corners, setup and hold) equal the sign-off's. The GDS,
+the abstract LEF and the LVS netlist's supply connections are not read back. doc/pin_list.rst
+comes from the same database, and its 88 pads agree with the interface's pin table; no pad moved
+since run 16. doc/integration.rst takes its pin timing from this read-back.
 
-Release 1.0 (commit 5deb08c, git tag v1.0, run 12) was the first signed-off build, with the
-earlier tree step: SIGNOFF PASS, 28 passed, setup +0.404 ns, hold +0.093 ns (runs/run12.rst).
-doc/integration.rst takes its pin timing, scan slack and per-pad currents from run 16.
+Release 1.1 (commit e471e5a, git tag v1.1, run 16, runs/run16.rst) was signed off before the
+receive-path repairs: SIGNOFF PASS, 28 passed, setup +0.233 ns, hold +0.088 ns, from commit
+f1b05d5, which removed three stale pending rows. Release 1.0 (commit 5deb08c, git tag v1.0, run
+12) was the first signed-off build, with the earlier tree step: SIGNOFF PASS, 28 passed, setup
++0.404 ns, hold +0.093 ns (runs/run12.rst). doc/integration.rst takes its scan slack and
+per-pad currents from run 16.
 
 ## Sign-off
 
@@ -152,12 +140,14 @@ doc/integration.rst takes its pin timing, scan slack and per-pad currents from r
 so the command's own timing is the flat timing. The kit's extra DRC rules are left out, as at a
 release of a design over 10,000 cells: on run 6's GDS each of them took over two hours of one
 core. `make signoff` builds the chip from RTL to the finished GDS (`flow/run_full.sh`: the flow
-with decap in the free sites before detailed routing, then three rounds of the timing ECO on
+with decap in the free sites before detailed routing, then four rounds of the timing ECO on
 the routed database, each in a flow variant of its own (`flow/run_eco.sh`, `flow/eco.tcl`:
 base_eco, base_eco2, then base_eco3, which first strips the repair's buffer chains and last
-upsizes the drivers that its own extraction finds over a limit), then
-`scripts/finish_gds.py` for the seal ring and density fill into build/final_base_eco3), runs
-`signoff run signoff/brodnica_ces.toml` on base_eco3
+upsizes the drivers that its own extraction finds over a limit, then base_eco4, which first
+moves output port registers clocked over 0.25 ns after their clock's mean arrival onto a leaf
+near it, `flow/port_clock.tcl`, and then repairs as the third), then
+`scripts/finish_gds.py` for the seal ring and density fill into build/final_base_eco4), runs
+`signoff run signoff/brodnica_ces.toml` on base_eco4
 (`SIGNOFF_FLAGS=--record` writes its figures to runs/signoff.csv, which the record check compares
 with), and then the project's own checks (`scripts/own_checks.sh`):
 
@@ -170,11 +160,12 @@ with), and then the project's own checks (`scripts/own_checks.sh`):
 
 Each miss stands in signoff/pending with its figure. The sign-off also fails a pending row
 under which nothing fails, so a row is removed once a run shows its check clean, and the
-sign-off is run again without it (run 16). `make handoff` then writes the hand-off
+sign-off is run again without it (runs 16 and 17). `make handoff` then writes the hand-off
 views into build/handoff (`flow/handoff.sh`): the GDS, an abstract LEF, a Liberty timing model
 for each corner (each written in an OpenROAD session of its own), the netlist and one with
 supplies for LVS, the sign-off's SPEF for each corner and one SDC for each mode, and reads them
-back into OpenSTA; on run 16's database the read-back gave all 18 worst slacks of the sign-off.
+back into OpenSTA; on the databases of runs 16 and 17 the read-back gave all 18 worst slacks of
+the sign-off.
 It also writes doc/pin_list.rst (`scripts/pin_list.py`), which it holds to the interface's pin
 table. Other analyses take the same configuration with variables: `-D power_test=control -D
 power_from=bist_start_ns -D power_to=bist_end_ns` gives the power of one BIST run.
