@@ -259,5 +259,9 @@ every layer within its limits.
 read the hand-off views back into OpenSTA: all 18 worst slacks equal the sign-off's; doc/pin_list.rst
 was generated again (88 pads agree with the interface, none moved).
 
+The stricter copy of the kit's antenna deck on base_eco4's finished GDS (40 minutes on one core)
+marks the same two gates as on base_eco3, at cumulative ratios of 200.2 and 200.1; none is over
+220.
+
 Not run on base_eco4: the BIST window's power and the placement timing checks. The fourth round changed no placement but that of one hold
 buffer and seven repair buffers, and rerouted 678 nets.
