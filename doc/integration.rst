@@ -99,11 +99,11 @@ Datapath restart:
 
 UTOPIA restart:
 
-#. Write CTRL = 0x0002. Both UTOPIA ports reset at once, and their ClAv outputs fall. A partial
-   cell-in cell is discarded and counted in CNT_IN_DROP. The core side clears its end of each FIFO
-   at its next cell boundary.
-#. Write CTRL = 0x0000. The ports leave reset on the second ``utopia_clk`` edge, and
-   STATUS.UTOPIA_IN_RESET clears within one UTOPIA clock and three core clocks.
+#. Write CTRL = 0x0002. The UTOPIA ports enter reset just after the second or third
+   ``utopia_clk`` edge, and their ClAv outputs fall. A partial cell-in cell is discarded and
+   counted in CNT_IN_DROP. The core side clears its end of each FIFO at its next cell boundary.
+#. Write CTRL = 0x0000. The ports leave reset at the fourth or fifth ``utopia_clk`` edge after
+   the write, and STATUS.UTOPIA_IN_RESET clears within one UTOPIA clock and three core clocks.
 #. ClAv rises when the handshake has closed on both sides. The first transfer is accepted at the
    first rising edge at which ClAv has been seen high.
 
@@ -352,8 +352,9 @@ clocks after the clock that takes START.
 
 All twelve take 56,428 core clocks, 483.8 us. Each test adds its start frame (24 SPI clocks, 2.4 us
 at 10 MHz), about 10 core clocks for the command to reach the controller, and the read that finds
-DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on run 16's
-final netlist in the sign-off's gate-level simulation (release 1.1's sign-off, gatesim 8 of 8).
+DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on the
+final netlist of run 17 (variant base_eco4, the fourth ECO round) in the sign-off's gate-level
+simulation (release 1.2's sign-off, gatesim 10 of 10, all five runs from four initial states).
 
 Power pads
 ----------

@@ -195,10 +195,10 @@ A reset of one side of a cell FIFO reaches the other side through a request and 
 and takes effect there at the next cell boundary. Under CTRL.CORE_RESET, a cell-out cell that has
 started at the pins is sent whole, and ``utp_out_clav`` stays high until its last byte has been
 read, so that an ATM layer that was itself reset in the middle of the cell can drain the
-remainder. CTRL.UTOPIA_RESET stops a cell-out cell in transfer at once (``utp_out_clav``,
-``utp_out_soc`` and ``utp_out_data`` fall), and the ATM layer discards the part it has read. A
-cell-in cell that is only partly received is discarded. ClAv then stays low until both sides are
-out of reset.
+remainder. CTRL.UTOPIA_RESET stops a cell-out cell in transfer when the UTOPIA side enters reset
+(``utp_out_clav``, ``utp_out_soc`` and ``utp_out_data`` fall), and the ATM layer discards the part
+it has read. A cell-in cell that is only partly received is discarded. ClAv then stays low until
+both sides are out of reset.
 
 When CORE_RESET is released, every circuit starts afresh. On receive, the first valid cell of
 each circuit is written at the line's playout position plus LINE_DELAY, whatever running state

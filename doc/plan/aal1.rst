@@ -296,10 +296,10 @@ Overflow and underrun
 ~~~~~~~~~~~~~~~~~~~~~
 
 A cell overflows if the last position of its payload (after any gap) is at or beyond the first
-unplayed position plus the window. A cell that ends exactly one position short of that fits, and
-the buffer is then full. A write position that playout has already passed (an underrun not yet
-found) counts as an empty buffer. It is discarded, counted in CNT_OVERFLOW, and the circuit
-restarts. For example, an unstructured circuit with LINE_DELAY = 4,049 takes its first cell
+unplayed position plus the window. It is discarded, counted in CNT_OVERFLOW, and the circuit
+restarts. A cell that ends exactly one position short of that fits, and the buffer is then full.
+A write position that playout has already passed (an underrun not yet found) counts as an empty
+buffer. For example, an unstructured circuit with LINE_DELAY = 4,049 takes its first cell
 (bytes 4,049 to 4,095), and with LINE_DELAY = 4,050 the first cell overflows.
 
 A circuit underruns when playout comes to a position at or beyond its write position. That slot

@@ -15,8 +15,11 @@ and the pad ring.
 
 ## Status
 
-Release 1.2 is **signed off** at commit f35f96a (git tag v1.2). Its RTL carries the
-receive-path repairs of commit 82ece97 (RTL freeze, below). Run 17 (runs/run17.rst) laid the
+Release 1.2 (commit f35f96a, git tag v1.2) passes the whole sign-off run, but the design is
+**not signed off** while signoff/pending holds two rows that the sign-off does not judge:
+rx_cell_cycles (972 core cycles in a restart transient, against the specification's 64) and the
+tool row own:power:sram_access (the power check understates the SRAMs' access power). Its RTL
+carries the receive-path repairs of commit 82ece97 (RTL freeze, below). Run 17 (runs/run17.rst) laid the
 chip out from a clean clone of 82ece97 with `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
 make signoff`, through three ECO rounds to base_eco3, in 4 h 25 min. Its sign-off failed one
 item, the core clock's port-register skew (0.516 ns against 0.5): the line_tx_clk registers of
@@ -32,12 +35,12 @@ and 111.84 mW. The project's own checks all pass on the same database (scan shif
 four-state reset, current density, floorplan). `make handoff RUN="run 17, fourth ECO round"`
 wrote the hand-off views from it and doc/pin_list.rst (Release 1.2, below). The lock check had
 nothing to compare in the clone's folder; `signoff run --only lock,design` in a checkout with
-the same signoff/ files passes. signoff/pending holds two rows that the sign-off does not judge:
-the tool row for the SRAM access power and the receive cell time miss (below), so `signoff run
---release` was not run.
+the same signoff/ files passes. With the two pending rows (below), `signoff run --release` was not
+run.
 
-Release 1.1 (commit e471e5a, run 16) and release 1.0 (commit 5deb08c, run 12) were signed off
-the same way before the receive-path repairs (Release 1.2, below).
+Release 1.1 (commit e471e5a, run 16) and release 1.0 (commit 5deb08c, run 12) passed the
+sign-off run the same way before the receive-path repairs (Release 1.2, below), with the SRAM
+access power tool row pending.
 
 Open:
 
@@ -127,11 +130,11 @@ the abstract LEF and the LVS netlist's supply connections are not read back. doc
 comes from the same database, and its 88 pads agree with the interface's pin table; no pad moved
 since run 16. doc/integration.rst takes its pin timing from this read-back.
 
-Release 1.1 (commit e471e5a, git tag v1.1, run 16, runs/run16.rst) was signed off before the
-receive-path repairs: SIGNOFF PASS, 28 passed, setup +0.233 ns, hold +0.088 ns, from commit
+Release 1.1 (commit e471e5a, git tag v1.1, run 16, runs/run16.rst) passed its sign-off run before
+the receive-path repairs: SIGNOFF PASS, 28 passed, setup +0.233 ns, hold +0.088 ns, from commit
 f1b05d5, which removed three stale pending rows. Release 1.0 (commit 5deb08c, git tag v1.0, run
-12) was the first signed-off build, with the earlier tree step: SIGNOFF PASS, 28 passed, setup
-+0.404 ns, hold +0.093 ns (runs/run12.rst). doc/integration.rst takes its scan slack and
+12) was the first build to pass the whole sign-off, with the earlier tree step: SIGNOFF PASS, 28
+passed, setup +0.404 ns, hold +0.093 ns (runs/run12.rst). doc/integration.rst takes its scan slack and
 per-pad currents from run 16.
 
 ## Sign-off
