@@ -537,6 +537,6 @@ Open points
 
 * The IOVDD and IOVSS currents are bounded by a hand estimate only (Power pads), and simultaneous
   switching on the north side is not analysed.
-* BIST's window draws 1.40 times the workload's power (152.0 mW, run 12), more than the 1.25
+* BIST's window draws 1.39 times the workload's power (155.31 mW, run 17), more than the 1.25
   times that the grid is sized for; its drop and current density stay under their bars
   (README, Status).

@@ -78,3 +78,59 @@ test. Neither was written or simulated. In run 12's BIST run (runs/run12.rst, BI
 window's static drop was 0.363% (VSS) against the 1.6% bar, and the worst grid item carried
 46.1% of its DC limit against the 56% bar, so the window is over the 1.25 times that the grid is
 sized for while its drop and current density stay under their bars.
+
+Run 17's final database
+-----------------------
+
+The same window on release 1.2's final database (run 17, variant base_eco4), from /work/main
+with the run's build folder given as ``-D work``:
+
+.. code-block:: text
+
+   signoff run signoff/brodnica_ces.toml --only power,ir -D work=RUN17_BUILD -D power_test=control \
+       -D power_from=bist_start_ns -D power_to=bist_end_ns -j 3 --out build/bist_ir19
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed, 1216 s
+   figures: power_mw=155.31 ... ir_drop_pct=0.42117 ir_drop_mv=5.054
+
+   openroad -python scripts/check_current_density.py build/bist_ir19 --odb .../base_eco4/6_final.odb
+   VDD feed points carry 129.3 mA in all
+   worst: VDD Metal1 followpin at (2510.33 1341.90)-(2510.59 1341.90), 35.1% of the limit
+   PASS
+
+.. list-table:: BIST window against the workload, run 17 (mW, typical corner)
+   :header-rows: 1
+
+   * - Kind of cell
+     - Workload
+     - BIST
+   * - clock tree
+     - 61.29
+     - 79.45
+   * - flop
+     - 39.35
+     - 50.23
+   * - SRAM
+     - 0.23
+     - 17.86
+   * - buffer or inverter
+     - 5.46
+     - 6.22
+   * - pad
+     - 3.04
+     - 0.02
+   * - other logic, clock gates, delay, decap and ties
+     - 2.48
+     - 1.53
+   * - total
+     - 111.84
+     - 155.31
+
+The window draws 1.39 times the workload (run 12: 1.40), from the same two causes: the rate
+scan's gated tree alone goes from 0.001 to 8.02 mW, and each idle 512x64 SRAM draws 0.98 mW. The
+VDD pads deliver 129.3 mA against the workload's 90.5 mA. The static drop in the window is
+0.421% on each rail (workload 0.355% and 0.348%) against the 1.6% bar. The worst grid item is the
+workload's worst, a VDD Metal1 rail at (2510.33, 1341.90), at 35.1% of its DC limit (workload
+35.2%) against the 56% bar, so the extra current falls on parts of the grid with room. The grid
+therefore holds the BIST window, although the window is over the 1.25 times the workload for
+which the grid was sized.

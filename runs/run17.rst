@@ -263,5 +263,7 @@ The stricter copy of the kit's antenna deck on base_eco4's finished GDS (40 minu
 marks the same two gates as on base_eco3, at cumulative ratios of 200.2 and 200.1; none is over
 220.
 
-Not run on base_eco4: the BIST window's power and the placement timing checks. The fourth round changed no placement but that of one hold
-buffer and seven repair buffers, and rerouted 678 nets.
+The BIST window's power on base_eco4 is in runs/bist_power.rst (155.31 mW, drop 0.421%). The
+placement timing checks were not run on run 17, whose placement run 18 repeats. The fourth round
+changed no placement but that of one hold buffer and seven repair buffers, and rerouted 678
+nets.

@@ -66,3 +66,4 @@ run17,82ece97,detailed route,55170,,,,0,0,,
 run17,a54760e,whole sign-off of the third ECO round (SIGNOFF FAIL: clocks port skew 0.516 ns on core_clk; own checks pass),55170,0.032,0,0.100,0,clean,1626114,52.89
 run17,6faaaee,fourth ECO round (port register clocks) on base_eco3: own extraction x1.2,55170,-0.307,-1.258,0.061,0,0,,
 run17,f35f96a,whole sign-off of the fourth ECO round (SIGNOFF PASS: 28 passed; own checks pass),55170,0.023,0,0.100,0,clean,1626180,52.90
+run17,6f895dc,BIST window on base_eco4 (power and ir only): 155.31 mW; IR 0.421%; current density 35.1%,55170,,,,,,,

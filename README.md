@@ -49,15 +49,14 @@ Open:
   (run 16's activity, with signoff 1.6d; runs 9 and 12 gave the same, and run 17's release
   sign-off 0.23 mW for all macros), 0.6% of the workload's power. It stands in signoff/pending as
   a tool row, with `scripts/sram_access_power.py` in its place.
-* BIST draws 152.0 mW in its window against the workload's 108.3 mW (run 12), 1.40 times the
-  workload, while the grid is sized for 1.25 times. The drop then is 0.363% (VSS), under a
-  quarter of the bar, and the worst grid item carries 46.1% of its DC limit (a VDD Metal1 rail)
-  against the 56% that holds at the workload's power, with 24.6 to 35.2 mA a pad.
-  runs/bist_power.rst breaks the extra power down on run 14's database
-  (scripts/power_breakdown.py). About 30 mW comes from the datapath clock gates, which the
+* BIST draws 155.31 mW in its window against the workload's 111.84 mW (run 17, base_eco4), 1.39
+  times the workload, while the grid is sized for 1.25 times. The drop then is 0.421% on each rail,
+  under a third of the bar, and the worst grid item carries 35.1% of its DC limit (the workload's
+  worst VDD Metal1 rail) against the 56% bar. runs/bist_power.rst breaks the extra power down
+  (`scripts/power_breakdown.py`). About 30 mW comes from the datapath clock gates, which the
   datapath reset holds open during BIST. Another 9.8 mW comes from the shared March address and
   data, which toggle the ten idle SRAMs' BIST pins. Both causes are in the frozen RTL and are
-  not changed. The BIST window was not run again on run 16's or run 17's database.
+  not changed.
 * The core handles a received cell within 64 core cycles except in a restart transient. With a
   31-slot circuit at LINE_DELAY 120 on each of the eight E1 lines and their HUNT cells back to
   back after CTRL.CORE_RESET, four cells wait for the four-entry filler queue and the longest
