@@ -38,6 +38,14 @@ nothing to compare in the clone's folder; `signoff run --only lock,design` in a 
 the same signoff/ files passes. With the two pending rows (below), `signoff run --release` was not
 run.
 
+The flow on main differs from release 1.2's in one step. The stock detailed-placement step
+replaces the matched wire estimates (flow/layer_rc.tcl) with the platform's, so the placement
+repair saw 58 violating endpoints where there are over 6,000. `flow/place.tcl` now restores them
+before the repair. Run 19 (runs/run19.rst) took that change from placement through detailed
+routing and the first ECO round beside run 18: placed timing went from -4.482 to -0.714 ns and
+global route from -1.849 to -1.669 ns, and the routed design starts the ECO rounds from a similar
+point. No sign-off has been run on a database built with it.
+
 Release 1.1 (commit e471e5a, run 16) and release 1.0 (commit 5deb08c, run 12) passed the
 sign-off run the same way before the receive-path repairs (Release 1.2, below), with the SRAM
 access power tool row pending.
@@ -82,7 +90,7 @@ sign-off unless a row says otherwise.
 |---|---|---|---|
 | core clock, slow corner | 116.64 MHz (8.5734 ns) | routed setup +0.023 ns | run 17, sign-off slack |
 | routed hold, every mode and corner | no negative slack | +0.100 ns (fast corner, func) | run 17, sign-off slack |
-| placed timing | placed worst slack no worse than -0.43 ns | -4.571 ns (func, matched estimates) | run 12, placement checks (not run since) |
+| placed timing | an aim of the flow, not of the specification: worst slack no worse than -0.43 ns (5% of the period) | -0.714 ns (func, matched estimates), a miss of the aim; -4.482 ns before the placement repair read the matched estimates (run 18) | run 19, placement checks |
 | tree step (before routing) | setup and hold met | -0.02 ns setup, +0.05 ns hold at the flow's estimate | run 17, flow |
 | cells (logic, buffers and ties apart) | about 32,000 | 55,170 (12,398 flops) | run 17 |
 | utilization (cells + SRAMs over core less keep-out) | 52% (routed) | 52.90% (51.86% over the whole core) | run 17, `scripts/check_floorplan.py` and sign-off |
