@@ -43,9 +43,27 @@ hook, from 3_5_place_dp on, at six threads beside run 18.
    * - first ECO round, at the sign-off's parasitics
      - setup -2.922 ns (TNS -15.941 ns), hold -0.408 ns; 71 antenna nets
      - setup -2.244 ns (TNS -16.358 ns), hold -0.332 ns; 53 antenna nets
-   * - after the first ECO round (its estimate)
-     - setup -0.062 ns, hold +0.100 ns
-     - setup -0.134 ns, hold +0.100 ns
+   * - first ECO round's repair, and its estimate after it
+     - 71 antenna nets (144 diodes), 87 resized, 306 buffers, 39 upsized, 420 hold buffers;
+       setup -0.062 ns, hold +0.100 ns
+     - 53 antenna nets (97 diodes), 93 resized, 294 buffers, 432 hold buffers; setup -0.134 ns,
+       hold +0.100 ns
+   * - second ECO round, at the sign-off's parasitics of the first
+     - setup +0.104 ns, hold -0.082 ns
+     - setup -2.820 ns, hold -0.075 ns
+   * - second ECO round's repair
+     - 25 antenna nets (66 diodes), 32 resized, 65 buffers, 15 hold buffers; detailed route to 0
+       violations, 6,103,196 um, no antenna violation
+     - 25 antenna nets (65 diodes), 23 resized, 47 buffers, 26 upsized, 22 hold buffers
+   * - third ECO round, at the sign-off's parasitics of the second
+     - setup +0.153 ns (no negative slack), hold +0.028 ns
+     - setup +0.032 ns, hold +0.069 ns
+
+After two rounds run 19 has +0.153 ns of setup slack at the sign-off's parasitics, where run 18
+(and run 17) had +0.032 ns after three and release 1.2 has +0.023 ns after four. Run 17's
+second round started at -2.820 ns on the assembly buffer's write data, which its repair buffered
+only then (runs/run17.rst). In run 19 no such miss was left after the first round. Why the first
+round reached it here and not there was not traced.
 
 The tree step now starts from a design whose long wires are already buffered, and needs less
 than a third of the hold buffers. Global route gains 0.18 ns of worst slack and a quarter of

@@ -67,8 +67,9 @@ run17,a54760e,whole sign-off of the third ECO round (SIGNOFF FAIL: clocks port s
 run17,6faaaee,fourth ECO round (port register clocks) on base_eco3: own extraction x1.2,55170,-0.307,-1.258,0.061,0,0,,
 run17,f35f96a,whole sign-off of the fourth ECO round (SIGNOFF PASS: 28 passed; own checks pass),55170,0.023,0,0.100,0,clean,1626180,52.90
 run17,6f895dc,BIST window on base_eco4 (power and ir only): 155.31 mW; IR 0.421%; current density 35.1%,55170,,,,,,,
-run19,6f895dc+place fix,detailed placement (placement checks: func),,-0.714,-3.751,-0.708,,,,47.99
-run19,6f895dc+place fix,global route (own OpenSTA on the guides),,-1.669,-91.7,,0,,,
-run19,6f895dc+place fix,first ECO round: sign-off parasitics in / own estimate out,,-2.922,-15.941,-0.408,0,0,,
+run19,b82db0c,detailed placement (placement checks: func),,-0.714,-3.751,-0.708,,,,47.99
+run19,b82db0c,global route (own OpenSTA on the guides),,-1.669,-91.7,,0,,,
+run19,b82db0c,detailed route (sign-off parasitics at the first ECO round's start),,-2.922,-15.941,-0.408,0,0,,
 run18,93bc235,detailed placement (placement checks: func),55170,-4.482,-2277.817,-0.708,,,,47.94
 run18,93bc235,global route (own OpenSTA on the guides),55170,-1.849,-127.0,,0,,,
+run18,93bc235,finished GDS (make signoff from a clean clone; base_eco4 6_final.odb equal to run 17's; sign-off stopped),55170,,,,0,0,,

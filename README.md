@@ -38,6 +38,11 @@ nothing to compare in the clone's folder; `signoff run --only lock,design` in a 
 the same signoff/ files passes. With the two pending rows (below), `signoff run --release` was not
 run.
 
+Run 18 (runs/run18.rst) built release 1.2 again with `make signoff` from a clean clone of
+93bc235 in 5 h 0 min: every database equals run 17's at the same stage, base_eco4's bit for bit
+(the file that the release sign-off judged), and the finished GDS in content. Its sign-off was
+stopped after the flow and not rerun.
+
 The flow on main differs from release 1.2's in one step. The stock detailed-placement step
 replaces the matched wire estimates (flow/layer_rc.tcl) with the platform's, so the placement
 repair saw 58 violating endpoints where there are over 6,000. `flow/place.tcl` now restores them
@@ -72,7 +77,13 @@ Open:
   because ClAv holds the ATM layer. STAT_RX_CELL_CYCLES_MAX saturates at 255 there. The row
   rx_cell_cycles in signoff/pending carries the miss, and the interface states the exception.
 * Setup margin at the slow corner is +0.023 ns (run 17, base_eco4), from line 4's
-  srts_active_q to its SRTS error register (runs/run17.rst).
+  srts_active_q to its SRTS error register (runs/run17.rst). With the placement fix, run 19 had
+  +0.153 ns at the sign-off's parasitics after two ECO rounds (runs/run19.rst), not yet signed
+  off.
+* After detailed routing the worst path runs from segmentation's request registers to assembly
+  buffer 1's write data through one gate whose wire to the SRAM stack is routed about five times
+  longer than the placement estimate (0.48 pF against 0.09 pF, run 18). The ECO rounds repair
+  it; a copy of the select near the stack would remove it.
 * The port-register skew is repaired after routing by the fourth ECO round, not by the tree
   step: the tree step can still hang an output port register behind a repair buffer.
 * Metal4's lowest density window is 25.58% against 25% (run 17's GDS, `scripts/density_windows.py`).
