@@ -58,6 +58,12 @@ hook, from 3_5_place_dp on, at six threads beside run 18.
    * - third ECO round, at the sign-off's parasitics of the second
      - setup +0.153 ns (no negative slack), hold +0.028 ns
      - setup +0.032 ns, hold +0.069 ns
+   * - third ECO round's repair, and its own extraction (capacitance times 1.2) after routing
+     - 5 buffers in one rebuffer chain stripped; 5 resized, 14 buffers, 7 hold buffers; 2
+       antenna nets (3 diodes), then none; setup -0.079 ns, hold +0.080 ns, one buffer upsized;
+       6,103,514 um
+     - 174 buffers in seven chains stripped; 2 resized, 10 buffers, 2 hold buffers; setup
+       -0.210 ns, hold +0.061 ns, one buffer upsized; 6,097,345 um
 
 After two rounds run 19 has +0.153 ns of setup slack at the sign-off's parasitics, where run 18
 (and run 17) had +0.032 ns after three and release 1.2 has +0.023 ns after four. Run 17's
@@ -76,3 +82,8 @@ placed and globally routed databases the placement estimate gives that net 0.09 
 slack), so the route to the stack is about five times longer than its estimate and no repair
 before routing sees it. The fix lies in the RTL or the placement (a copy of the select near the
 stack), not in the repair.
+
+The fourth round (port register clocks), the finished GDS and a sign-off of run 19 had not run
+when this record was written. Run 19 ran from placement on at six threads, where ``make
+signoff`` uses eight, so a whole run from b82db0c gives the same flow but not the same database
+bit for bit.

@@ -47,9 +47,10 @@ The flow on main differs from release 1.2's in one step. The stock detailed-plac
 replaces the matched wire estimates (flow/layer_rc.tcl) with the platform's, so the placement
 repair saw 58 violating endpoints where there are over 6,000. `flow/place.tcl` now restores them
 before the repair. Run 19 (runs/run19.rst) took that change from placement through detailed
-routing and the first ECO round beside run 18: placed timing went from -4.482 to -0.714 ns and
-global route from -1.849 to -1.669 ns, and the routed design starts the ECO rounds from a similar
-point. No sign-off has been run on a database built with it.
+routing and three ECO rounds beside run 18: placed timing went from -4.482 to -0.714 ns, global
+route from -1.849 to -1.669 ns, and setup at the sign-off's parasitics after two ECO rounds from
+-2.820 to +0.153 ns. Its fourth round and a sign-off of a database built with the change had not
+run at this commit.
 
 Release 1.1 (commit e471e5a, run 16) and release 1.0 (commit 5deb08c, run 12) passed the
 sign-off run the same way before the receive-path repairs (Release 1.2, below), with the SRAM
@@ -130,8 +131,9 @@ Release 1.2 is commit f35f96a (git tag v1.2). Run 17 (runs/run17.rst) is its rel
 clone of 82ece97 (the same RTL, constraints and flow up to the third ECO round) built by `make
 signoff` into an empty build folder, then the fourth ECO round of commit 6faaaee on its routed
 database, which `flow/run_full.sh` now runs in every whole run, and the whole sign-off and own
-checks from a clean clone of f35f96a. The commits after f35f96a change records and documents
-only.
+checks from a clean clone of f35f96a. Run 18 rebuilt it with one `make signoff` from a clean
+clone of 93bc235. Of the commits after f35f96a, b82db0c changes the placement step (Status,
+above), and the rest change records and documents only.
 
 | Check | Result |
 |---|---|
