@@ -65,8 +65,9 @@ hook, from 3_5_place_dp on, at six threads beside run 18.
      - 174 buffers in seven chains stripped; 2 resized, 10 buffers, 2 hold buffers; setup
        -0.210 ns, hold +0.061 ns, one buffer upsized; 6,097,345 um
 
-After two rounds run 19 has +0.153 ns of setup slack at the sign-off's parasitics, where run 18
-(and run 17) had +0.032 ns after three and release 1.2 has +0.023 ns after four. Run 17's
+At the sign-off's parasitics run 19 has +0.104 ns of setup slack after one round and +0.153 ns
+after two, where run 18 (and run 17) had -2.820 ns and +0.032 ns, run 17's sign-off +0.032 ns
+after three and release 1.2's +0.023 ns after four. Run 17's
 second round started at -2.820 ns on the assembly buffer's write data, which its repair buffered
 only then (runs/run17.rst). In run 19 no such miss was left after the first round. Why the first
 round reached it here and not there was not traced.
