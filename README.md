@@ -222,8 +222,8 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit 9148e10 `.ci/run` passed in 914 s from a clean clone with an empty HOME, beside one
-single-core DRC run, with mutants the longest part (920 s at bdd2426 on an idle machine, 1,156 s at 40c5745 beside run 17's ECO rounds, 636 s at a333725 on an idle machine, 681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
+On commit 2c8d5a1 `.ci/run` passed in 796 s from a clean clone with an empty HOME, beside run
+19's ECO rounds, with mutants the longest part (914 s at 9148e10 beside one DRC run, 920 s at bdd2426 on an idle machine, 1,156 s at 40c5745 beside run 17's ECO rounds, 636 s at a333725 on an idle machine, 681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
 13's flow, 688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
 2,848 s before).
 
