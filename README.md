@@ -47,10 +47,10 @@ The flow on main differs from release 1.2's in one step. The stock detailed-plac
 replaces the matched wire estimates (flow/layer_rc.tcl) with the platform's, so the placement
 repair saw 58 violating endpoints where there are over 6,000. `flow/place.tcl` now restores them
 before the repair. Run 19 (runs/run19.rst) took that change from placement through detailed
-routing and three ECO rounds beside run 18: placed timing went from -4.482 to -0.714 ns, global
+routing and four ECO rounds beside run 18: placed timing went from -4.482 to -0.714 ns, global
 route from -1.849 to -1.669 ns, and setup at the sign-off's parasitics after one ECO round from
--2.820 to +0.104 ns and after two from +0.032 to +0.153 ns. Its fourth round and a sign-off of a
-database built with the change had not run at this commit.
+-2.820 to +0.104 ns and after two from +0.032 to +0.153 ns. Its fourth round routed clean, and
+no sign-off of a database built with the change had run at this commit.
 
 Release 1.1 (commit e471e5a, run 16) and release 1.0 (commit 5deb08c, run 12) passed the
 sign-off run the same way before the receive-path repairs (Release 1.2, below), with the SRAM
