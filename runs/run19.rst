@@ -86,8 +86,8 @@ stack), not in the repair.
 
 The fourth round (port register clocks) started from +0.153 ns and +0.102 ns at the sign-off's
 parasitics of base_eco3. Line 3's and 4's line_tx_clk registers hung on the same late leaf as in
-run 17 (4.04 ns against a mean of 3.495 ns) and moved, with those of lines 1 and 2, to leaves
-near the mean. Detailed routing went from 1,039 violations to 0, and its own extraction read
+run 17 (4.04 ns against a mean of 3.495 ns) and moved, with those of lines 1, 2 and 5 and
+reassembly's ``dist_base_q[0]``, to leaves near the mean, as in run 17. Detailed routing went from 1,039 violations to 0, and its own extraction read
 -0.079 ns and +0.079 ns. Its finished GDS and a sign-off of base_eco4 had not run when this record
 was written. Run 19 ran from placement on at six threads, where ``make signoff`` uses eight, so
 a whole run from b82db0c gives the same flow but not the same database bit for bit.
