@@ -20,11 +20,12 @@ synth = "$work/flow/results/ihp-sg13g2/brodnica_ces/base/1_2_yosys.v"
 odb = "$work/flow/results/ihp-sg13g2/brodnica_ces/$stage/6_final.odb"
 gds = "$work/final_$stage/brodnica_ces.gds"
 
-# The kit's extra DRC rules took over two hours of one core each on run 6's GDS. A release of
-# a design over 10,000 cells leaves them out, and so does every run here.
+# The kit's extra DRC rules hold the wide-line spaces (M1.e, Mn.e, Mn.f) among others. They
+# took over two hours of one core each on run 6's GDS, and a release of a design over 10,000
+# cells leaves them out, but every other run here takes them.
 [decks]
 density = true
-extra_rules = false
+extra_rules = true
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
