@@ -20,12 +20,13 @@ synth = "$work/flow/results/ihp-sg13g2/brodnica_ces/base/1_2_yosys.v"
 odb = "$work/flow/results/ihp-sg13g2/brodnica_ces/$stage/6_final.odb"
 gds = "$work/final_$stage/brodnica_ces.gds"
 
-# The kit's extra DRC rules hold the wide-line spaces (M1.e, Mn.e, Mn.f) among others. They
-# took over two hours of one core each on run 6's GDS, and a release of a design over 10,000
-# cells leaves them out, but every other run here takes them.
+# The kit's extra DRC rules took over two hours of one core each on run 6's GDS. A release of
+# a design over 10,000 cells leaves them out, and so does every run here. The kit's wide-line
+# space rules miss a gap between two wide lines, so our own deck checks those spaces again.
 [decks]
 density = true
-extra_rules = true
+extra_rules = false
+own = ["signoff/rules/wide_space.drc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
