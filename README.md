@@ -18,7 +18,8 @@ and the pad ring.
 Release 1.2 (commit f35f96a, git tag v1.2) passes the whole sign-off run, but the design is
 **not signed off** while signoff/pending holds two rows that the sign-off does not judge:
 rx_cell_cycles (972 core cycles in a restart transient, against the specification's 64) and the
-tool row own:power:sram_access (the power check understates the SRAMs' access power). Its RTL
+tool row own:power:sram_access (the power check understates the SRAMs' access power), and
+while its layout keeps two M5.e gaps that the kit's deck does not see (Open, below). Its RTL
 carries the receive-path repairs of commit 82ece97 (RTL freeze, below). Run 17 (runs/run17.rst) laid the
 chip out from a clean clone of 82ece97 with `NUM_CORES=8 SIGNOFF_JOBS=14 SIGNOFF_FLAGS=--record
 make signoff`, through three ECO rounds to base_eco3, in 4 h 25 min. Its sign-off failed one
@@ -58,6 +59,18 @@ access power tool row pending.
 
 Open:
 
+* `brodnica_ces:drc:rule/M5.e`: the layout built from commit 361d837 has two gaps of 0.23 um,
+  against the rule's 0.24 um, each between the 3 um VSS stripe that the power grid lays over an
+  SRAM and the VSS landing of a rail's via stack just past the SRAM's east edge (jb[5] and
+  jb[6]), over a run of 1.52 um, at (2859.21, 1051.27) and (2859.21, 1262.94). Release 1.2 has the
+  same netlist and the same floorplan and power-grid scripts, so it carries the same two gaps;
+  its own layout was not checked again. The kit's deck compares every line only with the wide parts of the layer, never two
+  wide lines, so the sign-off's DRC passed both. The power-grid step now fills every same-net
+  Metal5 gap narrower than the technology's spacing table asks (`flow/pdn_notch.tcl`), and the
+  sign-off's drc also runs our own deck `signoff/rules/wide_space.drc` (items
+  own/wide_space/RULE). On the supply Metal5 of the floorplan without the new fill the deck
+  reports exactly these two gaps, and with it none. A finished layout built with the fill has
+  not yet been checked, so the miss stands.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates (run 9) against 0.219 mW
   (run 16's activity, with signoff 1.6d; runs 9 and 12 gave the same, and run 17's release
@@ -117,7 +130,7 @@ sign-off unless a row says otherwise.
 | current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 35.2% on a VDD Metal1 rail (44.0% at 1.25 times the power) | run 17, `scripts/check_current_density.py` |
 | detailed-route violations | none | 0 after the route and after each of the four ECO rounds | run 17 |
 | global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 17 |
-| DRC, LVS | clean | DRC clean (main deck and density deck), LVS clean (26 of 26) | run 17, sign-off |
+| DRC, LVS | clean | DRC clean by the kit's main and density decks, but two M5.e gaps that the kit's deck does not see (Open, above); LVS clean (26 of 26) | run 17, sign-off; M5.e on 361d837's layout |
 | antennas | clean | 0 nets by the sign-off's check | run 17 |
 | clock-pin slew | 150 ps (typical corner) | 136.4 ps at most | run 17, sign-off clocks |
 | port-register skew, core_clk | 0.5 ns (slow corner) | 0.188 ns in func and bist (line 4's line_tx_data register); base_eco3 had 0.516 ns before the fourth ECO round | run 17, sign-off clocks |
@@ -162,7 +175,9 @@ per-pad currents from run 16.
 `signoff` is the project's sign-off command and a required tool. The chip is one flat level,
 so the command's own timing is the flat timing. The kit's extra DRC rules are left out, as at a
 release of a design over 10,000 cells: on run 6's GDS each of them took over two hours of one
-core. `make signoff` builds the chip from RTL to the finished GDS (`flow/run_full.sh`: the flow
+core. The kit's wide-line space rules (M1.e, M1.f, Mn.e, Mn.f) compare a line only with the wide
+parts of the layer, so the sign-off's drc also runs `signoff/rules/wide_space.drc`, which
+checks every gap of our own wiring beside a wide line, with the rule values read from the kit. `make signoff` builds the chip from RTL to the finished GDS (`flow/run_full.sh`: the flow
 with decap in the free sites before detailed routing, then four rounds of the timing ECO on
 the routed database, each in a flow variant of its own (`flow/run_eco.sh`, `flow/eco.tcl`:
 base_eco, base_eco2, then base_eco3, which first strips the repair's buffer chains and last
@@ -243,6 +258,6 @@ global route of the placed database, `make signoff` the whole chip and sign-off 
 | constraints/ | SDC by mode (func, shift, bist) and for the flow |
 | flow/ | OpenROAD-flow-scripts configuration and hooks, ECO and hand-off scripts |
 | scripts/ | floorplan, current-density, density-window, pin-list, feed-point and IR-map scripts, GDS finishing, own checks |
-| signoff/ | sign-off configuration, locked limits, coverage exclusions, pending list |
+| signoff/ | sign-off configuration, locked limits, coverage exclusions, pending list, own DRC deck |
 | doc/ | specification (plan.rst), interface, pin list, integration notes, design review |
 | runs/ | run table and run records |
