@@ -2704,6 +2704,47 @@ module brodnica_ces_tb;
     sink.enabled = 0;
   endtask
 
+  // ctx_spi_after_dropped_byte. Software brings up a circuit on a running line: it maps the
+  // slot first and then writes the transmit context with TX_ENABLE set. In between, every
+  // line byte starts a byte job that reads the context and drops the byte, and the write
+  // must still complete. Segmentation must have no other work meanwhile, because the next
+  // enabled byte job or cell build releases the buffer anyway and would hide a hold left by
+  // a dropped byte.
+  localparam int C_ADDED = 43;   // line 0, unstructured
+
+  task automatic ctx_spi_after_dropped_byte();
+    bit [63:0] enabled;
+    bit [63:0] disabled;
+    bit [15:0] state;
+    bit [15:0] fields;
+    longint bits_before;
+    longint bytes;
+
+    line_setup(0, 1, 0, 64, 0.0);
+    circuit_setup(C_ADDED, 0, '0, 1, 0);
+    enabled = tx_context(C_ADDED);
+    disabled = enabled;
+    disabled[63] = 1'b0;
+
+    // slot mapped to the disabled circuit, then line bytes arrive and are dropped
+    ind_write(MEM_AB0 + C_ADDED % 2, 8 * (C_ADDED / 2) + 7, disabled);
+    ind_write(MEM_TSMAP, 0, {48'h0, map_entry(0, 0)});
+    line_run[0] = 1;
+    wait_us(10.0);
+
+    // enabled, then read back a few bytes later
+    bits_before = seg_nbits[0];
+    ind_write(MEM_AB0 + C_ADDED % 2, 8 * (C_ADDED / 2) + 7, enabled);
+    wait_us(8.0);
+    ind_read_part(MEM_AB0 + C_ADDED % 2, 8 * (C_ADDED / 2) + 7, 0, state);
+    reg_read(REG_IND_DATA0 + 7'd3, fields);
+    bytes = (seg_nbits[0] - bits_before) / 8 + 1;
+    line_run[0] = 0;
+    check(fields == enabled[63:48] && state[15:9] == 0 && state[8:3] >= 1 && longint'(state[8:3]) <= bytes && state[2:0] == 0,
+          $sformatf("circuit %0d transmit context after it was enabled on its running line: bits 63:48 %04x, READY %0d START %0d WRITE %0d SC %0d, expected %04x, READY 0, START 0, WRITE 1 to %0d and SC 0",
+                    C_ADDED, fields, state[15], state[14:9], state[8:3], state[2:0], enabled[63:48], bytes));
+  endtask
+
   task automatic test_control();
     bit [15:0] value;
     bit [63:0] pattern_word;
@@ -2810,6 +2851,9 @@ module brodnica_ces_tb;
     ind_write(5, 300, pattern_word);
     ind_read(5, 300, seen);
     check(seen == pattern_word, $sformatf("SRAM 5 read in operation %016x, expected %016x", seen, pattern_word));
+
+    // a transmit circuit enabled on its running line
+    ctx_spi_after_dropped_byte();
 
     // events: misinserted, OAM and a cut cell
     source.enabled = 1;

@@ -316,6 +316,10 @@ Each counterexample and each row of the outcome table is a test of the top-level
   built, and no cell leaves.
 * ``ctx_spi_during_byte_and_build``: SPI read and write of word 7 during a byte job and a cell
   job of the same circuit.
+* ``ctx_spi_after_dropped_byte``: a circuit whose slot is mapped on a running line while its
+  TX_ENABLE is 0, so that its byte jobs read word 7 and drop every byte, is enabled by an SPI
+  write of word 7 while segmentation has no other work. The write must complete, and the
+  circuit then takes the line's bytes from a zero running state.
 * ``ctx_core_reset_waiting_cell``: CORE_RESET with a completed cell waiting, the cell dropped
   without a count, the circuit sending again from a fresh cell, and SPI served during the reset.
 * ``ctx_core_reset_part_built_cell``: CORE_RESET in the cycle after a byte job's write-back is
