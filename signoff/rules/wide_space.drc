@@ -5,7 +5,9 @@
 # compared. Here every gap under the rule over more than the run length is flagged when it
 # touches a wide part of either line and one of the two lines holds our own wiring (shapes of
 # the top cell). Gaps inside the kit's cells and macros are theirs and are left out. Rule
-# values come from the kit's own table at run time.
+# values come from the kit's own table at run time. Only lines within the rule's space of both a
+# wide part and our own wiring are measured, because no other gap can qualify, and the full
+# layer took over an hour on Metal1 alone.
 
 require "json"
 
@@ -31,7 +33,8 @@ metals.each do |name, gds_layer, key|
     run = rules["#{key}_#{rule}_cr"] or raise "no #{key}_#{rule}_cr in #{table}"
 
     wide = metal.sized(-width.to_f / 2.0).sized(width.to_f / 2.0)
-    gaps = metal.isolated(space.to_f.um, projection, projection_limits(run.to_f.um + 0.001.um, nil)).polygons
+    near = metal.interacting(wide.sized(space.to_f.um)).interacting(own.sized(space.to_f.um))
+    gaps = near.isolated(space.to_f.um, projection, projection_limits(run.to_f.um + 0.001.um, nil)).polygons
     gaps.interacting(wide).interacting(own).output("#{name}.#{rule}",
       "#{name}.#{rule}: space under #{space} um beside a line wider than #{width} um, over a run of more than #{run} um")
   end
