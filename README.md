@@ -53,24 +53,30 @@ route from -1.849 to -1.669 ns, and setup at the sign-off's parasitics after one
 -2.820 to +0.104 ns and after two from +0.032 to +0.153 ns. Its fourth round routed clean, and
 no sign-off of a database built with the change had run at this commit.
 
+Run 22 (runs/run22.rst) built main at 094419f, where the power-grid step also fills the Metal5
+notches beside the SRAM grid, from a clean clone with `make signoff`. Its detailed route equals
+run 19's, and its routed layout before the ECO rounds passes the sign-off's drc, own deck
+included. It ended before its finished layout and sign-off.
+
 Release 1.1 (commit e471e5a, run 16) and release 1.0 (commit 5deb08c, run 12) passed the
 sign-off run the same way before the receive-path repairs (Release 1.2, below), with the SRAM
 access power tool row pending.
 
 Open:
 
-* `brodnica_ces:drc:rule/M5.e`: the layout built from commit 361d837 has two gaps of 0.23 um,
-  against the rule's 0.24 um, each between the 3 um VSS stripe that the power grid lays over an
-  SRAM and the VSS landing of a rail's via stack just past the SRAM's east edge (jb[5] and
-  jb[6]), over a run of 1.52 um, at (2859.21, 1051.27) and (2859.21, 1262.94). Release 1.2 has the
-  same netlist and the same floorplan and power-grid scripts, so it carries the same two gaps;
-  its own layout was not checked again. The kit's deck compares every line only with the wide parts of the layer, never two
-  wide lines, so the sign-off's DRC passed both. The power-grid step now fills every same-net
-  Metal5 gap narrower than the technology's spacing table asks (`flow/pdn_notch.tcl`), and the
-  sign-off's drc also runs our own deck `signoff/rules/wide_space.drc` (items
-  own/wide_space/RULE). On the supply Metal5 of the floorplan without the new fill the deck
-  reports exactly these two gaps, and with it none. A finished layout built with the fill has
-  not yet been checked, so the miss stands.
+* `brodnica_ces:drc:rule/M5.e`: release 1.2's layout, like the one built from commit 361d837,
+  has two Metal5 gaps of 0.23 um against the rule's 0.24 um, at (2859.21, 1051.27) and
+  (2859.21, 1262.94). Each lies between the 3 um VSS stripe that the power grid lays over an SRAM
+  and the VSS landing of a rail's via stack just past the SRAM's east edge (jb[5] and jb[6]), over
+  a run of 1.52 um. The kit's deck measures a line only against the wide parts of the layer, never
+  two wide lines, so the sign-off's drc passes both. The power-grid step on main fills every
+  same-net Metal5 gap narrower than the technology's spacing table asks (`flow/pdn_notch.tcl`),
+  and the sign-off's drc also runs our own deck `signoff/rules/wide_space.drc` (item
+  own/wide_space). On run 22's routed layout before its ECO rounds, finished with the seal ring
+  and density fill, the sign-off's drc passes with no marker from either deck, and with the two
+  VSS fills erased the own deck marks exactly these two gaps (runs/run22.rst). Run 22's ECO
+  rounds and finished layout (base_eco4) were not checked. The miss stands in release 1.2 until
+  a release is built from main.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates (run 9) against 0.219 mW
   (run 16's activity, with signoff 1.6d; runs 9 and 12 gave the same, and run 17's release
@@ -130,7 +136,7 @@ sign-off unless a row says otherwise.
 | current density | 56% of the LEF DC limit at the workload's power (70% at 1.25 times it) | 35.2% on a VDD Metal1 rail (44.0% at 1.25 times the power) | run 17, `scripts/check_current_density.py` |
 | detailed-route violations | none | 0 after the route and after each of the four ECO rounds | run 17 |
 | global-route overflow | none | 0, with 3,908 diodes at the SRAMs | run 17 |
-| DRC, LVS | clean | DRC clean by the kit's main and density decks, but two M5.e gaps that the kit's deck does not see (Open, above); LVS clean (26 of 26) | run 17, sign-off; M5.e on 361d837's layout |
+| DRC, LVS | clean | DRC clean by the kit's main and density decks, but two M5.e gaps that the kit's deck does not see (Open, above); LVS clean (26 of 26). On main, no marker from the kit's decks or our own before the ECO rounds | run 17, sign-off; M5.e on 361d837's layout; run 22, drc of base |
 | antennas | clean | 0 nets by the sign-off's check | run 17 |
 | clock-pin slew | 150 ps (typical corner) | 136.4 ps at most | run 17, sign-off clocks |
 | port-register skew, core_clk | 0.5 ns (slow corner) | 0.188 ns in func and bist (line 4's line_tx_data register); base_eco3 had 0.516 ns before the fourth ECO round | run 17, sign-off clocks |
@@ -237,8 +243,9 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit 2c8d5a1 `.ci/run` passed in 796 s from a clean clone with an empty HOME, beside run
-19's ECO rounds, with mutants the longest part (914 s at 9148e10 beside one DRC run, 920 s at bdd2426 on an idle machine, 1,156 s at 40c5745 beside run 17's ECO rounds, 636 s at a333725 on an idle machine, 681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
+On commit 094419f `.ci/run` passed in 1,074 s from a clean clone with an empty HOME, beside run
+22's synthesis and placement, with mutants the longest part (796 s at 2c8d5a1 beside run 19's ECO
+rounds, 914 s at 9148e10 beside one DRC run, 920 s at bdd2426 on an idle machine, 1,156 s at 40c5745 beside run 17's ECO rounds, 636 s at a333725 on an idle machine, 681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
 13's flow, 688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
 2,848 s before).
 
