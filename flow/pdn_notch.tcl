@@ -52,11 +52,28 @@ proc fill_metal5_notches {} {
         }
       }
     }
-    if {$fills eq {}} {
+
+    # a notch filled before, in the floorplan or an earlier ECO round
+    set open {}
+    foreach fill [lsort -unique $fills] {
+      lassign $fill fx0 fy0 fx1 fy1
+      set covered 0
+      foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x0 <= $fx0 && $y0 <= $fy0 && $x1 >= $fx1 && $y1 >= $fy1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend open $fill
+      }
+    }
+    if {$open eq {}} {
       continue
     }
     set swire [odb::dbSWire_create $net ROUTED]
-    foreach box [lsort -unique $fills] {
+    foreach box $open {
       odb::dbSBox_create $swire $layer {*}$box STRIPE
       utl::info FLW 95 [format "%s: Metal5 notch filled at (%.2f, %.2f) over %.2f um" [$net getName] \
         [expr {[lindex $box 0] / double([$block getDbUnitsPerMicron])}] \

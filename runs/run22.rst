@@ -58,6 +58,11 @@ other rule::
      - 0 markers
 
 The ECO rounds move and resize cells and reroute signal nets, and leave the power grid as it is.
+Each of them also runs the notch step for databases floorplanned without it, and at 094419f that
+step added the four fills again in every round (base_eco2's database holds three copies of each,
+on top of one another). Overlapping boxes of one net merge, so the layout is the same, but the
+step now leaves a notch alone when a box of its net already covers it. On run 22's base database
+it then fills nothing, and with its four fills removed it fills the same four again.
 Run 22 did not reach its finished layout (base_eco4) or its sign-off in the time available, so
 neither that layout's DRC nor any other sign-off item of run 22 was checked. The kit's extra
 rules were not run, as in every run. Release 1.2's layout was not rebuilt and keeps both gaps.
