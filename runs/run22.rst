@@ -48,7 +48,8 @@ other rule::
      - M5.e (own deck)
      - Kit's main and density decks
    * - 361d837, finished
-     - 2, at (2859.21, 1051.27) and (2859.21, 1262.94)
+     - 2 reported, at (2859.21, 1051.27) and (2859.21, 1262.94); the own deck was run only on the
+       supply Metal5 of such a floorplan, where it marks the same two
      - pass (sign-off of release 1.2, run 17)
    * - run 22 base, finished, both VSS fills erased
      - 2, at the same places
@@ -56,6 +57,9 @@ other rule::
    * - run 22 base, finished
      - 0 (and 0 on the other nine rules)
      - 0 markers
+   * - run 22 base_eco2, finished
+     - 0 on all ten rules
+     - not run
 
 The ECO rounds move and resize cells and reroute signal nets, and leave the power grid as it is.
 Each of them also runs the notch step for databases floorplanned without it, and at 094419f that
@@ -63,6 +67,10 @@ step added the four fills again in every round (base_eco2's database holds three
 on top of one another). Overlapping boxes of one net merge, so the layout is the same, but the
 step now leaves a notch alone when a box of its net already covers it. On run 22's base database
 it then fills nothing, and with its four fills removed it fills the same four again.
-Run 22 did not reach its finished layout (base_eco4) or its sign-off in the time available, so
-neither that layout's DRC nor any other sign-off item of run 22 was checked. The kit's extra
-rules were not run, as in every run. Release 1.2's layout was not rebuilt and keeps both gaps.
+
+The database after the second round (base_eco2) was streamed with the flow's GDS step and
+``scripts/finish_gds.py`` into a folder of its own and given to the own deck alone (5 min 13 s),
+which marked nothing on any rule. Run 22 did not reach its finished layout (base_eco4) or its
+sign-off in the time available, so neither that layout's DRC nor any other sign-off item of run
+22 was checked. The kit's extra rules were not run, as in every run. Release 1.2's layout was
+not rebuilt and keeps both gaps.

@@ -76,3 +76,4 @@ run18,93bc235,finished GDS (make signoff from a clean clone; base_eco4 6_final.o
 run19,b82db0c,third ECO round (sign-off parasitics in: +0.153 / hold +0.028; own extraction x1.2 out),,-0.079,,0.080,0,0,,
 run19,b82db0c,fourth ECO round (sign-off parasitics in: +0.153 / hold +0.102; own extraction x1.2 out; no GDS or sign-off recorded),,-0.079,,0.079,0,0,,
 run22,094419f,detailed route before ECO (finished GDS; sign-off drc with the own wide-line deck: 0 markers; M5.e notches filled),,,,,,0,,
+run22,094419f,second ECO round (GDS streamed and finished apart from the run; own wide-line deck alone: 0 markers; kit decks not run),,,,,,,,

@@ -74,9 +74,9 @@ Open:
   and the sign-off's drc also runs our own deck `signoff/rules/wide_space.drc` (item
   own/wide_space). On run 22's routed layout before its ECO rounds, finished with the seal ring
   and density fill, the sign-off's drc passes with no marker from either deck, and with the two
-  VSS fills erased the own deck marks exactly these two gaps (runs/run22.rst). Run 22's ECO
-  rounds and finished layout (base_eco4) were not checked. The miss stands in release 1.2 until
-  a release is built from main.
+  VSS fills erased the own deck marks exactly these two gaps (runs/run22.rst). After two of
+  run 22's ECO rounds the own deck marks nothing either, and its finished layout (base_eco4) was
+  not checked. The miss stands in release 1.2 until a release is built from main.
 * The SRAMs' access power is understated by the sign-off's power check, which treats their
   enable pins as independent: 0.884 mW counted from the access rates (run 9) against 0.219 mW
   (run 16's activity, with signoff 1.6d; runs 9 and 12 gave the same, and run 17's release
@@ -243,9 +243,9 @@ the reference model's tests, the cell FIFO unit bench, `signoff run signoff/brod
 placement and scan stitching (`flow/run_ci_place.sh`) with its checks on that database
 (unconstrained endpoints, unmatched constraints, macro legality, supply connections, floorplan
 and scan chains) and `signoff run --early` on it. `.ci/run` checks for the tools and calls it.
-On commit 094419f `.ci/run` passed in 1,074 s from a clean clone with an empty HOME, beside run
-22's synthesis and placement, with mutants the longest part (796 s at 2c8d5a1 beside run 19's ECO
-rounds, 914 s at 9148e10 beside one DRC run, 920 s at bdd2426 on an idle machine, 1,156 s at 40c5745 beside run 17's ECO rounds, 636 s at a333725 on an idle machine, 681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
+On commit 33f307b `.ci/run` passed in 1,211 s from a clean clone with an empty HOME, beside run
+22's third ECO round, with mutants the longest part (1,074 s at 094419f beside run 22's synthesis
+and placement, 796 s at 2c8d5a1 beside run 19's ECO rounds, 914 s at 9148e10 beside one DRC run, 920 s at bdd2426 on an idle machine, 1,156 s at 40c5745 beside run 17's ECO rounds, 636 s at a333725 on an idle machine, 681 s at e471e5a beside run 16's synthesis and placement, 615 s at df7285b beside run 15's first ECO round, 513 s at 52061da beside a partial sign-off, 605 s at 17151ae beside run
 13's flow, 688 s at f7968d8 beside one sign-off power run, 767 s at 3889e36 beside an ECO run,
 2,848 s before).
 
