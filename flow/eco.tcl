@@ -92,7 +92,6 @@ if {[info exists ::env(ECO_PORT_CLOCKS)]} {
 # (flow/clock_leaves.tcl); the nets that change are routed again below
 source $::env(PROJECT_DIR)/flow/clock_leaves.tcl
 buffer_far_clock_registers 200
-source $::env(PROJECT_DIR)/flow/line_sync_split.tcl
 
 # antenna repair on the detailed wires, as the flow does after detailed routing: a diode
 # beside each gate that check_antennas names, in the sites that the decap left free. The
@@ -312,15 +311,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Three edits for a database floorplanned before them, which change no signal route and
-# nothing on a database that has them: signal port pins onto Metal5 (flow/port_pins.tcl),
-# no overlapping TopVia1 arrays where the core grid meets an SRAM grid
-# (flow/pdn_topvia1.tcl; the floorplan makes the same edit from run 8 on), and no Metal5
-# notch there (flow/pdn_notch.tcl, from run 10 on in the floorplan).
+# The pad flow leaves the signal port pins on TopMetal2, above the signal layers, so the
+# first round moves them onto Metal5 over the same bond pads.
 source $::env(PROJECT_DIR)/flow/port_pins.tcl
-source $::env(PROJECT_DIR)/flow/pdn_topvia1.tcl
-source $::env(PROJECT_DIR)/flow/pdn_notch.tcl
-fill_metal5_notches
 
 orfs_write_db $results/6_1_fill.odb
 orfs_write_sdc $results/6_1_fill.sdc

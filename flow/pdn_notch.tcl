@@ -53,7 +53,7 @@ proc fill_metal5_notches {} {
       }
     }
 
-    # a notch filled before, in the floorplan or an earlier ECO round
+    # a notch filled by an earlier call
     set open {}
     foreach fill [lsort -unique $fills] {
       lassign $fill fx0 fy0 fx1 fy1
