@@ -77,3 +77,4 @@ run19,b82db0c,third ECO round (sign-off parasitics in: +0.153 / hold +0.028; own
 run19,b82db0c,fourth ECO round (sign-off parasitics in: +0.153 / hold +0.102; own extraction x1.2 out; no GDS or sign-off recorded),,-0.079,,0.079,0,0,,
 run22,094419f,detailed route before ECO (finished GDS; sign-off drc with the own wide-line deck: 0 markers; M5.e notches filled),,,,,,0,,
 run22,094419f,second ECO round (GDS streamed and finished apart from the run; own wide-line deck alone: 0 markers; kit decks not run),,,,,,,,
+run23,bf44963,fourth ECO round of run 22's routed database; finished GDS; sign-off PASS (28 passed; own wide-line deck 0 markers),55170,0.154,0,0.102,0,0,1626417,52.90
