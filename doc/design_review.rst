@@ -109,9 +109,9 @@ that covers it. Bench runs are named by their plusargs (``test=NAME``).
      - bench ``test=workload`` and ``test=control`` (BIST of every SRAM, refused without
        CORE_RESET); the control run marks one March C- of a 512 x 64 SRAM run alone
        (bist_start_ns, bist_end_ns), whose power the sign-off gives with the power variables
-       set: 155.31 mW against the workload's 111.84 mW on run 17's final database (run 12:
-       152.0 and 108.3), IR drop 0.421%, worst grid current 35.1% of the DC limit against the
-       56% bar (runs/bist_power.rst); above the grid's 1.25 times the workload, so still open
+       set: 155.33 mW against the workload's 111.85 mW on run 23's final database, IR drop
+       0.434%, worst grid current 37.5% of the DC limit against the 56% bar (runs/bist_power.rst
+       breaks the power down); above the grid's 1.25 times the workload, so still open
    * - R13
      - The size ceiling of 64,000 cells is three times the 32,000 estimate.
      - low

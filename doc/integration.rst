@@ -11,10 +11,9 @@ and in the registers, and this note adds what the board and the integrator of th
 around it.
 
 Unless a run is named, figures here come from the committed RTL, constraints and flow. Each
-figure from a run names it. Run 17's final database (fourth ECO round, flow variant base_eco4),
-built from the RTL of release 1.2, is the one that release 1.2's sign-off judged (run 16's, for
-release 1.1, has the same outline): a
-3,289.44 um square die with the core from (393.12, 393.12) to (2,896.32, 2,896.32) um. Every
+figure from a run names it. Run 23's final database (fourth ECO round, flow variant base_eco4)
+is the one that release 1.3's sign-off judged: a 3,289.44 um square die with the core from
+(393.12, 393.12) to (2,896.32, 2,896.32) um. Every
 place below that depends on the outline is given relative to the core or the die.
 
 Clocks
@@ -183,18 +182,18 @@ each output pad to the range of its tables instead.
      -
      - bound of 17 ns from its register
 
-The figures at the pins below follow from run 17's worst slack (fourth ECO round) at each group of pins, which
+The figures at the pins below follow from run 23's worst slack (fourth ECO round) at each group of pins, which
 ``make handoff`` reads back from the hand-off views with the sign-off's parasitics
 (readback_ports.tsv), at the slow corner for the latest change and at the fast corner for the
 earliest. An output's delay is the clock period (or three for the line outputs) less its output
 delay, the setup uncertainty and the slack; its earliest change is the hold slack and the hold
-uncertainty. For example, the UTOPIA outputs' worst setup slack of 13.923 ns gives 40 - 16 - 1.0
-- 13.923 = 9.077 ns
+uncertainty. For example, the UTOPIA outputs' worst setup slack of 13.928 ns gives 40 - 16 - 1.0
+- 13.928 = 9.072 ns
 from ``utopia_clk`` rising to the new value at the pin, into 10 pF. An input's setup time at the
 pin is the period less its input delay and the slack, and its hold slack is what the input may
 change ahead of the edge.
 
-.. list-table:: Run 17, fourth ECO round, func mode
+.. list-table:: Run 23, fourth ECO round, func mode
    :header-rows: 1
    :widths: 24 18 18 40
 
@@ -203,38 +202,38 @@ change ahead of the edge.
      - Hold slack, fast
      - At the pins
    * - UTOPIA outputs
-     - +13.923 ns (``utp_in_clav``)
-     - +2.847 ns (``utp_out_data[7]``)
+     - +13.928 ns (``utp_in_clav``)
+     - +2.829 ns (``utp_out_data[7]``)
      - valid 2.9 to 9.1 ns after ``utopia_clk`` rises
    * - UTOPIA inputs
-     - +14.685 ns (``utp_out_enb_n``)
-     - +0.536 ns (``utp_in_soc``)
-     - setup 7.3 ns, hold 0 ns
+     - +14.602 ns (``utp_out_enb_n``)
+     - +0.575 ns (``utp_in_soc``)
+     - setup 7.4 ns, hold 0 ns
    * - ``spi_miso``
-     - +49.277 ns
-     - +2.814 ns
-     - valid 2.9 to 8.2 ns after ``spi_sclk`` rises
+     - +49.214 ns
+     - +2.837 ns
+     - valid 2.9 to 8.3 ns after ``spi_sclk`` rises
    * - ``spi_cs_n``, ``spi_mosi``
-     - +48.512 ns (``spi_mosi``)
-     - +0.671 ns (``spi_cs_n``)
-     - setup 6.5 ns, hold 0 ns
+     - +48.787 ns (``spi_cs_n``)
+     - +0.435 ns (``spi_mosi``)
+     - setup 6.2 ns, hold 0 ns
    * - line outputs
-     - +11.319 ns (``line_tx_clk[2]``)
-     - +3.120 ns (``line_tx_clk[6]``)
-     - valid 3.2 to 10.2 ns after a ``core_clk`` edge
+     - +10.964 ns (``line_tx_clk[2]``)
+     - +3.135 ns (``line_tx_clk[6]``)
+     - valid 3.2 to 10.5 ns after a ``core_clk`` edge
    * - line inputs
-     - +0.938 ns (``line_rx_data[5]``)
+     - +1.068 ns (``line_rx_data[5]``)
      - not timed
      - on the bound alone
    * - ``irq_n``
-     - +11.482 ns
+     - +11.548 ns
      - not timed
      - a level
 
 The line inputs' bound holds the three pins of a line within one core cycle of each other at
 their synchronizers, and is no board requirement. Inside the chip ``line_tx_data`` changes one
 core cycle after ``line_tx_clk`` falls, and both pins follow their core clock edge by 3.2 to
-10.2 ns. At the line side the data therefore changes about one core cycle after the falling edge
+10.5 ns. At the line side the data therefore changes about one core cycle after the falling edge
 and about half a bit before the rising edge that samples it.
 
 Test mode
@@ -247,7 +246,7 @@ the scan input) to scan_chains.txt in the flow's report folder. The core flops a
 stripes of equal count from west to east, which go to chains 0 to 6 in the order of their scan
 input pads.
 
-.. list-table:: Chains, run 16
+.. list-table:: Chains, run 23
    :header-rows: 1
    :widths: 10 22 22 12 34
 
@@ -256,23 +255,23 @@ input pads.
      - Scan out
      - Length
      - Contents
-   * - 0, 2, 4, 6
+   * - 0, 1, 2, 4, 5, 6
      - ``line_rx_data[k]``
      - ``line_tx_data[k]``
-     - 1,623
+     - 1,629
      - core-clock flops
-   * - 1, 3, 5
-     - ``line_rx_data[k]``
-     - ``line_tx_data[k]``
-     - 1,622
+   * - 3
+     - ``line_rx_data[3]``
+     - ``line_tx_data[3]``
+     - 1,630
      - core-clock flops
    * - 7
      - ``line_rx_data[7]``
      - ``line_tx_data[7]``
-     - 993
-     - 920 UTOPIA flops, the lockup latch (scan_lockup_latch), 72 SPI flops
+     - 995
+     - 922 UTOPIA flops, the lockup latch (scan_lockup_latch), 72 SPI flops
 
-That is 12,350 flops and one latch. Chains 0 to 3 use the south pads of lines 1 to 4 and chains 4
+That is 12,398 flops and one latch. Chains 0 to 3 use the south pads of lines 1 to 4 and chains 4
 to 7 the east pads of lines 5 to 8. The latch is open while the UTOPIA tree's clock is low, and
 holds the last UTOPIA flop's bit through the half cycle of skew between the UTOPIA and SPI trees.
 A chain never ends on a synchronizer's first stage.
@@ -283,7 +282,7 @@ The tester drives a scan test in this order:
 
 #. With ``rst_n`` low, raise ``test_mode``. Keep it high to the end of the test.
 #. Raise ``rst_n`` and ``scan_en``. Shift with ``core_clk`` at 20 MHz (50 ns) at most. A full load
-   takes 1,623 clocks, 81.2 us.
+   takes 1,630 clocks, 81.5 us.
 #. For capture, lower ``scan_en``, give one ``core_clk`` pulse, and raise ``scan_en`` again.
 
 Every other input is held at a known level through shift and capture, because the capture clock
@@ -292,10 +291,10 @@ loads what the inputs drive.
 In shift the chain inputs may change from 0 to 20 ns after ``core_clk`` rises at its pin, and the
 chain outputs are valid from 30 ns after a rising edge until the next one (20 ns of input and
 output delay on a 50 ns clock, constraints/scan.sdc). The sign-off's shift mode leaves scan_en
-free, so it times capture as well as shift. Run 16's shift mode has +0.499 ns of setup slack at
-the slow corner (``rst_n`` to a clock gate's scan enable) and +0.088 ns of hold slack at the
+free, so it times capture as well as shift. Run 23's shift mode has +2.327 ns of setup slack at
+the slow corner (``rst_n`` to a clock gate's scan enable) and +0.102 ns of hold slack at the
 fast corner, and tests/scan passed on its final netlist through all eight chains, with two
-capture patterns after the shift (23,260 captured bits, 0 wrong).
+capture patterns after the shift (23,356 captured bits, 0 wrong).
 
 Memory BIST
 -----------
@@ -353,8 +352,8 @@ clocks after the clock that takes START.
 All twelve take 56,428 core clocks, 483.8 us. Each test adds its start frame (24 SPI clocks, 2.4 us
 at 10 MHz), about 10 core clocks for the command to reach the controller, and the read that finds
 DONE (32 SPI clocks). The bench's tests run BIST on all twelve SRAMs, and they pass on the
-final netlist of run 17 (variant base_eco4, the fourth ECO round) in the sign-off's gate-level
-simulation (release 1.2's sign-off, gatesim 10 of 10, all five runs from four initial states).
+final netlist of run 23 (variant base_eco4, the fourth ECO round) in the sign-off's gate-level
+simulation (release 1.3's sign-off, gatesim 10 of 10, all five runs from four initial states).
 
 Power pads
 ----------
@@ -381,15 +380,15 @@ joins each spine to its pad.
      - 3.3 V
      - 3.0 V (slow), 3.3 V (typical), 3.6 V (fast)
 
-Release 1.1's sign-off (run 16, third ECO round) puts the peak workload's power at 109.6 mW at
+Release 1.3's sign-off (run 23, fourth ECO round) puts the peak workload's power at 111.85 mW at
 the typical corner. Its static IR solution leaves the pads' own current out and feeds the rest at
-the bond pads, and scripts/check_current_density.py on its current files gives 88.6 mA on each
-core net: 17.6 to 25.9 mA a VDD pad and 20.6 to 23.9 mA a VSS pad, or 22.0 to 32.4 mA at the 1.25
-times the peak that sizes the grid. The worst static drop was 0.355% (4.26 mV, VDD) and 0.309%
-(3.71 mV, VSS), against 1.6% at the workload's power, and the worst item on the grid a VDD Metal1
-rail at 28.7% of its DC current limit against the 56% bar (35.9% at 1.25 times the power).
+the bond pads, and scripts/check_current_density.py on its current files gives 90.5 mA on each
+core net: 17.8 to 26.6 mA a VDD pad and 21.0 to 24.5 mA a VSS pad, or 22.3 to 33.3 mA at the 1.25
+times the peak that sizes the grid. The worst static drop was 0.349% (4.19 mV, VDD) and 0.361%
+(4.33 mV, VSS), against 1.6% at the workload's power, and the worst item on the grid a VSS Metal1
+rail at 35.4% of its DC current limit against the 56% bar (44.3% at 1.25 times the power).
 
-.. list-table:: Core supply current per pad, run 16, workload peak
+.. list-table:: Core supply current per pad, run 23, workload peak
    :header-rows: 1
 
    * - Side
@@ -398,33 +397,33 @@ rail at 28.7% of its DC current limit against the 56% bar (35.9% at 1.25 times t
      - VDD at 1.25 times
      - VSS at 1.25 times
    * - west
-     - 23.2 mA
-     - 23.9 mA
-     - 29.0 mA
-     - 29.9 mA
+     - 23.7 mA
+     - 24.5 mA
+     - 29.6 mA
+     - 30.6 mA
    * - south
-     - 17.6 mA
-     - 20.6 mA
-     - 22.0 mA
-     - 25.8 mA
+     - 17.8 mA
+     - 21.0 mA
+     - 22.3 mA
+     - 26.3 mA
    * - north
-     - 21.9 mA
-     - 22.0 mA
-     - 27.4 mA
-     - 27.5 mA
+     - 22.4 mA
+     - 22.5 mA
+     - 28.0 mA
+     - 28.1 mA
    * - east
-     - 25.9 mA
-     - 22.1 mA
-     - 32.4 mA
-     - 27.6 mA
+     - 26.6 mA
+     - 22.5 mA
+     - 33.3 mA
+     - 28.1 mA
    * - all
-     - 88.6 mA
-     - 88.6 mA
-     - 110.8 mA
-     - 110.8 mA
+     - 90.5 mA
+     - 90.5 mA
+     - 113.1 mA
+     - 113.1 mA
 
 These are scripts/check_current_density.py's currents at the feed points on each pad's TopMetal2
-pin (run 16's sign-off IR results). The east VDD pad carries the most and the south pads the
+pin (run 23's sign-off IR results). The east VDD pad carries the most and the south pads the
 least.
 
 The IOVDD and IOVSS currents were not simulated or analysed on the layout. Their average is set
@@ -481,9 +480,9 @@ joins the stripes that end at the square to the ring. The nearer of the pair, VD
 The monitor's own supply and signals are for its integrator to connect.
 
 On run 8's database the square held no instance, no signal wire or via and no supply shape on
-any layer, and its finished GDS no shape in it except the die's outline markers. On run 16's
+any layer, and its finished GDS no shape in it except the die's outline markers. On run 23's
 final database scripts/check_floorplan.py finds the placement blockage, routing obstructed
-on every routing layer, no instance and no supply shape inside; its signal wires and its GDS were
+on every routing layer, no instance and no supply shape inside. Its signal wires and its GDS were
 not searched for the square again.
 
 Timing views
@@ -537,6 +536,6 @@ Open points
 
 * The IOVDD and IOVSS currents are bounded by a hand estimate only (Power pads), and simultaneous
   switching on the north side is not analysed.
-* BIST's window draws 1.39 times the workload's power (155.31 mW, run 17), more than the 1.25
+* BIST's window draws 1.39 times the workload's power (155.33 mW, run 23), more than the 1.25
   times that the grid is sized for; its drop and current density stay under their bars
   (README, Status).
