@@ -450,7 +450,7 @@ diode for every net within 30% of the ratio, since run 7's ECO left 39 of its re
 it), then design rules (at 40% slew and 30% capacitance margins, since the rerouted and
 diode-loaded nets come out longer than the repair saw), setup and hold, reroutes only the nets
 whose pins changed, puts decap back into the free sites before the incremental detailed route, and
-writes a flow variant of its own. It runs three times (flow/run_eco.sh, flow/run_full.sh). The
+writes a flow variant of its own. It runs four times (flow/run_eco.sh, flow/run_full.sh). The
 nets that a round changes have no wire parasitics in that round (a wire buffer of the first round
 in run 8, a sg13g2_buf_1, drove 1,254 um into an SRAM address pin at 1.79 ns of slew), and
 rerouted nets can break the antenna rule again, so each round repairs from the sign-off's
@@ -460,8 +460,11 @@ rule once more and, for each net that breaks it, add a diode and route again, up
 buffers that setup repair can string on a side path (flow/rebuffer_chains.tcl) and repairs setup
 without buffering. After its reroute it extracts its own wires with the kit's rules, scales the
 capacitances by 1.2 (the extraction read run 13's worst net 10% below the sign-off) and upsizes
-the driver of every net over a slew or capacitance limit, then routes those nets again. The third
-round's database is the final one, from which the final report, the GDS and the hand-off views are
+the driver of every net over a slew or capacitance limit, then routes those nets again. The fourth
+round moves each output port register that is clocked more than 0.25 ns after its clock's mean
+arrival onto a leaf near that arrival (flow/port_clock.tcl), because the tree step can hang such a
+register behind one of its repair buffers, and then repairs as the third does. The fourth round's
+database is the final one, from which the final report, the GDS and the hand-off views are
 made. The seal ring and the density fill are added to that GDS by scripts/finish_gds.py.
 
 Test
